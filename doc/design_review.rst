@@ -1,0 +1,105 @@
+..
+   ===========================================================================
+   design_review.rst           io_home_agent design review findings
+   ===========================================================================
+
+=================================
+io_home_agent design review
+=================================
+
+1 Findings
+==========
+
+The review was made on the plan, before design work, by reviewers given
+only the requirements and the plan. Every finding below was shown with a
+failing case, and its fix is part of the specification. The first table
+holds the findings of the first review.
+
+=====  ======================================  ========  ==============================  ======================
+id     failing case                            severity  fix                             covered by
+=====  ======================================  ========  ==============================  ======================
+DR-01  An update evicting a victim whose       blocker   Release the line when the       +test=sibling,
+       line carries a running write with a               work is done and free the       ``make model``
+       held B closes a loop of waits through             entry after the response. One   (deadlock)
+       the write's AWID order back to the                entry is reserved for
+       update.                                           evictions, which go ahead of
+                                                         parked entries.
+DR-02  Chaining writes of one AWID lets only   major     Same-AWID writes run at once    +test=workload on one
+       one write reach memory every eight                and only their B waits. Same-   AWID
+       cycles.                                           ARID reads park.                (write_interval_cycles)
+DR-03  A replayed request matches its own      major     A replay keeps its entry and    +test=storm
+       entry and the one behind it, parks                skips the compare.
+       again and never wakes.
+DR-04  A directory write and a new lookup      major     The decide stage claims the     +test=sibling
+       both want the single-port ways in the             write's slot a cycle ahead.
+       same cycle.                                       Lookups forward older writes
+                                                         to the set.
+DR-05  A late clear from a finished shared     major     A write that hits sharers       +test=sibling,
+       write wipes the sharer added by the               clears the entry in its first   ``make model``
+       update behind it.                                 pass.                           (single owner)
+DR-06  Acknowledgments from before a core      blocker   Tags carry an epoch bit. The    +test=core_reset
+       reset are counted by the new                      mesh stop resets its link side
+       transaction that reuses the entry, and            with rst_n, the sibling home
+       flits sent into the reset are lost.               drops pending updates.
+DR-07  The directory RAMs power up random, so  major     Write invalid entries with      four-state reset
+       about half the entries read as                    correct check bits to every     simulation,
+       uncorrectable and control outputs go              set before opening the ports.   +test=core_reset
+       unknown.
+DR-08  A double-bit error on a dirty owner's   major     Poison the way and snoop all    +test=ecc
+       entry sends a read to memory for                  eight sockets with data return
+       stale data with OKAY.                             until the next initialization.
+DR-09  A core reset alone returns the core's   major     The core fetches the whole      +test=core_reset,
+       configuration copy to reset values                configuration after its reset,  +test=apb_reset
+       while the APB registers keep theirs.              and the APB side reloads from
+                                                         the core after its own.
+DR-10  Scattered SRAMs on the stock tree       major     Hang the SRAM clock pins on     clock tree report
+       arrive over a wide spread and hold                the register tree after tree    (macro arrival, hold
+       repair on their inputs runs away.                 synthesis and budget their      buffers), sign-off
+                                                         hold buffers in cycle 1.        hold at SS and FF
+DR-11  The write-data RAMs fill the whole      major     A 20 um channel between them,   placement congestion,
+       width under their pins, leaving no                one RAM turned R180, read data  global route overflow
+       room for registers and wires.                     straight into the output
+                                                         registers.
+DR-12  The cell estimate leaves out hold,      minor     Add about 12,600 placed cells   trial synthesis and
+       port and tree buffers.                            to the synthesized count and    placement counts
+                                                         size the tracker against the
+                                                         total.
+DR-13  The memory read port was miscounted by  minor     Tags of 7 bits. mem_req has 50  pin count check of
+       one pin and its tag had no room for               pins, mem_rdata 267, the north  the floorplan
+       the epoch bit.                                    edge 2,246.
+DR-14  A set index on bits 13 to 6 overlaps    major     Interleave slices on bits 7     +test=random against
+       the slice bits, so three quarters of              and 6, index on bits 15 to 8,   the reference model
+       the sets are never used.                          tag on bits 45 to 16.
+=====  ======================================  ========  ==============================  ======================
+
+The second review added six cases, listed below.
+
+=====  ======================================  ========  ==============================  ======================
+case   failing case                            severity  fix                             covered by
+=====  ======================================  ========  ==============================  ======================
+1      A snoop overtakes a grant on another    blocker   AddSharer and SetOwner hold     +test=sibling,
+       channel, the socket acknowledges it               their line until GrantDone      ``make model``
+       without the line, and then keeps the              arrives on coh_rsp rx.          (unordered channels)
+       granted copy untracked.
+2      A read parked only for its ARID on the  blocker   The eviction goes to the head   +test=sibling,
+       victim line replays during the                    of the line's chain, and every  ``make model``
+       eviction and snoops a socket that gave            entry parked there replays
+       up the line or reads memory before the            after it releases the line.
+       writeback.
+3      A core reset between two write beats    major     The memory controller and the   +test=core_reset with
+       leaves the memory controller waiting              AXI master reset their          a reset between beats
+       for the second, so every later write              transfer state with rst_n and
+       is shifted by one beat.                           drop incomplete bursts.
+4      A second core reset during              major     A response drain of 1,024       +test=core_reset with
+       initialization restores the old                   cycles after every release,     two resets,
+       epoch, and the read beats held since              restarted without an epoch      +test=reset_min
+       the first reset match new entries.                toggle by a reset during it.
+5      A tree buffer that drives a clock gate  major     Trunks are defined by position  rule check,
+       and registers counts as a leaf, so a              from the port through the       clock tree structure
+       trunk routes on M4 and M5 and the                 gates, and sinks hang only on
+       check passes it.                                  leaf buffers.
+6      A trunk beside a reserved track loses   major     Trunks use only tracks of       rule check with
+       its double spacing when a chip-level              index 1 modulo 4, and the       reserved tracks taken
+       wire is routed there at integration.              check treats reserved tracks    as occupied
+                                                         as occupied.
+=====  ======================================  ========  ==============================  ======================

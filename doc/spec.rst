@@ -1,0 +1,645 @@
+..
+   ===========================================================================
+   spec.rst                    io_home_agent specification
+   ===========================================================================
+
+=====================================
+io_home_agent specification
+=====================================
+
+1 Design
+========
+
+The io_home_agent is the directory home for I/O reads and writes of one
+address slice of the node controller. It takes AXI4 requests from
+non-coherent masters, orders them per 64-byte line, looks up an 8-way
+directory cache of socket sharers, invalidates or snoops the sockets over
+four credited flit channels, and reads or writes memory through the port
+of the adjacent memory controller. It is one flat hard block in ASAP7 that
+runs at 850 MHz (period 1.176 ns), with about 50,000 placed standard cells
+and twelve SRAM macros.
+
+The controller carries four agents. Lines interleave across them on
+address bits 7 and 6, so those bits are constant at one agent.
+
+The agent sustains one 64-byte write every two cycles when the line has
+no sharers, and a write with no sharers reaches the memory port six
+cycles after its AW handshake. With sharers the throughput is the number
+of tracker entries over the invalidation round trip. The ports, pin
+order, flit formats, registers and the ordering seen at the ports are
+given in the document io_home_agent interface.
+
+1.1 Parameters
+--------------
+
+The block has one sizing parameter and one fixed length, listed below.
+
+=================  ========  ===========================================
+name               value     meaning
+=================  ========  ===========================================
+TRACKER_ENTRIES    48        tracker entries, 32 to 48; the last entry
+                             is reserved for evictions
+DRAIN_CYCLES       1024      length of the response drain after a core
+                             reset (section 4.1)
+=================  ========  ===========================================
+
+A tag is 7 bits. Bit 6 is the reset epoch and bits 5 to 0 the tracker
+entry. Tags appear on the snoop, response and data channels and on the
+memory port. TRACKER_ENTRIES is chosen at trial synthesis (section 9).
+
+2 Operation
+===========
+
+2.1 Requests
+------------
+
+Every request (AXI write, AXI read, sibling update, eviction) holds a
+tracker entry from the cycle it is admitted until its response has been
+sent. The entry holds the line address (address bits 45 to 6, 40 bits),
+which the conflict check compares with every other valid entry.
+
+* A new request whose line matches a valid entry is parked. It points at
+  the tail entry of its line and becomes the new tail. A match on a tail
+  that releases its line in the same cycle counts as no match.
+* A read whose ARID matches an older read that has not sent its last R
+  beat parks too, behind that read, even on another line.
+* A write whose AWID matches an older write runs at once. Only its B
+  response waits until the older B has been sent.
+* An entry releases its line when its memory, snoop and directory work is
+  done. The entry parked behind it on that line (if any) is then pushed
+  onto the replay queue. A read parked for its ARID is pushed when the
+  older read sends its last R beat.
+* An entry parked for both reasons is pushed once both have cleared.
+* A replay keeps its entry, skips the conflict check and allocation, and
+  only issues its directory lookup.
+* An entry is freed once its response has been sent (B, last R beat, or
+  the update acknowledgment with its grant confirmation).
+
+One entry (the last) is reserved for evictions, so sibling updates can
+always make progress. An eviction is inserted at the head of its victim
+line's chain. It waits only for an entry that is active (not parked) on
+the victim line, and every entry parked on that line, for a line or for
+an ARID conflict, replays only after the eviction has released the line.
+
+Every wait therefore points either at an older entry's own work or at the
+eviction, and the eviction waits on no response order, so no cycle of
+waits can form.
+
+2.2 Directory
+-------------
+
+The directory has 256 sets of 8 ways, one fakeram_256x64 macro per way.
+The set index is address bits 15 to 8 (line address bits 9 to 2). An
+entry is 64 bits, laid out as follows.
+
+=========  ======  =========================================================
+bits       width   field
+=========  ======  =========================================================
+31:0       32      tag: address bits 45 to 16 in bits 29 to 0; bits 31 and
+                   30 are zero
+33:32      2       state: 0 invalid, 1 shared, 2 owned, 3 reserved
+41:34      8       sharer vector, one bit per socket; for owned, exactly
+                   one bit, the owner
+56:42      15      reserved, zero
+63:57      7       SEC-DED check bits over bits 56 to 0
+=========  ======  =========================================================
+
+The code is an extended Hamming code over the 57 data bits. The data
+bits take Hamming positions 3 to 63 that are not powers of two, in order
+(data bit 0 at position 3). Check bits c0 to c5, at positions 1, 2, 4, 8,
+16 and 32, are stored in entry bits 57 to 62, and c6, the parity of all
+63 positions, in bit 63. The decoder forms the 6-bit syndrome and the
+overall parity, and acts as the table shows.
+
+=======================================  =====================================
+syndrome and overall parity              action
+=======================================  =====================================
+syndrome 0, parity correct               no error
+parity wrong (any syndrome)              single error, corrected, logged as
+                                         correctable
+syndrome non-zero, parity correct        uncorrectable, logged, way poisoned
+=======================================  =====================================
+
+A corrected entry is written back corrected by the next directory write
+to that way. An uncorrectable way is poisoned until the next
+initialization. It never matches, it is never chosen as a victim, and
+every request to its set snoops all eight sockets with data return
+(SnpData for a read, SnpInvData for a write or update).
+
+Victims are chosen from invalid ways first, lowest way number first, then
+by an 8-bit free-running LFSR (x^8 + x^6 + x^5 + x^4 + 1, seed 0x01 at
+reset) among the valid, not poisoned ways.
+
+After every release of ``rst_n`` the agent writes an invalid entry with
+correct check bits to all 256 sets (all ways at once, 256 cycles) before
+it opens any port. An armed error injection is not applied to these
+writes (section 5).
+
+2.3 Operations
+--------------
+
+The table gives what each request does with the directory result.
+
+=============================  ===============================================
+case                           action
+=============================  ===============================================
+write, miss or invalid         memory write
+write, shared hit              clear the entry in the first pass; SnpInv to
+                               each sharer; count acknowledgments; memory
+                               write
+write, owned hit, full line    clear; SnpInv to the owner; owner data is
+                               discarded; memory write
+write, owned hit, partial      clear; SnpInv to the owner; dirty owner data is
+                               written to memory first (full strobes), then
+                               the partial write
+read, miss, invalid or shared  memory read
+read, owned hit                SnpData to the owner; the owner keeps its
+                               state; if data returns it answers the read,
+                               otherwise the read goes to memory
+update AddSharer(s)            hit: add s to the sharers (owned becomes
+                               shared, keeping the owner as a sharer);
+                               miss: allocate a way (invalid first, else
+                               evict a victim) as shared {s}
+update SetOwner(s)             hit: sharers other than s get SnpInv first;
+                               then owned {s}; miss: allocate as owned {s}
+update RemoveSharer(s)         hit: remove s; an empty vector makes the
+                               entry invalid; miss: no change
+poisoned set, read             SnpData to all eight sockets, then memory if
+                               no data returns
+poisoned set, write            SnpInvData to all eight sockets; dirty data
+                               to memory before a partial write
+poisoned set, update           SnpInvData to all eight sockets (dirty data to
+                               memory), then the update on a non-poisoned way
+eviction of a victim way       SnpInv to every sharer (SnpInvData to an
+                               owner); dirty data to memory; the way becomes
+                               invalid; the waiting update then replays
+=============================  ===============================================
+
+A write that hits sharers clears the entry in its first pass, because its
+tracker entry now holds the sharer list and its line is held until it
+finishes. A write is complete when the memory port has accepted its
+request and both data beats.
+
+An update is acknowledged on coh_rsp tx (UpdAck) once its directory write
+is done. For AddSharer and SetOwner the line stays held until the sibling
+home sends GrantDone with the same tag on coh_rsp rx, which it does once
+the socket has received its grant. RemoveSharer needs no GrantDone. The
+hold is needed because snoops and grants travel on different virtual
+channels, so a snoop sent after UpdAck could reach the socket before its
+grant and leave a copy that the directory no longer records.
+
+An update that must allocate in a full set starts an eviction in the
+reserved entry, if that entry is free, and parks behind it. Otherwise it
+replays later. The update replays when the eviction releases the victim
+line.
+
+2.4 AXI shapes
+--------------
+
+The supported AXI shapes and the answer to any other shape are given in
+the document io_home_agent interface, section 3.1.
+
+2.5 Memory port
+---------------
+
+The memory port's transfers and the rules its partner must follow are
+given in the document io_home_agent interface, section 3.2.
+
+3 Coherent channels
+===================
+
+The agent is the serialization point of every line it homes. The sibling
+coherent home sends it sharer updates and grants a line to a socket only
+after the agent's acknowledgment, and the agent snoops the sockets before
+it lets an I/O write reach memory or answers a read from an owner.
+
+Each of the four flit channels is a virtual channel of the mesh stop with
+its own credits, so responses never wait behind requests. The messages
+are listed below. Their formats, the receive buffers and the credit rules
+are given in the document io_home_agent interface, section 4.
+
+============  =======  =========  ===========================================
+message       channel  direction  meaning
+============  =======  =========  ===========================================
+AddSharer     coh_req  rx         add a socket to the sharers of a line
+SetOwner      coh_req  rx         make a socket the only holder of a line
+RemoveSharer  coh_req  rx         drop a socket from the sharers
+UpdAck        coh_rsp  tx         the update's directory write is done
+GrantDone     coh_rsp  rx         the socket has received its grant
+SnpInv        coh_snp  tx         invalidate, dirty data returned
+SnpData       coh_snp  tx         return data, the socket keeps its state
+SnpInvData    coh_snp  tx         invalidate and return any data
+RspI          coh_rsp  rx         snoop done, no data
+Data          coh_dat  rx         one half of a line (two flits a line)
+============  =======  =========  ===========================================
+
+A snooped socket answers with exactly
+one RspI or with two Data flits, and the second Data flit counts as its
+acknowledgment. A response that names no live entry of the current epoch,
+or an entry not waiting for that socket, is dropped and counted in
+STALE_COUNT.
+
+The flit and memory tags carry a reset epoch bit, so responses to
+transactions abandoned by a core reset cannot complete a new transaction
+that reuses the entry. The epoch alone cannot cover two resets in quick
+succession, which would bring the old epoch back, so a response drain
+follows every core reset (section 4.1).
+
+4 Resets
+========
+
+``rst_n`` resets the core domain and ``presetn`` the APB domain. Each is
+asserted asynchronously and released through a two-flop reset
+synchronizer in its own domain. Other registers have synchronous resets,
+because the kit's scan flops have none. In ``test_mode`` each reset
+synchronizer is bypassed and its output follows the reset pin.
+
+4.1 Core reset alone
+--------------------
+
+Every outstanding transaction is discarded, ready and credit outputs go
+low from the synchronizer output, valid outputs go low at the first
+``clk`` edge, and the APB registers keep their values. After release the
+core passes through the phases in the table, in order.
+
+========================  ===============  ==================================
+phase                     length (cycles)  ports
+========================  ===============  ==================================
+synchronizer release      2 to 3           closed
+configuration fetch       about 40         closed
+directory initialization  256              closed
+response drain            1024             mem_rdata_ready high, initial
+                                           credits returned on coh_rsp and
+                                           coh_dat rx, every beat and flit
+                                           dropped
+open                                       ready may rise, initial credits
+                                           returned on coh_req rx
+========================  ===============  ==================================
+
+The fetch copies the whole configuration from the APB domain and waits
+while that domain is in reset. It takes one handshake, which is four
+``pclk`` and five ``clk`` cycles at most (46 ns, about 40 ``clk``
+cycles). With ``pclk`` running the ports therefore open at most
+3 + 40 + 256 + 1024 = 1,323 ``clk`` cycles after the release, and never
+fewer than 1,280.
+
+During the drain the agent accepts and drops every memory read beat and
+every flit on coh_rsp and coh_dat rx, returning their credits. Dropped
+flits and beats are not counted in STALE_COUNT. The drain is sized for
+the largest backlog the agent can leave behind, 768 data flits (48
+entries snooping eight sockets with data return, two flits each) at one
+a cycle, plus the 240-cycle invalidation round trip, which is 1,008
+cycles. Its partners must deliver every response to a request from
+before the reset within DRAIN_CYCLES of the start of the drain.
+
+The epoch bit toggles at a release of ``rst_n`` only if the drain before
+it had finished. A reset during the initialization or the drain restarts
+the sequence without toggling, so two quick resets leave the epoch of
+the first and every stale response is still caught by the drain. The
+epoch and the drain-finished flag are cleared only when both resets are
+asserted together (power-on), so the first release after power-on does
+not toggle the epoch.
+
+The node applies a core reset alone only after the sockets have dropped
+the lines of this slice, because the initialization empties the
+directory.
+
+4.2 APB reset alone
+-------------------
+
+The core keeps running on its copy of the configuration. The APB
+registers reload from that copy before the APB port answers, and
+``apb_pready`` stays low until then. The reload is one handshake and
+ends within 10 ``pclk`` cycles of the release of ``presetn``. CTRL,
+RX_CREDITS, the counters, the logs, POISON and STATUS reload, and an
+injection that is pending in the core keeps ECC_INJECT.arm set until it
+is applied. When the core holds no copy (its own reset or fetch is in
+progress), the reload is skipped, the APB registers keep their reset
+values and the core's fetch takes those.
+
+4.3 Both resets
+---------------
+
+Reset values apply everywhere, including the epoch bit and the
+drain-finished flag. The two resets count as asserted together when
+they overlap by at least the minimum length of section 4.5.
+
+4.4 Link partners
+-----------------
+
+The mesh stop resets its side of the four links with ``rst_n``, so it
+holds no credits and sends nothing into the agent while the core is in
+reset. The sibling home abandons its updates that are pending at a core
+reset. The memory controller resets the transfer state of its port with
+``rst_n`` and discards an incomplete write burst, and the AXI master
+discards its incomplete bursts at a core reset. Without this a reset
+between the two beats of a write would shift every later write by one
+beat, which no tag can detect.
+
+4.5 Minimum lengths
+-------------------
+
+A reset must last until every handshake in flight between the domains
+has returned to idle on both sides and the synchronizers of its own
+domain have flushed. Otherwise a request left high by the other side, or
+a stale acknowledgment, would be taken as new after release. Both clocks
+must run during either reset.
+
+The core reset's longest case is a handshake whose APB side must see the
+core's register fall and drop its own. The table counts it.
+
+============================================  =====  =====  =========
+step                                          clk    pclk   ns
+============================================  =====  =====  =========
+core handshake register reset at a clk edge   1             1.18
+APB two-flop synchronizer sees the change            3      30.00
+APB handshake register follows                       1      10.00
+core two-flop synchronizer sees it            3             3.53
+total                                         4      4      44.70
+============================================  =====  =====  =========
+
+The APB reset is the mirror case. Its register resets at a ``pclk`` edge
+(one ``pclk``), the core sees it and follows (four ``clk``), and the APB
+synchronizer sees the core's register (three ``pclk``), which is again
+4 x 10 + 4 x 1.176 = 44.7 ns.
+
+Each reset must therefore be asserted for at least 51 ns, which spans at
+least 43 rising edges of ``clk`` and 5 of ``pclk``. The margin of 6.3 ns
+over 44.7 ns covers the synchronizer flop that resolves late. The same
+minimum applies to the overlap of the two resets at power-on.
+
+5 Registers
+===========
+
+The APB register map is given in the document io_home_agent interface,
+section 5. The registers live in the ``pclk`` domain. The counters and
+logs live in the core and cross to the APB domain through a request and
+acknowledge handshake, as do the configuration and the error injection.
+
+6 Pipeline
+==========
+
+The cycles of a write with no sharers, counted from the AW handshake in
+cycle 0, are listed below.
+
+=====  =======  ============================================================
+cycle  stage    work
+=====  =======  ============================================================
+0      port     AW into the skid register; W beats in cycles 0 and 1
+1      CAM      arbitration, compare with all entries, allocate or park,
+                payload write, speculative lookup to all 8 ways
+2      RAM      ways read, syndromes registered
+3      ECC      correction and tag compare, hit vector registered
+4      decide   way select, state decode, route; directory write slot for
+                cycle 5 claimed
+5      issue    memory request registered, write buffer beat 0 read
+6      port     mem_req_valid; mem_wdata beat 0 in cycle 7, beat 1 in 8
+=====  =======  ============================================================
+
+The arbiter fills one lookup slot a cycle in this order: directory
+writes (no lookup in a claimed slot), evictions, replays, sibling
+updates, then AXI AW and AR in turn.
+
+The conflict decision is fixed at one cycle. To meet it the free entry is
+chosen a cycle ahead, each entry keeps a tail bit for its line, and the
+request needs no decoding after arbitration. The write latency is six
+cycles from the AW handshake to the first cycle of ``mem_req_valid``,
+which leaves two cycles of the eight-cycle bound. A stage may be split
+only within them.
+
+Every directory write (a sibling update, a clear, an eviction's free)
+takes the lookup slot of the cycle in which it is written. The decide
+stage claims that slot a cycle ahead, and the arbiter admits no lookup
+into it. A lookup forwards every older pending write to the same set, so
+no way is read stale and no two allocations choose one way.
+
+The write data RAMs are single-port. Beat 0 of every line is held in one
+RAM and beat 1 in the other, so a sustained stream writes one RAM while
+it reads the other, and the W channel's two beats a line set the rate of
+one write every two cycles. A W write wins a port conflict and the read
+slips by one cycle.
+
+7 Protocol models
+=================
+
+The protocol is model-checked before the tracker, directory and snoop
+RTL is written. The models, what they leave out and their results are
+given in the document io_home_agent protocol models.
+
+8 Clocks and test
+=================
+
+The block has two clocks. Both are square, and neither is generated
+inside the block.
+
+=========  ======  =========  ==========  ====================================
+clock      port    func (ns)  shift (ns)  domain
+=========  ======  =========  ==========  ====================================
+core_clk   clk     1.176      10          everything except the APB registers
+apb_clk    pclk    10         10          APB slave and register block
+=========  ======  =========  ==========  ====================================
+
+The clocks are asynchronous to each other. The configuration, the
+status and the error injection cross through request and acknowledge
+handshakes on two-flop synchronizers. Each crossing is bounded by a
+maximum delay of one core period with its hold check removed, because
+the handshake holds the data stable for at least two destination cycles
+and only the skew between its bits matters. There is no clock mux and no
+generated clock.
+
+Clock gates are instantiated through the clock_gate wrapper around the
+kit's ICG cell, with the test enable tied to ``scan_en``. Scan uses the
+kit's SDFH flops, stitched by location after placement into 16 chains
+that never mix clocks. Chain 15 holds the APB domain and chains 0 to 14
+the core domain.
+
+A trunk net is every clock net on the path from the ``clk`` or ``pclk``
+port through the clock gates down to the inputs of the leaf buffers.
+Register and macro clock pins are driven only by leaf buffers, so no
+trunk net has a register or macro clock pin among its loads, and a leaf
+net drives only such pins. The SRAM clock pins are taken off the tree
+before it is built and hung on leaf buffers of the register tree
+afterwards, so every macro's clock arrives within about 30 ps of the
+register mean. Trunk nets route on M6 and M7 and leaf nets on M4 and M5
+(section 12). The tree's wire parasitics are estimated from these layers.
+
+Each SRAM input needs 55 ps of hold (50 ps in the typical view, derated
+by 10%), which is room for about five buffers near the macro's pin edge.
+
+9 Sizing
+========
+
+TRACKER_ENTRIES is set at trial synthesis to the value from 32 to 48
+whose placed count comes nearest 50,000 standard cells. The plan's
+estimate at 48 entries, which is only an estimate until the first
+synthesis, is listed below.
+
+=====================================  ===========
+contribution                           cells
+=====================================  ===========
+units, synthesized                     39,000
+hold buffers on SRAM inputs            7,000
+hold buffers on scan paths             3,000
+port buffers                           2,000
+clock tree buffers                     600
+placed total before setup repair       51,600
+=====================================  ===========
+
+The conflict tracker is the only unit that grows much with the entry
+count, at about 250 cells an entry (12,000 at 48), so each entry removed
+saves roughly 300 cells with its share of the snoop engine. One entry is
+always reserved for evictions, so TRACKER_ENTRIES - 1 entries carry
+requests, and the write buffer's 64 rows hold one line for each.
+
+10 Floorplan
+============
+
+10.1 Outline
+------------
+
+The outline is a rectangle at 2:1 with the long edge north, sized for
+50% utilization and fixed at RTL freeze. Utilization is the area of the
+standard cells of the synthesized netlist plus the macros, over the core
+area. The macro area follows from the kit's macros.
+
+=====================  =====  ==============  ===========
+macro                  count  size (um)       area (um2)
+=====================  =====  ==============  ===========
+fakeram_256x64         8      16.72 x 42.0    5,617.9
+fakeram7_64x256        2      33.25 x 46.8    3,112.2
+fakeregfile_64x64      2      8.36 x 28.0     468.2
+total                  12                     9,198.3
+=====================  =====  ==============  ===========
+
+The core area is
+
+   A_core = (A_cells + 9,198.3) / 0.50
+
+where A_cells is the cell area reported by the first synthesis at the
+chosen TRACKER_ENTRIES. The core is inset from the die by 1.08 um (four
+rows) on every side, and the die height H follows from
+(2H - 2.16)(H - 2.16) = A_core, with the die width 2H. The core height
+is rounded to whole rows of 0.27 um and the width to whole sites of
+0.054 um. At the plan's estimate of 7,400 um2 of cells, which is only an
+estimate, A_core is 33,200 um2, the die about 261 x 130.5 um and the core
+about 258.7 x 128.3 um.
+
+10.2 Pins
+---------
+
+The north edge carries 2,246 signal pins in the mesh stop's field order,
+which is given in the document io_home_agent interface, section 2. Over
+about 258 um that is an average pitch of 0.115 um, so pins alternate
+between M5 and M7. M7 pins keep off reserved tracks. The south edge
+carries 123 pins, with the APB pins at the south-west corner and ``clk``
+at the middle of the edge.
+
+10.3 Macro placement
+--------------------
+
+The macros are placed by script from the data flow. The read return
+(memory and snoop data into AXI R) enters along the west half of the
+north edge, request and control in the middle, and the write path in the
+east quarter.
+
+* The two write-data RAMs sit under the s_axi_w and mem_wdata pins, about
+  15 um below the north edge, with their pin edges facing one shared
+  channel about 20 um wide. The west RAM is turned R180, so each rd_out
+  block faces the other RAM's wd_in block. The pair with its channel
+  spans 2 x 33.25 + 20 = 86.5 um, against 66.9 um of s_axi_w and
+  mem_wdata pins, and reaches under s_axi_b and s_axi_aw. The buffer's
+  read data goes straight into the mem_wdata output registers, which
+  stand at the mouth of the channel.
+* The eight directory RAMs stand in a row along the south edge, in
+  mirrored pairs whose pin edges face shared 10 um channels. The row is
+  4 x (2 x 16.72 + 10) = 173.8 um long, with the directory pipeline
+  directly north of it and the APB block west of it.
+* The strobe RAM sits at the west end of the write-data pair, and the
+  payload RAM beside the tracker in the centre.
+* A band about 12 um deep along the north edge holds the port registers
+  in pin order.
+
+11 Power grid
+=============
+
+The grid has M1 and M2 rails on the cell rows, vertical M5 straps, and
+M8 and M9 straps over the whole block. The block's supply pins are the
+M9 straps. The SRAMs join the M5 straps through their M4 pins. The stacks
+from M5 to M8 are single-cut columns whose M6 and M7 landings sit on
+tracks of index 0 or 2 modulo 4, so they touch neither a reserved track
+nor a trunk track (section 12).
+
+The static IR drop must stay within 3% of the supply on each rail, which
+is 21 mV at 0.7 V, with each SRAM taken as 2.5 mW (3.6 mA, 30 mW for
+all twelve) and the logic at the activity of the sustained workload run.
+The strap pitches are set by the grid script to meet that limit.
+
+12 Manufacturability rules and routing
+======================================
+
+These rules come from the product's yield learning. They are generated
+at build time from the installed kit and add to its rules.
+
+Every M6 and M7 track whose index, counted from 0 at the first track of
+the flow's track grid, is 3 modulo 4 is reserved for chip-level routing.
+The floorplan script draws a routing obstruction on each, and no block
+wire, pin or via lands on one.
+
+Every library cell with four or more inputs, every full adder and every
+4-input mux gets one site (0.054 um) of padding on each side. The list
+is taken from the Liberty files at build time.
+
+Trunk nets (section 8) route on M6 and M7 only, apart from the vias to
+their pins, with a non-default rule of double spacing. They use only
+tracks of index 1 modulo 4. Index 1 is the only track of each group
+whose neighbours (index 0 and 2) are not reserved, so the double spacing
+keeps those neighbours empty and a chip-level wire on index 3 stays two
+tracks (0.096 um of space) away. A trunk beside a reserved track would
+meet its spacing in the block and lose it at integration. Leaf nets
+route on M4 and M5. Signals route on M2 to M7.
+
+The project's rule check reads the routed database and reports block
+shapes on reserved tracks, listed cells without padding, trunk nets off
+M6 and M7 or off tracks of index 1, and trunk spacing below double,
+measured as if every reserved track were occupied. Trunks are found by
+the definition of section 8, and the check must report zero.
+
+13 Timing budgets
+=================
+
+Setup is closed at SS (0.63 V, 100 C) and hold at SS and FF, with 35 ps
+of setup and 10 ps of hold uncertainty and 5% OCV. The SRAMs have only a
+typical view, so their timing arcs carry a further 10% derate. The SDC
+is in ps and fF, and port budgets count from the mean clock arrival at
+the registers. Every functional port budget applies in mode ``func``
+only.
+
+The external delays leave the following part of the period inside the
+block for each interface. All figures are in ps.
+
+=========  ======  =====  ========  ===========
+interface  period  delay  in block  after setup
+                                    uncertainty
+=========  ======  =====  ========  ===========
+AXI4       1,176   590    586       551
+flit       1,176   470    706       671
+memory     1,176   410    766       731
+APB        10,000  4,000  6,000     5,965
+internal   1,176          1,176     1,141
+=========  ======  =====  ========  ===========
+
+With 5% OCV on the data path the AXI4 ports leave about 525 ps of logic
+and wire at SS, so every input lands in a register within two gates of
+its pin, and every output leaves a register with at most one gate after
+it.
+
+Cycles 1 and 2 are the tightest internal paths. Cycle 1 ends at the SRAM
+inputs, whose setup is 55 ps after the derate, which leaves 1,086 ps.
+The hold buffers the SRAM inputs need take about 150 ps of it at SS, so
+the arbitration, compare and address path has about 936 ps. Cycle 2
+starts at the SRAM outputs, 240 ps after the clock (218 ps derated),
+which leaves about 900 ps for the syndromes. SRAM outputs are registered
+next to the macro.
+
+Core-domain skew is at most 80 ps. Standard cells are LVT, with SLVT
+used only where repair needs it, up to 28% of instances.

@@ -1,0 +1,40 @@
+# ============================================================================
+# io_home_agent.toml             sign-off configuration of the block
+# ============================================================================
+
+include = "signoff/io_home_agent.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/io_home_agent/1_synth.v"
+odb   = "build/io_home_agent/6_final.odb"
+gds   = "build/io_home_agent/6_final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/io_home_agent.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/io_home_agent_shift.sdc"]
+
+# macros, with own simulation models
+[[macro]]
+name  = "fakeram_256x64"
+model = ["model/macros/fakeram_256x64.v"]
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["model/macros/fakeram7_64x256.v"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["model/macros/fakeregfile_64x64.v"]
+
+# scan, added after synthesis
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched into chains after placement"
