@@ -1,0 +1,150 @@
+// ============================================================================
+// coherent_link.sv               credited flit channel pair
+// ============================================================================
+
+module coherent_link #(
+  parameter int WIDTH = 72,
+  parameter int DEPTH = 4
+) (
+  input  logic              clk,
+  input  logic              core_rst_n,
+
+  // receive pins
+  input  logic [WIDTH-1:0]  rx_flit,
+  input  logic              rx_valid,
+  output logic              rx_credit,
+
+  // receive buffer
+  input  logic              rx_open,
+  input  logic [3:0]        rx_credits,
+  output logic              head_valid,
+  output logic [WIDTH-1:0]  head_flit,
+  input  logic              pop,
+
+  // transmit pins
+  output logic [WIDTH-1:0]  tx_flit,
+  output logic              tx_valid,
+  input  logic              tx_credit,
+
+  // transmit request
+  input  logic              send_valid,
+  input  logic [WIDTH-1:0]  send_flit,
+  output logic              send_ready,
+  output logic              tx_overflow
+);
+
+  localparam int POINTER_WIDTH = $clog2(DEPTH);
+  localparam int COUNT_WIDTH = $clog2(DEPTH + 1);
+
+  // ==========================================================================
+  // Receive
+  // ==========================================================================
+
+  logic [WIDTH-1:0]          rx_flit_q;
+  logic                      rx_valid_q;
+  logic [WIDTH-1:0]          buffer [DEPTH];
+  logic [POINTER_WIDTH-1:0]  write_pointer;
+  logic [POINTER_WIDTH-1:0]  read_pointer;
+  logic [COUNT_WIDTH-1:0]    fill;
+  logic                      do_pop;
+
+  // input register
+  always_ff @(posedge clk) begin
+    rx_flit_q <= rx_flit;
+    if (!core_rst_n)
+      rx_valid_q <= 1'b0;
+    else
+      rx_valid_q <= rx_valid;
+  end
+
+  assign do_pop = pop && head_valid;
+
+  always_ff @(posedge clk) begin
+    if (rx_valid_q)
+      buffer[write_pointer] <= rx_flit_q;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      fill <= '0;
+    end else begin
+      if (rx_valid_q)
+        write_pointer <= (write_pointer == POINTER_WIDTH'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
+      if (do_pop)
+        read_pointer <= (read_pointer == POINTER_WIDTH'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
+      fill <= fill + COUNT_WIDTH'(rx_valid_q) - COUNT_WIDTH'(do_pop);
+    end
+  end
+
+  assign head_valid = (fill != '0);
+  assign head_flit = buffer[read_pointer];
+
+  // ==========================================================================
+  // Credit return
+  // ==========================================================================
+
+  logic                    opened;
+  logic [COUNT_WIDTH-1:0]  owed;
+  logic [COUNT_WIDTH-1:0]  initial_credits;
+  logic [COUNT_WIDTH-1:0]  owed_added;
+  logic                    credit_pulse;
+  logic                    rx_credit_q;
+
+  assign initial_credits = (rx_credits > 4'(DEPTH)) ? COUNT_WIDTH'(DEPTH) : COUNT_WIDTH'(rx_credits);
+  assign owed_added = ((rx_open && !opened) ? initial_credits : '0) + COUNT_WIDTH'(do_pop);
+  assign credit_pulse = (owed != '0);
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      opened <= 1'b0;
+      owed <= '0;
+      rx_credit_q <= 1'b0;
+    end else begin
+      if (rx_open)
+        opened <= 1'b1;
+      owed <= owed + owed_added - COUNT_WIDTH'(credit_pulse);
+      rx_credit_q <= credit_pulse;
+    end
+  end
+
+  assign rx_credit = rx_credit_q && core_rst_n;
+
+  // ==========================================================================
+  // Transmit
+  // ==========================================================================
+
+  logic        tx_credit_q;
+  logic [4:0]  tx_credit_count;
+  logic        tx_valid_q;
+  logic        do_send;
+
+  assign send_ready = (tx_credit_count != 5'd0);
+  assign do_send = send_valid && send_ready;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      tx_credit_q <= 1'b0;
+      tx_credit_count <= 5'd0;
+      tx_valid_q <= 1'b0;
+      tx_overflow <= 1'b0;
+    end else begin
+      tx_credit_q <= tx_credit;
+      tx_valid_q <= do_send;
+      tx_overflow <= tx_credit_q && !do_send && (tx_credit_count == 5'd31);
+      if (tx_credit_q && !do_send && (tx_credit_count != 5'd31))
+        tx_credit_count <= tx_credit_count + 5'd1;
+      else if (do_send && !tx_credit_q)
+        tx_credit_count <= tx_credit_count - 5'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (do_send)
+      tx_flit <= send_flit;
+  end
+
+  assign tx_valid = tx_valid_q && core_rst_n;
+
+endmodule
