@@ -74,11 +74,13 @@ aw_cand_burst[1:0]          out
 aw_cand_supported           out   shape supported (spec 2.4)
 aw_take                     in    the arbiter takes the candidate this cycle
 aw_take_entry[5:0]          in    entry allocated to it
-ar_cand_*, ar_take,         same for AR
-ar_take_entry
+ar_cand_*, ar_take          same for AR (the entry of a read comes back
+                                  with its line beats)
 w_done_valid                out   all W beats of an entry's line are in the
 w_done_entry[5:0]           out   write buffer (also for unsupported
                                   writes, whose beats are dropped)
+w_done_full                 out   with w_done_valid: every strobe of both
+                                  lanes was set
 b_valid, b_id[7:0],         in    B response to send
 b_resp[1:0]
 b_ready                     out
@@ -91,6 +93,9 @@ rline_len[7:0]              in    AXI len of the read
 rline_start                 in    lane of the first R beat (address bit 5)
 rline_resp[1:0]             in    OKAY, or SLVERR (then zero data, len+1
                                   beats from one rline beat)
+rline_data_error            in    memory error on this beat: the R beats
+                                  made from it carry SLVERR with its data
+                                  (rline_resp stays OKAY)
 rline_entry[5:0]            in
 rline_ready                 out
 r_done_valid                out   last R beat of an entry handshaked
@@ -132,6 +137,27 @@ rdat_ready                  in    drives mem_rdata_ready through a skid
 
 The write buffer is internal to the port side (axi_slave_port writes it,
 memory_port reads it). W writes win a port conflict, and the read slips.
+The links between the three units are listed below.
+
+======================  ==============  ==============  ========================
+signal                  from            to              meaning
+======================  ==============  ==============  ========================
+buffer_write_*          axi_slave_port  write_buffer    valid, entry[5:0], lane
+                                                        and data[255:0] of one W
+                                                        beat
+strobe_write_*          axi_slave_port  write_buffer    valid, entry[5:0] and
+                                                        the 64 strobes of a line
+                                                        (lane 0 in bits 31 to 0)
+                                                        with its last beat
+buffer_read_*           memory_port     write_buffer    valid, entry[5:0] and
+                                                        lane, held until ready
+buffer_read_ready       write_buffer    memory_port     no W beat to that lane
+                                                        in this cycle
+buffer_data[255:0]      write_buffer    memory_port     the lane read, in the
+                                                        cycle after the read is
+                                                        taken
+buffer_strobe[31:0]     write_buffer    memory_port     its strobes
+======================  ==============  ==============  ========================
 
 2.3 directory_pipeline and the core
 -----------------------------------
@@ -165,7 +191,8 @@ dir_write_state[1:0]        in
 dir_write_sharers[7:0]      in
 dir_write_tag[29:0]         in
 init_start                  in    pulse: sweep all sets
-init_done                   out   level, low from init_start to the end
+init_done                   out   level, low from reset or init_start to
+                                  the end of the sweep
 inject_valid                in    pulse from the configuration crossing
 inject_double, inject_bit   in
 [5:0], inject_way[2:0]
@@ -179,6 +206,15 @@ ue_way[2:0]
 Results include every directory write presented before them and in the
 same cycle (forwarding), so a decide stage never sees a stale way and two
 allocations never choose one way.
+
+The victim is the first valid, not poisoned way at or above way
+``lfsr[2:0]``, wrapping from way 7 to way 0, where ``lfsr`` is the LFSR
+value in the result cycle. The LFSR is 0x01 after the core reset and
+steps every cycle to ``{lfsr[6:0], lfsr[7]^lfsr[5]^lfsr[4]^lfsr[3]}``.
+The victim outputs are defined only while ``result_free_valid`` is low,
+and the way, state and sharers only with ``result_hit``. The error
+reports come with the result in cycle 4 and name the lowest way in error.
+A killed lookup reports nothing.
 
 2.4 coherent_link
 -----------------
@@ -206,8 +242,12 @@ tx_overflow                 out   a credit pulse arrived with the counter full
 
 The cdc unit delivers to the core: ``cfg_valid`` (a full copy has arrived
 since the core reset), ``cfg_axi_enable``, ``cfg_coh_enable``,
-``cfg_rx_credits[11:0]``, ``inject_valid`` with its fields, and
-``clear_ce``, ``clear_ue``, ``clear_stale`` pulses. The error_log unit
-takes ``ce_*``, ``ue_*``, ``stale_valid`` and keeps the counters, logs and
-poison flag, and the cdc unit carries its snapshot, ``core_ready`` and
-``inject_pending`` to the APB domain.
+``cfg_rx_credits[11:0]`` (coh_rsp in bits 11 to 8, coh_dat in 7 to 4,
+coh_req in 3 to 0), ``inject_valid`` with ``inject_double``,
+``inject_bit[5:0]`` and ``inject_way[2:0]``, and ``clear_ce``,
+``clear_ue``, ``clear_stale`` pulses. The error_log unit takes ``ce_*``,
+``ue_*``, ``stale_valid`` (at most one a cycle) and keeps the counters,
+logs and poison flag, and the cdc unit carries its snapshot, ``core_ready``,
+``inject_pending`` and the core copy of the configuration to the APB
+domain. A clear pulse falls in the cycle in which its snapshot is taken,
+so every event is counted in exactly one read.
