@@ -160,8 +160,10 @@ update AddSharer(s)            hit: add s to the sharers (owned becomes
                                shared, keeping the owner as a sharer);
                                miss: allocate a way (invalid first, else
                                evict a victim) as shared {s}
-update SetOwner(s)             hit: sharers other than s get SnpInv first;
-                               then owned {s}; miss: allocate as owned {s}
+update SetOwner(s)             hit: sharers other than s get SnpInv first,
+                               and a previous owner's dirty data is written
+                               to memory; then owned {s}; miss: allocate as
+                               owned {s}
 update RemoveSharer(s)         hit: remove s; an empty vector makes the
                                entry invalid; miss: no change
 poisoned set, read             SnpData to all eight sockets, then memory if
@@ -183,7 +185,10 @@ request and both data beats.
 An update is acknowledged on coh_rsp tx (UpdAck) once its directory write
 is done. For AddSharer and SetOwner the line stays held until the sibling
 home sends GrantDone with the same tag on coh_rsp rx, which it does once
-the socket has received its grant. RemoveSharer needs no GrantDone. The
+the socket has received its grant. RemoveSharer needs no GrantDone. An AddSharer on an owned line keeps the
+owner as a sharer, and a later read of the line is served from memory, so
+the sibling home must downgrade the owner and write its dirty data back
+before it sends GrantDone. The
 hold is needed because snoops and grants travel on different virtual
 channels, so a snoop sent after UpdAck could reach the socket before its
 grant and leave a copy that the directory no longer records.
