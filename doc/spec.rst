@@ -282,11 +282,15 @@ open                                       ready may rise, initial credits
 ========================  ===============  ==================================
 
 The fetch copies the whole configuration from the APB domain and waits
-while that domain is in reset. It takes one handshake, which is four
-``pclk`` and five ``clk`` cycles at most (46 ns, about 40 ``clk``
-cycles). With ``pclk`` running the ports therefore open at most
-3 + 40 + 256 + 1024 = 1,323 ``clk`` cycles after the release, and never
-fewer than 1,280.
+while that domain is in reset. After a core reset alone it takes one
+handshake, which is four ``pclk`` and five ``clk`` cycles at most (46 ns,
+about 40 ``clk`` cycles), so the ports open at most 3 + 40 + 256 + 1024 =
+1,323 ``clk`` cycles after the release, and never fewer than 1,280. After
+both resets the APB side first releases its own synchronizer and answers
+one status round trip before the configuration handshake starts, which
+adds about 60 ``clk`` cycles. The four-state reset check measured 1,392
+cycles from release to a read of STATUS core_ready in that case, the APB
+read itself included.
 
 During the drain the agent accepts and drops every memory read beat and
 every flit on coh_rsp and coh_dat rx, returning their credits. Dropped

@@ -421,10 +421,18 @@ module axi_slave_port (
     end
   end
 
+  // response code reset, so it is never unknown at the pins
   always_ff @(posedge clk) begin
-    if (b_free) begin
-      s_axi_bid <= b_skid_valid ? b_skid_id : b_id;
+    if (!core_rst_n) begin
+      s_axi_bresp <= 2'b00;
+    end else if (b_free && (b_skid_valid || b_take)) begin
       s_axi_bresp <= b_skid_valid ? b_skid_resp : b_resp;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (b_free && (b_skid_valid || b_take)) begin
+      s_axi_bid <= b_skid_valid ? b_skid_id : b_id;
     end
     if (!b_free && b_take) begin
       b_skid_id <= b_id;
@@ -580,18 +588,28 @@ module axi_slave_port (
       r_done_entry <= r_entry_q;
   end
 
+  // response code and last reset, so they are never unknown at the pins
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      s_axi_rresp <= 2'b00;
+      s_axi_rlast <= 1'b0;
+    end else if (r_free && r_skid_valid) begin
+      s_axi_rresp <= r_skid_resp;
+      s_axi_rlast <= r_skid_last;
+    end else if (r_free && push_valid) begin
+      s_axi_rresp <= push_resp;
+      s_axi_rlast <= push_last;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (r_free && r_skid_valid) begin
       s_axi_rdata <= r_skid_data;
       s_axi_rid <= r_skid_id;
-      s_axi_rresp <= r_skid_resp;
-      s_axi_rlast <= r_skid_last;
       r_entry_q <= r_skid_entry;
-    end else if (r_free) begin
+    end else if (r_free && push_valid) begin
       s_axi_rdata <= push_data;
       s_axi_rid <= push_id;
-      s_axi_rresp <= push_resp;
-      s_axi_rlast <= push_last;
       r_entry_q <= push_entry;
     end
     if (!r_free && push_valid) begin

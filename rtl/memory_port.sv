@@ -117,12 +117,20 @@ module memory_port (
   end
 
   always_ff @(posedge clk) begin
-    if (request_free && request_skid_valid) begin
+    if (!core_rst_n) begin
+      mem_req_write <= 1'b0;
+    end else if (request_free && request_skid_valid) begin
       mem_req_write <= request_skid_write;
+    end else if (request_free && take) begin
+      mem_req_write <= mcmd_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (request_free && request_skid_valid) begin
       mem_req_addr <= request_skid_line;
       mem_req_tag <= request_skid_tag;
     end else if (request_free && take) begin
-      mem_req_write <= mcmd_write;
       mem_req_addr <= mcmd_line;
       mem_req_tag <= mcmd_tag;
     end
