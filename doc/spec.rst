@@ -37,7 +37,7 @@ The block has one sizing parameter and one fixed length, listed below.
 =================  ========  ===========================================
 name               value     meaning
 =================  ========  ===========================================
-TRACKER_ENTRIES    48        tracker entries, 32 to 48; the last entry
+TRACKER_ENTRIES    32        tracker entries, 32 to 48; the last entry
                              is reserved for evictions
 DRAIN_CYCLES       1024      length of the response drain after a core
                              reset (section 4.1)

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module conflict_tracker #(
-  parameter int TRACKER_ENTRIES = 48
+  parameter int TRACKER_ENTRIES = 32
 ) (
   input  logic          clk,
   input  logic          core_rst_n,

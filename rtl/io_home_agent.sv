@@ -3,7 +3,7 @@
 // ============================================================================
 
 module io_home_agent #(
-  parameter int TRACKER_ENTRIES = 48
+  parameter int TRACKER_ENTRIES = 32
 ) (
   // clocks and resets
   input  logic          clk,

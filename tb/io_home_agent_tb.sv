@@ -1,0 +1,1562 @@
+// ============================================================================
+// io_home_agent_tb.sv           self-checking system testbench of the agent
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module io_home_agent_tb;
+
+  import io_home_agent_ref::*;
+  import agent_bench_pkg::*;
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  real  period_ns = 1.176;
+  logic clk       = 1'b0;
+  logic pclk      = 1'b0;
+  logic rst_n     = 1'b0;
+  logic presetn   = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // The register clock starts off a multiple of the core period.
+  initial begin
+    #3.37;
+    forever #5.0 pclk = ~pclk;
+  end
+
+  always @(negedge clk) cycle++;
+
+  // ==========================================================================
+  // Design
+  // ==========================================================================
+
+  logic          scan_en   = 1'b0;
+  logic          test_mode = 1'b0;
+  logic [15:0]   scan_in   = 16'h0;
+  logic [15:0]   scan_out;
+
+  logic [7:0]    s_axi_awid;
+  logic [45:0]   s_axi_awaddr;
+  logic [7:0]    s_axi_awlen;
+  logic [2:0]    s_axi_awsize;
+  logic [1:0]    s_axi_awburst;
+  logic          s_axi_awlock;
+  logic [3:0]    s_axi_awcache;
+  logic [2:0]    s_axi_awprot;
+  logic [3:0]    s_axi_awqos;
+  logic [3:0]    s_axi_awregion;
+  logic          s_axi_awvalid;
+  logic          s_axi_awready;
+  logic [255:0]  s_axi_wdata;
+  logic [31:0]   s_axi_wstrb;
+  logic          s_axi_wlast;
+  logic          s_axi_wvalid;
+  logic          s_axi_wready;
+  logic [7:0]    s_axi_bid;
+  logic [1:0]    s_axi_bresp;
+  logic          s_axi_bvalid;
+  logic          s_axi_bready;
+  logic [7:0]    s_axi_arid;
+  logic [45:0]   s_axi_araddr;
+  logic [7:0]    s_axi_arlen;
+  logic [2:0]    s_axi_arsize;
+  logic [1:0]    s_axi_arburst;
+  logic          s_axi_arlock;
+  logic [3:0]    s_axi_arcache;
+  logic [2:0]    s_axi_arprot;
+  logic [3:0]    s_axi_arqos;
+  logic [3:0]    s_axi_arregion;
+  logic          s_axi_arvalid;
+  logic          s_axi_arready;
+  logic [7:0]    s_axi_rid;
+  logic [255:0]  s_axi_rdata;
+  logic [1:0]    s_axi_rresp;
+  logic          s_axi_rlast;
+  logic          s_axi_rvalid;
+  logic          s_axi_rready;
+
+  logic [71:0]   coh_req_rx_flit;
+  logic          coh_req_rx_valid;
+  logic          coh_req_rx_credit;
+  logic [71:0]   coh_req_tx_flit;
+  logic          coh_req_tx_valid;
+  logic          coh_req_tx_credit;
+  logic [63:0]   coh_snp_rx_flit;
+  logic          coh_snp_rx_valid;
+  logic          coh_snp_rx_credit;
+  logic [63:0]   coh_snp_tx_flit;
+  logic          coh_snp_tx_valid;
+  logic          coh_snp_tx_credit;
+  logic [31:0]   coh_rsp_rx_flit;
+  logic          coh_rsp_rx_valid;
+  logic          coh_rsp_rx_credit;
+  logic [31:0]   coh_rsp_tx_flit;
+  logic          coh_rsp_tx_valid;
+  logic          coh_rsp_tx_credit;
+  logic [271:0]  coh_dat_rx_flit;
+  logic          coh_dat_rx_valid;
+  logic          coh_dat_rx_credit;
+  logic [271:0]  coh_dat_tx_flit;
+  logic          coh_dat_tx_valid;
+  logic          coh_dat_tx_credit;
+
+  logic          mem_req_valid;
+  logic          mem_req_ready;
+  logic          mem_req_write;
+  logic [39:0]   mem_req_addr;
+  logic [6:0]    mem_req_tag;
+  logic          mem_wdata_valid;
+  logic          mem_wdata_ready;
+  logic [255:0]  mem_wdata_data;
+  logic [31:0]   mem_wdata_strb;
+  logic          mem_wdata_last;
+  logic          mem_rdata_valid;
+  logic          mem_rdata_ready;
+  logic [255:0]  mem_rdata_data;
+  logic [6:0]    mem_rdata_tag;
+  logic          mem_rdata_last;
+  logic          mem_rdata_error;
+
+  logic          apb_psel;
+  logic          apb_penable;
+  logic          apb_pwrite;
+  logic [11:0]   apb_paddr;
+  logic [31:0]   apb_pwdata;
+  logic [3:0]    apb_pstrb;
+  logic [31:0]   apb_prdata;
+  logic          apb_pready;
+  logic          apb_pslverr;
+
+  io_home_agent dut (.*);
+
+  // ==========================================================================
+  // Partners
+  // ==========================================================================
+
+  axi_master axi (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .awid     (s_axi_awid),
+    .awaddr   (s_axi_awaddr),
+    .awlen    (s_axi_awlen),
+    .awsize   (s_axi_awsize),
+    .awburst  (s_axi_awburst),
+    .awlock   (s_axi_awlock),
+    .awcache  (s_axi_awcache),
+    .awprot   (s_axi_awprot),
+    .awqos    (s_axi_awqos),
+    .awregion (s_axi_awregion),
+    .awvalid  (s_axi_awvalid),
+    .awready  (s_axi_awready),
+    .wdata    (s_axi_wdata),
+    .wstrb    (s_axi_wstrb),
+    .wlast    (s_axi_wlast),
+    .wvalid   (s_axi_wvalid),
+    .wready   (s_axi_wready),
+    .bid      (s_axi_bid),
+    .bresp    (s_axi_bresp),
+    .bvalid   (s_axi_bvalid),
+    .bready   (s_axi_bready),
+    .arid     (s_axi_arid),
+    .araddr   (s_axi_araddr),
+    .arlen    (s_axi_arlen),
+    .arsize   (s_axi_arsize),
+    .arburst  (s_axi_arburst),
+    .arlock   (s_axi_arlock),
+    .arcache  (s_axi_arcache),
+    .arprot   (s_axi_arprot),
+    .arqos    (s_axi_arqos),
+    .arregion (s_axi_arregion),
+    .arvalid  (s_axi_arvalid),
+    .arready  (s_axi_arready),
+    .rid      (s_axi_rid),
+    .rdata    (s_axi_rdata),
+    .rresp    (s_axi_rresp),
+    .rlast    (s_axi_rlast),
+    .rvalid   (s_axi_rvalid),
+    .rready   (s_axi_rready)
+  );
+
+  memory_model memory_controller (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .mem_req_valid   (mem_req_valid),
+    .mem_req_ready   (mem_req_ready),
+    .mem_req_write   (mem_req_write),
+    .mem_req_addr    (mem_req_addr),
+    .mem_req_tag     (mem_req_tag),
+    .mem_wdata_valid (mem_wdata_valid),
+    .mem_wdata_ready (mem_wdata_ready),
+    .mem_wdata_data  (mem_wdata_data),
+    .mem_wdata_strb  (mem_wdata_strb),
+    .mem_wdata_last  (mem_wdata_last),
+    .mem_rdata_valid (mem_rdata_valid),
+    .mem_rdata_ready (mem_rdata_ready),
+    .mem_rdata_data  (mem_rdata_data),
+    .mem_rdata_tag   (mem_rdata_tag),
+    .mem_rdata_last  (mem_rdata_last),
+    .mem_rdata_error (mem_rdata_error)
+  );
+
+  mesh_stop mesh (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .coh_req_rx_flit   (coh_req_rx_flit),
+    .coh_req_rx_valid  (coh_req_rx_valid),
+    .coh_req_rx_credit (coh_req_rx_credit),
+    .coh_req_tx_flit   (coh_req_tx_flit),
+    .coh_req_tx_valid  (coh_req_tx_valid),
+    .coh_req_tx_credit (coh_req_tx_credit),
+    .coh_snp_rx_flit   (coh_snp_rx_flit),
+    .coh_snp_rx_valid  (coh_snp_rx_valid),
+    .coh_snp_rx_credit (coh_snp_rx_credit),
+    .coh_snp_tx_flit   (coh_snp_tx_flit),
+    .coh_snp_tx_valid  (coh_snp_tx_valid),
+    .coh_snp_tx_credit (coh_snp_tx_credit),
+    .coh_rsp_rx_flit   (coh_rsp_rx_flit),
+    .coh_rsp_rx_valid  (coh_rsp_rx_valid),
+    .coh_rsp_rx_credit (coh_rsp_rx_credit),
+    .coh_rsp_tx_flit   (coh_rsp_tx_flit),
+    .coh_rsp_tx_valid  (coh_rsp_tx_valid),
+    .coh_rsp_tx_credit (coh_rsp_tx_credit),
+    .coh_dat_rx_flit   (coh_dat_rx_flit),
+    .coh_dat_rx_valid  (coh_dat_rx_valid),
+    .coh_dat_rx_credit (coh_dat_rx_credit),
+    .coh_dat_tx_flit   (coh_dat_tx_flit),
+    .coh_dat_tx_valid  (coh_dat_tx_valid),
+    .coh_dat_tx_credit (coh_dat_tx_credit)
+  );
+
+  apb_master apb (
+    .pclk    (pclk),
+    .presetn (presetn),
+    .psel    (apb_psel),
+    .penable (apb_penable),
+    .pwrite  (apb_pwrite),
+    .paddr   (apb_paddr),
+    .pwdata  (apb_pwdata),
+    .pstrb   (apb_pstrb),
+    .prdata  (apb_prdata),
+    .pready  (apb_pready),
+    .pslverr (apb_pslverr)
+  );
+
+  scoreboard port_checks (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .pclk              (pclk),
+    .presetn           (presetn),
+    .s_axi_awready     (s_axi_awready),
+    .s_axi_wready      (s_axi_wready),
+    .s_axi_arready     (s_axi_arready),
+    .s_axi_bvalid      (s_axi_bvalid),
+    .s_axi_rvalid      (s_axi_rvalid),
+    .mem_req_valid     (mem_req_valid),
+    .mem_wdata_valid   (mem_wdata_valid),
+    .mem_rdata_ready   (mem_rdata_ready),
+    .coh_req_rx_credit (coh_req_rx_credit),
+    .coh_rsp_rx_credit (coh_rsp_rx_credit),
+    .coh_dat_rx_credit (coh_dat_rx_credit),
+    .coh_snp_tx_valid  (coh_snp_tx_valid),
+    .coh_rsp_tx_valid  (coh_rsp_tx_valid),
+    .apb_pready        (apb_pready)
+  );
+
+  // ==========================================================================
+  // Watchdog
+  // ==========================================================================
+
+  longint watchdog_cycles = 200000;
+
+  always @(negedge clk) begin
+    if (cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog: the run did not finish within %0d cycles: %s", watchdog_cycles, traffic_status()));
+      $finish;
+    end
+  end
+
+  // ==========================================================================
+  // Request builders
+  // ==========================================================================
+
+  function automatic axi_request_t request(bit write, logic [7:0] id, logic [45:0] address, logic [7:0] len,
+                                           logic [2:0] size, logic [1:0] burst);
+    axi_request_t r;
+    r.write   = write;
+    r.id      = id;
+    r.address = address;
+    r.len     = len;
+    r.size    = size;
+    r.burst   = burst;
+    r.lock    = 1'b0;
+    r.data    = random_line();
+    r.strobe  = '1;
+    if (len == 0 && size < 5) r.strobe[0] = beat_bytes(size, address) & $urandom;
+    return r;
+  endfunction
+
+  function automatic axi_request_t full_write(logic [7:0] id, line_t line);
+    return request(1, id, line_address(line), 8'd1, 3'd5, BURST_INCR);
+  endfunction
+
+  function automatic axi_request_t partial_write(logic [7:0] id, line_t line);
+    axi_request_t r;
+    r = full_write(id, line);
+    r.strobe[0] = $urandom;
+    r.strobe[1] = $urandom & 32'h0FF0_FFFF;
+    return r;
+  endfunction
+
+  function automatic axi_request_t line_read(logic [7:0] id, line_t line);
+    return request(0, id, line_address(line), 8'd1, 3'd5, BURST_INCR);
+  endfunction
+
+  // any supported shape, narrow ones included
+  function automatic axi_request_t random_shape(bit write, logic [7:0] id, line_t line);
+    logic [45:0] address;
+    logic [2:0]  size;
+    case ($urandom % 5)
+      0, 1: return write && chance(40) ? partial_write(id, line) : request(write, id, line_address(line), 8'd1, 3'd5, BURST_INCR);
+      2: begin
+        address = line_address(line) | 46'h20;
+        return request(write, id, address, 8'd1, 3'd5, BURST_WRAP);
+      end
+      default: begin
+        size    = $urandom % 6;
+        address = line_address(line) | (($urandom % 64) & ~((1 << size) - 1));
+        return request(write, id, address, 8'd0, size, chance(50) ? BURST_INCR : BURST_WRAP);
+      end
+    endcase
+  endfunction
+
+  // shapes that must end in SLVERR
+  function automatic axi_request_t unsupported_shape(bit write, logic [7:0] id, line_t line, int kind);
+    axi_request_t r;
+    r = request(write, id, line_address(line), 8'd1, 3'd5, BURST_INCR);
+    case (kind % 9)
+      0: r.len     = 8'd2;
+      1: r.size    = 3'd4;
+      2: r.burst   = BURST_FIXED;
+      3: begin
+        r.burst = 2'd3;
+        r.len   = 8'd0;
+      end
+      4: r.lock    = 1'b1;
+      5: r.address = line_address(line) | 46'h20;
+      6: begin
+        r.burst   = BURST_WRAP;
+        r.address = line_address(line) | 46'h10;
+      end
+      7: begin
+        r.len  = 8'd0;
+        r.size = 3'd6;
+      end
+      default: begin
+        r.len  = 8'd7;
+        r.size = 3'd2;
+      end
+    endcase
+    return r;
+  endfunction
+
+  task automatic send(axi_request_t r);
+    if (r.write) write_requests.push_back(r);
+    else read_requests.push_back(r);
+  endtask
+
+  task automatic update(logic [3:0] opcode, int socket, line_t line);
+    update_t u;
+    u.opcode = opcode;
+    u.socket = socket;
+    u.line   = line;
+    update_requests.push_back(u);
+  endtask
+
+  function automatic int other_socket(int socket);
+    return (socket + 1 + $urandom % (SOCKETS - 1)) % SOCKETS;
+  endfunction
+
+  // ==========================================================================
+  // Waiting
+  // ==========================================================================
+
+  task automatic run_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  function automatic bit idle();
+    return axi_outstanding == 0 && write_requests.size() == 0 && read_requests.size() == 0 &&
+           update_requests.size() == 0 && updates_pending == 0 && memory_busy == 0 && mesh_busy == 0;
+  endfunction
+
+  task automatic wait_idle(int limit = 40000);
+    int quiet;
+    quiet = 0;
+    for (int i = 0; i < limit; i++) begin
+      @(posedge clk);
+      if (idle()) quiet++;
+      else quiet = 0;
+      if (quiet >= 16) return;
+    end
+    fail($sformatf("traffic still outstanding after %0d cycles: %s", limit, traffic_status()));
+  endtask
+
+  function automatic string traffic_status();
+    return $sformatf("AXI %0d outstanding (%0d writes and %0d reads sent, %0d and %0d answered), updates %0d sent and %0d queued, memory %0d, links %0d, rx credits held %0d %0d %0d, tx credits given %0d %0d",
+                     axi_outstanding, writes_sent, reads_sent, writes_answered, reads_answered,
+                     updates_pending, update_requests.size(), memory_busy, mesh_busy,
+                     rx_credits_req, rx_credits_rsp, rx_credits_dat, tx_credits_snp, tx_credits_rsp);
+  endfunction
+
+  task automatic wait_axi_below(int count);
+    for (int i = 0; i < 20000; i++) begin
+      if (axi_outstanding <= count && update_requests.size() <= 16) return;
+      @(posedge clk);
+    end
+    fail($sformatf("no progress for 20000 cycles: %s", traffic_status()));
+    $finish;
+  endtask
+
+  task automatic wait_open(int limit = 8000);
+    for (int i = 0; i < limit; i++) begin
+      @(posedge clk);
+      if (ports_open) return;
+    end
+    fail($sformatf("ports still closed %0d cycles after the core reset", limit));
+  endtask
+
+  // ==========================================================================
+  // Register access
+  // ==========================================================================
+
+  task automatic apb_transfer(bit write, logic [11:0] address, logic [31:0] data, logic [3:0] strobe,
+                              output apb_access_t result);
+    apb_access_t access;
+    logic [31:0] mask;
+    access.write     = write;
+    access.address   = address;
+    access.data      = data;
+    access.strobe    = strobe;
+    access.read_data = '0;
+    access.error     = 0;
+    access.aborted   = 0;
+    apb_requests.push_back(access);
+    while (apb_results.size() == 0) @(posedge clk);
+    result = apb_results.pop_front();
+    mask = register_write_mask(address);
+    if (write && !result.aborted && !result.error && address == REG_RX_CREDITS)
+      for (int b = 0; b < 4; b++)
+        if (strobe[b]) configured_rx_credits[b * 8 +: 8] = data[b * 8 +: 8] & mask[b * 8 +: 8];
+  endtask
+
+  task automatic apb_write(logic [11:0] address, logic [31:0] data);
+    apb_access_t result;
+    apb_transfer(1, address, data, 4'hF, result);
+    if (result.error) fail($sformatf("APB write of %h to %h answered with pslverr", data, address));
+  endtask
+
+  task automatic apb_read(logic [11:0] address, output logic [31:0] data);
+    apb_access_t result;
+    apb_transfer(0, address, 32'h0, 4'h0, result);
+    if (result.error) fail($sformatf("APB read of %h answered with pslverr", address));
+    data = result.read_data;
+  endtask
+
+  task automatic apb_expect(logic [11:0] address, logic [31:0] expected, logic [31:0] mask);
+    logic [31:0] data;
+    apb_read(address, data);
+    if ((data & mask) != (expected & mask))
+      fail($sformatf("register %h reads %h, expected %h under mask %h", address, data, expected, mask));
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  // The partners drop their transfer state with rst_n. Sockets have
+  // dropped the lines of this slice, and the memory contents define every
+  // line from here on.
+  task automatic assert_core_reset();
+    @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    write_requests.delete();
+    read_requests.delete();
+    update_requests.delete();
+    copies.delete();
+    core_reset();
+    foreach (memory[line]) new_version(line, memory[line], cycle);
+  endtask
+
+  // A field of zero or above the buffer size stands for the buffer size.
+  function automatic int credit_limit(logic [3:0] field, int buffer);
+    if (field == 0 || field > buffer) return buffer;
+    return field;
+  endfunction
+
+  task automatic release_core_reset();
+    rx_credit_limit_req = credit_limit(configured_rx_credits[3:0], REQ_RX_BUFFER);
+    rx_credit_limit_dat = credit_limit(configured_rx_credits[11:8], DAT_RX_BUFFER);
+    rx_credit_limit_rsp = credit_limit(configured_rx_credits[19:16], RSP_RX_BUFFER);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic core_reset_pulse(real length_ns);
+    assert_core_reset();
+    #(length_ns);
+    release_core_reset();
+  endtask
+
+  task automatic apb_reset_pulse(real length_ns);
+    @(posedge pclk);
+    #1.3;
+    presetn = 1'b0;
+    #(length_ns);
+    presetn = 1'b1;
+  endtask
+
+  task automatic both_resets(real core_ns, real apb_ns);
+    configured_rx_credits = RX_CREDITS_RESET;
+    assert_core_reset();
+    presetn = 1'b0;
+    fork
+      begin
+        #(core_ns);
+        release_core_reset();
+      end
+      begin
+        #(apb_ns);
+        presetn = 1'b1;
+      end
+    join
+  endtask
+
+  task automatic power_on();
+    rst_n   = 1'b0;
+    presetn = 1'b0;
+    run_cycles(8);
+    reset_acted = 1;
+    run_cycles(52);
+    configured_rx_credits = RX_CREDITS_RESET;
+    presetn = 1'b1;
+    release_core_reset();
+    wait_open();
+  endtask
+
+  // ==========================================================================
+  // End of test
+  // ==========================================================================
+
+  task automatic final_checks();
+    wait_idle();
+    if (writes_outstanding() != 0)
+      fail($sformatf("%0d supported writes never reached memory", writes_outstanding()));
+
+    // every line agrees with its coherent value
+    foreach (history[line]) begin
+      line_data_t value;
+      int         owner;
+      value = coherent_value(line);
+      owner = owner_of(line);
+      if (copy_of(owner, line).dirty) begin
+        if (copy_of(owner, line).data != value)
+          fail($sformatf("owner %0d of line %h holds a value the line does not have", owner, line));
+      end
+      else if (memory_line(line) != value) begin
+        fail($sformatf("memory line %h differs from its coherent value", line));
+      end
+    end
+    foreach (copies[key]) begin
+      if (copies[key].data != coherent_value(key[39:0]))
+        fail($sformatf("socket %0d holds a stale copy of line %h", key[42:40], key[39:0]));
+    end
+
+    // every receive credit came back
+    if (ports_open) begin
+      if (rx_credits_req != rx_credit_limit_req)
+        fail($sformatf("coh_req rx credits held %0d, expected all %0d back", rx_credits_req, rx_credit_limit_req));
+      if (rx_credits_rsp != rx_credit_limit_rsp)
+        fail($sformatf("coh_rsp rx credits held %0d, expected all %0d back", rx_credits_rsp, rx_credit_limit_rsp));
+      if (rx_credits_dat != rx_credit_limit_dat)
+        fail($sformatf("coh_dat rx credits held %0d, expected all %0d back", rx_credits_dat, rx_credit_limit_dat));
+    end
+  endtask
+
+  task automatic finish_run();
+    final_checks();
+    $display("run %s: %0d writes, %0d reads, %0d of %0d updates (%0d illegal, not sent), %0d snoops, %0d cycles, ports last opened %0d cycles after release",
+             test_name, writes_answered, reads_answered, updates_done, updates_sent, updates_dropped, snoops_received,
+             cycle, ports_open_cycle - core_release_cycle);
+    if (failures == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d failures", failures);
+    $finish;
+  endtask
+
+  // ==========================================================================
+  // Random traffic
+  // ==========================================================================
+
+  line_t pool [$];
+
+  task automatic fill_pool(int sets, int lines_per_set, logic [29:0] tag_base, logic [7:0] set_base);
+    pool.delete();
+    for (int s = 0; s < sets; s++)
+      for (int l = 0; l < lines_per_set; l++)
+        pool.push_back(make_line(tag_base + l, set_base + s));
+  endtask
+
+  task automatic random_operation(int unsupported_percent);
+    line_t line;
+    int    choice;
+    line   = pool[$urandom % pool.size()];
+    choice = $urandom % 100;
+    if (choice < 30) begin
+      if (chance(unsupported_percent)) send(unsupported_shape(1, $urandom % 16, line, $urandom));
+      else send(random_shape(1, $urandom % 16, line));
+    end
+    else if (choice < 62) begin
+      if (chance(unsupported_percent)) send(unsupported_shape(0, $urandom % 16, line, $urandom));
+      else send(random_shape(0, $urandom % 16, line));
+    end
+    else if (choice < 78) update(UPDATE_ADD_SHARER, $urandom % SOCKETS, line);
+    else if (choice < 86) update(UPDATE_SET_OWNER, $urandom % SOCKETS, line);
+    else if (choice < 93) update(UPDATE_REMOVE_SHARER, $urandom % SOCKETS, line);
+    else if (choice < 98) owner_store(line);
+    else silent_drop($urandom % SOCKETS, line);
+  endtask
+
+  task automatic random_traffic(int operations, int unsupported_percent, int limit);
+    for (int n = 0; n < operations; n++) begin
+      random_operation(unsupported_percent);
+      if (chance(30)) run_cycles($urandom % 6);
+      wait_axi_below(limit);
+    end
+  endtask
+
+  task automatic randomize_partners();
+    b_ready_percent         = between(40, 100);
+    r_ready_percent         = between(40, 100);
+    mem_req_ready_percent   = between(40, 100);
+    mem_wdata_ready_percent = between(40, 100);
+    mem_rdata_gap_percent   = between(0, 40);
+    w_gap_percent           = between(0, 30);
+    w_early_percent         = between(0, 40);
+    aw_gap_percent          = between(0, 30);
+    ar_gap_percent          = between(0, 30);
+    mesh_free_percent       = between(40, 100);
+    mem_read_latency_min    = between(6, 20);
+    mem_read_latency_max    = mem_read_latency_min + between(0, 60);
+    socket_delay_min        = between(4, 30);
+    socket_delay_max        = socket_delay_min + between(0, 80);
+    grant_delay_min         = between(2, 20);
+    grant_delay_max         = grant_delay_min + between(0, 40);
+  endtask
+
+  task automatic quiet_partners();
+    b_ready_percent         = 100;
+    r_ready_percent         = 100;
+    mem_req_ready_percent   = 100;
+    mem_wdata_ready_percent = 100;
+    mem_rdata_gap_percent   = 0;
+    w_gap_percent           = 0;
+    w_early_percent         = 0;
+    aw_gap_percent          = 0;
+    ar_gap_percent          = 0;
+    mesh_free_percent       = 100;
+  endtask
+
+  // ==========================================================================
+  // Run workload
+  // ==========================================================================
+
+  task automatic run_workload();
+    int     latency;
+    int     latency_worst;
+    real    interval;
+    line_t  line;
+
+    power_on();
+
+    // unloaded write latency
+    latency_worst = 0;
+    for (int i = 0; i < 4; i++) begin
+      send(full_write(8'h01, make_line(30'h1000 + i, 8'h10 + i)));
+      wait_idle();
+      latency = write_request_cycle - aw_handshake_cycle;
+      if (latency > latency_worst) latency_worst = latency;
+    end
+    $display("FIGURE write_latency_cycles %0d", latency_worst);
+
+    // sustained stream on one AWID
+    write_accept_cycles.delete();
+    record_write_accepts = 1;
+    for (int i = 0; i < 600; i++) send(full_write(8'h03, make_line(30'h2000 + i / 256, i % 256)));
+    wait_idle();
+    record_write_accepts = 0;
+    if (write_accept_cycles.size() < 600) begin
+      fail($sformatf("only %0d of 600 stream writes reached memory", write_accept_cycles.size()));
+      interval = 0.0;
+    end
+    else begin
+      interval = real'(write_accept_cycles[499] - write_accept_cycles[100]) / 399.0;
+    end
+    $display("FIGURE write_interval_cycles %0.3f", interval);
+
+    // reads and mixed traffic over the streamed lines
+    b_ready_percent = 90;
+    r_ready_percent = 90;
+    for (int i = 0; i < 1600; i++) begin
+      line = make_line(30'h2000 + (i * 7 % 600) / 256, (i * 7 % 600) % 256);
+      if (i % 5 == 4) send(random_shape(1, i % 8, line));
+      else send(line_read(8'h10 + i % 8, line));
+      if (i % 40 == 0) update(UPDATE_ADD_SHARER, i % SOCKETS, line);
+      wait_axi_below(32);
+    end
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Run shared
+  // ==========================================================================
+
+  task automatic run_shared();
+    real   interval;
+    real   round_trip;
+    line_t line;
+    int    first;
+    int    second;
+    int    earlier;
+
+    power_on();
+
+    // two sharers on one line of every set
+    for (int set = 0; set < SETS; set++) begin
+      first  = $urandom % SOCKETS;
+      second = other_socket(first);
+      update(UPDATE_ADD_SHARER, first, make_line(30'h300, set));
+      update(UPDATE_ADD_SHARER, second, make_line(30'h300, set));
+    end
+    wait_idle();
+
+    // the snoop round trip is the socket delay plus the cycle into the agent
+    socket_delay_min = 239;
+    socket_delay_max = 239;
+    write_accept_cycles.delete();
+    record_write_accepts = 1;
+    record_round_trips   = 1;
+    for (int set = 0; set < SETS; set++) send(full_write(8'h07, make_line(30'h300, set)));
+    wait_idle();
+    record_write_accepts = 0;
+    record_round_trips   = 0;
+    if (write_accept_cycles.size() < SETS) begin
+      fail($sformatf("only %0d of %0d shared writes reached memory", write_accept_cycles.size(), SETS));
+      interval = 0.0;
+    end
+    else begin
+      interval = real'(write_accept_cycles[240] - write_accept_cycles[60]) / 180.0;
+    end
+    round_trip = round_trips > 0 ? real'(round_trip_sum) / real'(round_trips) : 0.0;
+    $display("FIGURE shared_write_interval_cycles %0.3f", interval);
+    $display("FIGURE tracker_entries %0d", TRACKER_ENTRIES);
+    $display("FIGURE invalidation_round_trip_cycles %0.1f", round_trip);
+
+    // a write with sharers, and an update that parks behind it
+    socket_delay_min = 60;
+    socket_delay_max = 100;
+    for (int k = 0; k < 4; k++) begin
+      line = make_line(30'h310 + k, 8'h20 + k);
+      update(UPDATE_ADD_SHARER, 1, line);
+      update(UPDATE_ADD_SHARER, 2, line);
+      wait_idle();
+      earlier = writes_sent;
+      send(full_write(8'h08, line));
+      while (writes_sent == earlier) @(posedge clk);
+      run_cycles(8 + k * 4);
+      update(UPDATE_ADD_SHARER, 3, line);
+      wait_idle();
+      if (!holds(3, line)) fail($sformatf("socket 3 lost line %h without a snoop", line));
+      send(partial_write(8'h09, line));
+      wait_idle();
+      if (holds(3, line)) fail($sformatf("write to line %h left socket 3 with its copy", line));
+    end
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Run owner
+  // ==========================================================================
+
+  task automatic run_owner();
+    line_t lines [32];
+    int    owner;
+
+    power_on();
+    socket_delay_min = 8;
+    socket_delay_max = 40;
+
+    for (int i = 0; i < 32; i++) begin
+      lines[i] = make_line(30'h400 + i, (i * 7) % 256);
+      update(UPDATE_SET_OWNER, i % SOCKETS, lines[i]);
+    end
+    wait_idle();
+    for (int i = 0; i < 32; i++) begin
+      if (i % 2 == 0) owner_store(lines[i]);
+      if (i % 4 == 1) silent_drop(i % SOCKETS, lines[i]);
+    end
+
+    // reads answered by the owner, or by memory after RspI
+    for (int i = 0; i < 32; i++) send(line_read(i % 4, lines[i]));
+    for (int i = 0; i < 32; i += 3) send(random_shape(0, 8'h04, lines[i]));
+    wait_idle();
+
+    // partial writes over dirty owners, full writes that drop owner data
+    for (int i = 0; i < 32; i += 2) begin
+      owner_store(lines[i]);
+      if (i % 4 == 0) send(partial_write(8'h05, lines[i]));
+      else send(full_write(8'h06, lines[i]));
+    end
+    wait_idle();
+    for (int i = 0; i < 32; i++) send(line_read(8'h07, lines[i]));
+    wait_idle();
+
+    // owners again, with reads and writes of several IDs in flight
+    for (int round = 0; round < 3; round++) begin
+      for (int i = 0; i < 32; i++) update(UPDATE_SET_OWNER, $urandom % SOCKETS, lines[i]);
+      wait_idle();
+      for (int i = 0; i < 32; i++) begin
+        if (chance(70)) owner_store(lines[i]);
+        send(random_shape(chance(50), $urandom % 4, lines[i]));
+        send(line_read($urandom % 4, lines[i]));
+      end
+      wait_idle();
+    end
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Run storm
+  // ==========================================================================
+
+  task automatic run_storm();
+    line_t line;
+
+    power_on();
+    socket_delay_min = 20;
+    socket_delay_max = 60;
+
+    // same-line storms behind a held line
+    for (int k = 0; k < 6; k++) begin
+      line = make_line(30'h500 + k, 8'h30 + k);
+      update(UPDATE_ADD_SHARER, 1, line);
+      update(UPDATE_ADD_SHARER, 2, line);
+    end
+    wait_idle();
+    for (int k = 0; k < 6; k++) begin
+      line = make_line(30'h500 + k, 8'h30 + k);
+      send(full_write(8'h01, line));
+      send(line_read(8'h02, line));
+      send(partial_write(8'h03, line));
+      send(random_shape(0, 8'h04, line));
+      update(UPDATE_ADD_SHARER, 3, line);
+      send(random_shape(1, 8'h05, line));
+      send(line_read(8'h06, line));
+      send(full_write(8'h07, line));
+      send(line_read(8'h08, line));
+    end
+    wait_idle();
+
+    // storms with every request kind on four lines at once
+    fill_pool(1, 4, 30'h510, 8'h38);
+    for (int n = 0; n < 300; n++) begin
+      random_operation(0);
+      wait_axi_below(40);
+    end
+    wait_idle();
+
+    // same AWID: writes run at once, B in order
+    mem_read_latency_min = 10;
+    mem_read_latency_max = 120;
+    for (int i = 0; i < 64; i++) begin
+      line = make_line(30'h520 + i, i * 3);
+      if (i % 8 == 0) begin
+        update(UPDATE_ADD_SHARER, i % SOCKETS, line);
+        wait_idle();
+      end
+    end
+    for (int i = 0; i < 64; i++) send(random_shape(1, 8'h09, make_line(30'h520 + i, i * 3)));
+    wait_idle();
+
+    // same ARID: reads park behind the older read's last beat
+    for (int i = 0; i < 64; i++) send(random_shape(0, 8'h0A, make_line(30'h520 + i, i * 3)));
+    for (int i = 0; i < 64; i++) send(line_read(8'h0B, make_line(30'h530 + i, i * 5)));
+    wait_idle();
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Run sibling
+  // ==========================================================================
+
+  task automatic run_sibling();
+    line_t line;
+    line_t victims [8];
+    line_t fresh;
+    int    earlier;
+
+    power_on();
+    socket_delay_min = 10;
+    socket_delay_max = 40;
+    grant_delay_min  = 4;
+    grant_delay_max  = 40;
+
+    // full sets with reads and writes of the same sets
+    for (int set = 8'h40; set < 8'h44; set++) begin
+      for (int w = 0; w < 10; w++) begin
+        line = make_line(30'h600 + w, set);
+        update(UPDATE_ADD_SHARER, $urandom % SOCKETS, line);
+        update(UPDATE_ADD_SHARER, $urandom % SOCKETS, line);
+        if (w % 3 == 0) send(line_read($urandom % 8, make_line(30'h600 + (w + 5) % 12, set)));
+        if (w % 4 == 1) send(random_shape(1, $urandom % 8, make_line(30'h600 + (w + 7) % 12, set)));
+        if (w % 5 == 2) update(UPDATE_SET_OWNER, $urandom % SOCKETS, make_line(30'h600 + (w + 3) % 12, set));
+      end
+    end
+    wait_idle();
+    fill_pool(4, 12, 30'h600, 8'h40);
+    random_traffic(400, 0, 24);
+    wait_idle();
+
+    // an update waits for an eviction, with a write of its AWID behind it
+    for (int w = 0; w < 8; w++) begin
+      victims[w] = make_line(30'h700 + w, 8'h50);
+      update(UPDATE_ADD_SHARER, 1 + w % 7, victims[w]);
+      slow_lines[victims[w]] = 400;
+    end
+    wait_idle();
+    fresh = make_line(30'h710, 8'h50);
+    slow_lines[fresh] = 100;
+    for (int w = 0; w < 8; w++) send(line_read(8'h10 + w, victims[w]));
+    send(line_read(8'h20, fresh));
+    run_cycles(30);
+    update(UPDATE_ADD_SHARER, 3, fresh);
+    run_cycles(30);
+    send(full_write(8'h05, fresh));
+    run_cycles(10);
+    for (int w = 0; w < 8; w++) send(full_write(8'h05, victims[w]));
+    wait_idle();
+    slow_lines.delete();
+
+    // an update parked behind a write that hits sharers
+    socket_delay_min = 80;
+    socket_delay_max = 80;
+    line = make_line(30'h740, 8'h54);
+    update(UPDATE_ADD_SHARER, 1, line);
+    update(UPDATE_ADD_SHARER, 2, line);
+    wait_idle();
+    send(full_write(8'h06, line));
+    run_cycles(20);
+    update(UPDATE_ADD_SHARER, 3, line);
+    wait_idle();
+    send(partial_write(8'h06, line));
+    wait_idle();
+    if (holds(3, line)) fail($sformatf("socket 3 kept line %h through a write", line));
+
+    // a write right after an UpdAck waits for the grant to land
+    socket_delay_min = 10;
+    socket_delay_max = 20;
+    grant_delay_min  = 150;
+    grant_delay_max  = 150;
+    for (int k = 0; k < 3; k++) begin
+      line = make_line(30'h750 + k, 8'h55);
+      update(UPDATE_ADD_SHARER, 1, line);
+      wait_idle();
+      earlier = updates_done;
+      update(k == 2 ? UPDATE_SET_OWNER : UPDATE_ADD_SHARER, 2, line);
+      while (last_update_ack == 0 || !holds(2, line)) @(posedge clk);
+      send(k == 1 ? line_read(8'h07, line) : full_write(8'h07, line));
+      wait_idle();
+    end
+    grant_delay_min = 4;
+    grant_delay_max = 40;
+
+    // a read parked for its ARID while an eviction takes its line
+    socket_delay_min = 8;
+    socket_delay_max = 8;
+    for (int w = 0; w < 8; w++) begin
+      victims[w] = make_line(30'h760 + w, 8'h56);
+      update(UPDATE_SET_OWNER, w, victims[w]);
+    end
+    wait_idle();
+    for (int w = 0; w < 8; w++) owner_store(victims[w]);
+    socket_delay_min = 400;
+    socket_delay_max = 400;
+    for (int w = 0; w < 8; w++) begin
+      line = make_line(30'h770 + w, 8'h57);
+      slow_lines[line] = 300;
+      send(line_read(8'h30 + w, line));
+    end
+    run_cycles(20);
+    for (int w = 0; w < 8; w++) send(line_read(8'h30 + w, victims[w]));
+    run_cycles(20);
+    update(UPDATE_ADD_SHARER, 1, make_line(30'h768, 8'h56));
+    wait_idle();
+    slow_lines.delete();
+
+    // SetOwner over sharers, and RemoveSharer
+    socket_delay_min = 10;
+    socket_delay_max = 40;
+    for (int k = 0; k < 8; k++) begin
+      line = make_line(30'h780 + k, 8'h58 + k % 2);
+      update(UPDATE_ADD_SHARER, k % SOCKETS, line);
+      update(UPDATE_ADD_SHARER, (k + 3) % SOCKETS, line);
+      update(UPDATE_SET_OWNER, (k + 5) % SOCKETS, line);
+      update(UPDATE_REMOVE_SHARER, (k + 5) % SOCKETS, line);
+      update(UPDATE_ADD_SHARER, (k + 1) % SOCKETS, line);
+      update(UPDATE_REMOVE_SHARER, (k + 1) % SOCKETS, line);
+      send(line_read(8'h40 + k, line));
+    end
+    wait_idle();
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Run ecc
+  // ==========================================================================
+
+  task automatic run_ecc();
+    line_t       line;
+    line_t       owned_line;
+    logic [31:0] value;
+
+    power_on();
+    socket_delay_min = 10;
+    socket_delay_max = 30;
+
+    // correctable error in way 0
+    line = make_line(30'h800, 8'h60);
+    apb_write(REG_ECC_INJECT, (0 << 8) | (5 << 2) | 1);
+    run_cycles(60);
+    update(UPDATE_ADD_SHARER, 1, line);
+    wait_idle();
+    apb_expect(REG_ECC_INJECT, 32'h0, 32'h1);
+    send(line_read(8'h01, line));
+    wait_idle();
+    run_cycles(40);
+    apb_read(REG_ECC_CE_COUNT, value);
+    if (value == 0) fail("ECC_CE_COUNT is zero after a read of a corrupted entry");
+    apb_expect(REG_ECC_CE_LOG, 32'h060, 32'h7FF);
+    apb_expect(REG_ECC_CE_COUNT, 32'h0, 32'hFFFF_FFFF);
+    apb_expect(REG_ECC_UE_COUNT, 32'h0, 32'hFFFF_FFFF);
+    apb_expect(REG_POISON, 32'h0, 32'h1);
+    send(full_write(8'h02, line));
+    wait_idle();
+    if (holds(1, line)) fail("write over a corrected entry did not invalidate its sharer");
+
+    // uncorrectable error under a dirty owner
+    owned_line = make_line(30'h810, 8'h61);
+    apb_write(REG_ECC_INJECT, (0 << 8) | (9 << 2) | 2 | 1);
+    run_cycles(60);
+    update(UPDATE_SET_OWNER, 5, owned_line);
+    wait_idle();
+    owner_store(owned_line);
+    poisoned_set[8'h61] = 1;
+    send(line_read(8'h03, owned_line));
+    wait_idle();
+    run_cycles(40);
+    apb_read(REG_ECC_UE_COUNT, value);
+    if (value == 0) fail("ECC_UE_COUNT is zero after a read of a double error");
+    apb_expect(REG_ECC_UE_LOG, 32'h061, 32'h7FF);
+    apb_expect(REG_POISON, 32'h1, 32'h1);
+
+    // the poisoned set answers every request by broadcast
+    owner_store(owned_line);
+    send(partial_write(8'h04, owned_line));
+    wait_idle();
+    update(UPDATE_ADD_SHARER, 3, make_line(30'h811, 8'h61));
+    update(UPDATE_SET_OWNER, 6, make_line(30'h812, 8'h61));
+    wait_idle();
+    owner_store(make_line(30'h812, 8'h61));
+    send(line_read(8'h05, owned_line));
+    send(line_read(8'h05, make_line(30'h812, 8'h61)));
+    send(partial_write(8'h06, make_line(30'h811, 8'h61)));
+    wait_idle();
+
+    // errors in other ways, while traffic runs in other sets
+    for (int way = 1; way < 4; way++) begin
+      for (int w = 0; w <= way; w++) update(UPDATE_ADD_SHARER, w, make_line(30'h820 + w, 8'h62 + way));
+      wait_idle();
+      for (int w = 0; w <= way; w++) update(UPDATE_REMOVE_SHARER, w, make_line(30'h820 + w, 8'h62 + way));
+      wait_idle();
+      apb_write(REG_ECC_INJECT, (way << 8) | ((way * 11) << 2) | 1);
+      run_cycles(60);
+      for (int w = 0; w <= way; w++) update(UPDATE_ADD_SHARER, 7 - w, make_line(30'h830 + w, 8'h62 + way));
+      wait_idle();
+      send(line_read(8'h07, make_line(30'h830 + way, 8'h62 + way)));
+      wait_idle();
+      run_cycles(40);
+      apb_read(REG_ECC_CE_COUNT, value);
+      if (value == 0) fail($sformatf("no correctable error counted for way %0d", way));
+      apb_expect(REG_ECC_CE_LOG, (way << 8) | (8'h62 + way), 32'h7FF);
+    end
+    apb_expect(REG_STALE_COUNT, 32'h0, 32'hFFFF_FFFF);
+
+    // uncorrectable memory beats come back as SLVERR beats
+    for (int k = 0; k < 4; k++) begin
+      line = make_line(30'h850 + k, 8'h64);
+      error_beats[line] = k % 2;
+      send(line_read(8'h09, line));
+      send(random_shape(0, 8'h0A, line));
+    end
+    wait_idle();
+    error_beats.delete();
+
+    // a core reset clears poison and logs and drops a pending injection
+    apb_write(REG_ECC_INJECT, (2 << 8) | (3 << 2) | 1);
+    run_cycles(60);
+    core_reset_pulse(60.0);
+    wait_open();
+    run_cycles(60);
+    apb_expect(REG_POISON, 32'h0, 32'h1);
+    apb_expect(REG_ECC_UE_LOG, 32'h0, 32'h7FF);
+    apb_expect(REG_ECC_CE_LOG, 32'h0, 32'h7FF);
+    apb_expect(REG_ECC_INJECT, 32'h0, 32'h1);
+    for (int w = 0; w < 3; w++) begin
+      update(UPDATE_ADD_SHARER, w, make_line(30'h840 + w, 8'h61));
+      wait_idle();
+    end
+    send(line_read(8'h08, make_line(30'h842, 8'h61)));
+    send(line_read(8'h08, owned_line));
+    wait_idle();
+    run_cycles(40);
+    apb_expect(REG_ECC_CE_COUNT, 32'h0, 32'hFFFF_FFFF);
+    apb_expect(REG_ECC_UE_COUNT, 32'h0, 32'hFFFF_FFFF);
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Run backpressure
+  // ==========================================================================
+
+  task automatic run_backpressure();
+    power_on();
+    apb_write(REG_RX_CREDITS, 32'h0001_0101);
+    snp_tx_credits = 1;
+    rsp_tx_credits = 1;
+    run_cycles(40);
+    core_reset_pulse(60.0);
+    wait_open();
+    apb_expect(REG_RX_CREDITS, 32'h0001_0101, 32'hFFFF_FFFF);
+
+    b_ready_percent         = 30;
+    r_ready_percent         = 30;
+    mem_req_ready_percent   = 30;
+    mem_wdata_ready_percent = 30;
+    mem_rdata_gap_percent   = 50;
+    w_gap_percent           = 30;
+    w_early_percent         = 30;
+    mesh_free_percent       = 25;
+    socket_delay_min        = 4;
+    socket_delay_max        = 40;
+    fill_pool(6, 10, 30'h900, 8'h70);
+    random_traffic(500, 0, 40);
+    wait_idle();
+
+    // wider credits, still slow consumers
+    apb_write(REG_RX_CREDITS, 32'h0002_0302);
+    snp_tx_credits = 2;
+    rsp_tx_credits = 1;
+    run_cycles(40);
+    core_reset_pulse(60.0);
+    wait_open();
+    fill_pool(3, 10, 30'h940, 8'h90);
+    random_traffic(300, 0, 40);
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Run shapes
+  // ==========================================================================
+
+  task automatic run_shapes();
+    line_t line;
+
+    power_on();
+    for (int k = 0; k < 9; k++) begin
+      line = make_line(30'hA00 + k, 8'hA0 + k);
+      update(UPDATE_ADD_SHARER, k % SOCKETS, line);
+    end
+    wait_idle();
+
+    // unsupported shapes on shared lines, between supported ones of the same IDs
+    for (int k = 0; k < 9; k++) begin
+      line = make_line(30'hA00 + k, 8'hA0 + k);
+      send(line_read(8'h01, line));
+      send(unsupported_shape(1, 8'h02, line, k));
+      send(unsupported_shape(0, 8'h01, line, k));
+      send(line_read(8'h01, line));
+      send(unsupported_shape(0, 8'h03, line, k + 4));
+      send(unsupported_shape(1, 8'h02, line, k + 4));
+    end
+    wait_idle();
+    for (int k = 0; k < 9; k++)
+      if (!holds(k % SOCKETS, make_line(30'hA00 + k, 8'hA0 + k)))
+        fail($sformatf("an unsupported write took line %h from its sharer", make_line(30'hA00 + k, 8'hA0 + k)));
+
+    // every supported narrow shape
+    for (int size = 0; size < 6; size++) begin
+      for (int offset = 0; offset < 64; offset += (1 << size) * 3 + 1) begin
+        logic [45:0] address;
+        line    = make_line(30'hA10 + size, offset);
+        address = line_address(line) | (offset & ~((1 << size) - 1));
+        send(request(1, 8'h04, address, 8'd0, size, BURST_INCR));
+        send(request(0, 8'h05, address, 8'd0, size, BURST_WRAP));
+        send(request(1, 8'h04, address, 8'd0, size, BURST_WRAP));
+        send(request(0, 8'h05, address, 8'd0, size, BURST_INCR));
+      end
+    end
+    for (int k = 0; k < 8; k++) begin
+      line = make_line(30'hA20, k);
+      send(request(1, 8'h06, line_address(line) | 46'h20, 8'd1, 3'd5, BURST_WRAP));
+      send(request(0, 8'h06, line_address(line) | 46'h20, 8'd1, 3'd5, BURST_WRAP));
+      send(unsupported_shape(1, 8'h06, line, k));
+      send(request(0, 8'h06, line_address(line), 8'd1, 3'd5, BURST_WRAP));
+    end
+    wait_idle();
+
+    // long unsupported bursts with backpressure
+    b_ready_percent = 50;
+    r_ready_percent = 50;
+    for (int k = 0; k < 20; k++) begin
+      axi_request_t r;
+      line = make_line(30'hA30 + k, 8'hB0);
+      r = unsupported_shape(chance(50), k % 3, line, 8);
+      r.len = between(2, 15);
+      send(r);
+      send(random_shape(chance(50), k % 3, line));
+    end
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Run core_reset
+  // ==========================================================================
+
+  task automatic run_core_reset();
+    logic [31:0] value;
+    line_t       line;
+
+    power_on();
+    apb_write(REG_RX_CREDITS, 32'h0006_0303);
+    apb_write(REG_CTRL, 32'h3);
+
+    // reset in mid-traffic, with snoops and memory reads outstanding
+    fill_pool(4, 6, 30'hB00, 8'hC0);
+    for (int i = 0; i < pool.size(); i++) update(UPDATE_ADD_SHARER, i % SOCKETS, pool[i]);
+    wait_idle();
+    // every late response still lands inside the drain
+    socket_delay_min     = 200;
+    socket_delay_max     = 1100;
+    mem_read_latency_min = 100;
+    mem_read_latency_max = 300;
+    for (int i = 0; i < pool.size(); i++) begin
+      send(full_write(i % 4, pool[i]));
+      send(line_read(8'h10 + i % 4, make_line(30'hB10 + i, 8'hC8)));
+    end
+    run_cycles(150);
+    assert_core_reset();
+    run_cycles(100);
+    apb_expect(REG_STATUS, 32'h0, 32'h3);
+
+    // requests waiting in the first cycle after release
+    send(full_write(8'h01, pool[0]));
+    send(line_read(8'h02, pool[1]));
+    update(UPDATE_ADD_SHARER, 4, pool[2]);
+    release_core_reset();
+    wait_open();
+    socket_delay_min     = 10;
+    socket_delay_max     = 40;
+    mem_read_latency_min = 12;
+    mem_read_latency_max = 40;
+    wait_idle();
+    apb_expect(REG_RX_CREDITS, 32'h0006_0303, 32'hFFFF_FFFF);
+    apb_expect(REG_CTRL, 32'h3, 32'hFFFF_FFFF);
+
+    // the directory is empty, so none of these may snoop
+    for (int i = 0; i < pool.size(); i++) send(random_shape(1, i % 4, pool[i]));
+    wait_idle();
+    run_cycles(40);
+    apb_expect(REG_STALE_COUNT, 32'h0, 32'hFFFF_FFFF);
+
+    // a response for no live entry and one with a reserved opcode
+    injected_responses.push_back({RESPONSE_INVALID, 3'd2, 7'h25, 18'b0});
+    injected_responses.push_back({4'hF, 3'd1, 7'h03, 18'b0});
+    wait_idle();
+    run_cycles(40);
+    apb_expect(REG_STALE_COUNT, 32'h2, 32'hFFFF_FFFF);
+
+    // two resets in succession with memory reads outstanding
+    mem_read_latency_min = 500;
+    mem_read_latency_max = 700;
+    for (int i = 0; i < 40; i++) send(line_read(i % 8, make_line(30'hB20 + i, 8'hD0 + i % 4)));
+    run_cycles(100);
+    core_reset_pulse(60.0);
+    run_cycles(100);
+    core_reset_pulse(60.0);
+    wait_open();
+    mem_read_latency_min = 12;
+    mem_read_latency_max = 40;
+    for (int i = 0; i < 40; i++) send(line_read(i % 8, make_line(30'hB40 + i, 8'hD0 + i % 4)));
+    wait_idle();
+
+    // a reset between the two beats of a memory write
+    mem_hold_second_beat = 1;
+    send(full_write(8'h03, make_line(30'hB60, 8'hE0)));
+    while (!mem_holding) @(posedge clk);
+    run_cycles(3);
+    assert_core_reset();
+    mem_hold_second_beat = 0;
+    run_cycles(50);
+    release_core_reset();
+    wait_open();
+    for (int i = 0; i < 8; i++) send(full_write(8'h03, make_line(30'hB60 + i, 8'hE0)));
+    for (int i = 0; i < 8; i++) send(line_read(8'h04, make_line(30'hB60 + i, 8'hE0)));
+    wait_idle();
+
+    // a reset between the two beats of an AXI write
+    w_hold_second_beat = 1;
+    send(full_write(8'h05, make_line(30'hB70, 8'hE1)));
+    while (!w_holding) @(posedge clk);
+    run_cycles(3);
+    assert_core_reset();
+    w_hold_second_beat = 0;
+    run_cycles(50);
+    release_core_reset();
+    wait_open();
+    for (int i = 0; i < 8; i++) send(partial_write(8'h05, make_line(30'hB70 + i, 8'hE1)));
+    for (int i = 0; i < 8; i++) send(line_read(8'h06, make_line(30'hB70 + i, 8'hE1)));
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Run apb_reset
+  // ==========================================================================
+
+  task automatic run_apb_reset();
+    apb_access_t result;
+    int          sent;
+
+    power_on();
+    apb_write(REG_RX_CREDITS, 32'h0006_0303);
+    apb_write(REG_CTRL, 32'h3);
+    run_cycles(40);
+
+    // APB reset in mid-traffic, read in the first cycle after it
+    fill_pool(3, 10, 30'hC00, 8'h20);
+    fork
+      random_traffic(300, 0, 24);
+      begin
+        run_cycles(200);
+        @(posedge pclk);
+        #1.3;
+        presetn = 1'b0;
+        repeat (5) @(posedge pclk);
+        apb_transfer(0, REG_RX_CREDITS, 32'h0, 4'h0, result);
+        if (result.read_data != 32'h0006_0303)
+          fail($sformatf("RX_CREDITS reads %h after the APB reset, expected the core copy 00060303", result.read_data));
+      end
+      begin
+        run_cycles(200);
+        @(posedge pclk);
+        #1.3;
+        repeat (6) @(posedge pclk);
+        #2.1;
+        presetn = 1'b1;
+      end
+    join
+    apb_expect(REG_CTRL, 32'h3, 32'hFFFF_FFFF);
+    apb_expect(REG_STATUS, 32'h1, 32'h1);
+    wait_idle();
+
+    // register rules
+    apb_transfer(0, 12'h028, 32'h0, 4'h0, result);
+    if (!result.error) fail("read of unmapped offset 028 answered without pslverr");
+    apb_transfer(1, 12'h100, 32'hFFFF_FFFF, 4'hF, result);
+    if (!result.error) fail("write of unmapped offset 100 answered without pslverr");
+    apb_transfer(1, REG_RX_CREDITS, 32'h0007_0202, 4'h1, result);
+    apb_expect(REG_RX_CREDITS, 32'h0006_0302, 32'hFFFF_FFFF);
+    apb_write(REG_STATUS, 32'h0);
+    apb_expect(REG_STATUS, 32'h1, 32'h1);
+
+    // AXI disabled: AW and AR are not taken
+    apb_write(REG_CTRL, 32'h2);
+    run_cycles(60);
+    sent = writes_sent + reads_sent;
+    send(full_write(8'h01, make_line(30'hC10, 8'h28)));
+    send(line_read(8'h02, make_line(30'hC11, 8'h28)));
+    run_cycles(300);
+    if (writes_sent + reads_sent != sent) fail("AXI request taken with CTRL.axi_enable clear");
+    apb_write(REG_CTRL, 32'h3);
+    wait_idle();
+
+    // sibling updates disabled
+    apb_write(REG_CTRL, 32'h1);
+    run_cycles(60);
+    sent = updates_done;
+    update(UPDATE_ADD_SHARER, 2, make_line(30'hC12, 8'h28));
+    run_cycles(300);
+    if (updates_done != sent) fail("sibling update acknowledged with CTRL.coh_enable clear");
+    apb_write(REG_CTRL, 32'h3);
+    wait_idle();
+
+    // both resets: reset values
+    both_resets(60.0, 60.0);
+    wait_open();
+    for (int offset = 0; offset <= REG_POISON; offset += 4)
+      if (offset != REG_STATUS)
+        apb_expect(offset, register_reset_value(offset), 32'hFFFF_FFFF);
+    fill_pool(2, 6, 30'hC20, 8'h30);
+    random_traffic(100, 0, 24);
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Run reset_min
+  // ==========================================================================
+
+  task automatic check_axi_enable(logic [31:0] control);
+    int sent;
+    sent = writes_sent;
+    send(full_write(8'h0E, make_line(30'hD40 + ($urandom % 64), 8'hF0)));
+    run_cycles(150);
+    if (control[0] && writes_sent == sent) fail($sformatf("CTRL reads %h but AW is not taken", control));
+    if (!control[0] && writes_sent != sent) fail($sformatf("CTRL reads %h but AW was taken", control));
+    if (!control[0]) begin
+      apb_write(REG_CTRL, 32'h3);
+      wait_idle();
+    end
+  endtask
+
+  task automatic run_reset_min();
+    logic [31:0] control;
+    logic [31:0] next;
+
+    power_on();
+    fill_pool(4, 10, 30'hD00, 8'h10);
+    randomize_partners();
+
+    // core reset alone, from random traffic
+    fork
+      random_traffic(150, 5, 24);
+      begin
+        run_cycles(between(100, 300));
+        core_reset_pulse(RESET_MIN_NS);
+      end
+    join
+    wait_open();
+    quiet_partners();
+    wait_idle();
+    randomize_partners();
+
+    // APB reset alone
+    apb_write(REG_RX_CREDITS, 32'h0005_0302);
+    fork
+      random_traffic(150, 5, 24);
+      begin
+        run_cycles(between(100, 300));
+        apb_reset_pulse(RESET_MIN_NS);
+      end
+    join
+    apb_expect(REG_RX_CREDITS, 32'h0005_0302, 32'hFFFF_FFFF);
+    wait_idle();
+
+    // both together
+    random_traffic(100, 5, 24);
+    both_resets(RESET_MIN_NS, RESET_MIN_NS);
+    wait_open();
+    apb_expect(REG_RX_CREDITS, RX_CREDITS_RESET, 32'hFFFF_FFFF);
+    apb_expect(REG_CTRL, CTRL_RESET, 32'hFFFF_FFFF);
+    quiet_partners();
+    random_traffic(100, 0, 24);
+    wait_idle();
+
+    // an APB reset in each cycle of a configuration transfer
+    control = 32'h3;
+    for (int offset = 0; offset < 46; offset++) begin
+      next = control ^ 32'h1;
+      apb_write(REG_CTRL, next);
+      run_cycles(offset);
+      apb_reset_pulse(RESET_MIN_NS);
+      apb_read(REG_CTRL, control);
+      if (control != 32'h3 && control != 32'h2) fail($sformatf("CTRL reads %h after an APB reset", control));
+      check_axi_enable(control);
+      apb_read(REG_CTRL, control);
+    end
+
+    // a core reset in each cycle of a configuration transfer
+    for (int offset = 0; offset < 46; offset++) begin
+      next = control ^ 32'h1;
+      apb_write(REG_CTRL, next);
+      run_cycles(offset);
+      core_reset_pulse(RESET_MIN_NS);
+      wait_open();
+      apb_read(REG_CTRL, control);
+      if (control != next) fail($sformatf("CTRL reads %h after a core reset, written %h", control, next));
+      check_axi_enable(control);
+      apb_read(REG_CTRL, control);
+    end
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Run random
+  // ==========================================================================
+
+  task automatic run_random();
+    power_on();
+    for (int phase = 0; phase < 4; phase++) begin
+      randomize_partners();
+      fill_pool(between(1, 4), between(4, 14), 30'hE00 + phase * 16, $urandom);
+      random_traffic(400, 4, between(8, 48));
+      if (chance(50)) wait_idle();
+    end
+    quiet_partners();
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Test selection
+  // ==========================================================================
+
+  string test_name = "workload";
+  int    seed      = 1;
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    case (test_name)
+      "workload":     begin watchdog_cycles = 60000;  run_workload();     end
+      "shared":       begin watchdog_cycles = 60000;  run_shared();       end
+      "owner":        begin watchdog_cycles = 60000;  run_owner();        end
+      "storm":        begin watchdog_cycles = 80000;  run_storm();        end
+      "sibling":      begin watchdog_cycles = 80000;  run_sibling();      end
+      "ecc":          begin watchdog_cycles = 60000;  run_ecc();          end
+      "backpressure": begin watchdog_cycles = 120000; run_backpressure(); end
+      "shapes":       begin watchdog_cycles = 60000;  run_shapes();       end
+      "core_reset":   begin watchdog_cycles = 80000;  run_core_reset();   end
+      "apb_reset":    begin watchdog_cycles = 60000;  run_apb_reset();    end
+      "reset_min":    begin watchdog_cycles = 200000; run_reset_min();    end
+      "random":       begin watchdog_cycles = 120000; run_random();       end
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        $finish;
+      end
+    endcase
+  end
+
+endmodule
