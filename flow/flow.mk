@@ -1,0 +1,126 @@
+# ============================================================================
+# flow.mk                        physical flow targets
+# ============================================================================
+
+# Stages write into build/io_home_agent. A stage reruns when the content of
+# its inputs changes: every stage has a stamp holding a hash of its inputs
+# and of the stamp before it, and the stamp is rewritten only when that
+# hash changes.
+
+FLOW_HOME       ?= /opt/orfs/flow
+FLOW_CORES      ?= 8
+TRACKER_ENTRIES ?= 32
+FLOW_RTL        ?= $(sort $(wildcard $(CURDIR)/rtl/*.sv))
+
+FLOW_BUILD   ?= build/io_home_agent
+FLOW_STAMPS  := $(FLOW_BUILD)/stamps
+FLOW_OUT     := $(abspath $(FLOW_BUILD))
+PLACED_ODB   := $(FLOW_BUILD)/3_3_place_gp.odb
+
+# Flops map to DFFHQN so that every one has a scan twin. The platform sets
+# this list itself, so it is passed on the command line.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  FLOW_HOME=$(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(FLOW_OUT) \
+  RESULTS_DIR=$(FLOW_OUT) \
+  LOG_DIR=$(FLOW_OUT)/logs \
+  REPORTS_DIR=$(FLOW_OUT)/reports \
+  OBJECTS_DIR=$(FLOW_OUT)/objects \
+  NUM_CORES=$(FLOW_CORES) \
+  TRACKER_ENTRIES=$(TRACKER_ENTRIES) \
+  FLOW_RTL="$(FLOW_RTL)" \
+  DONT_USE_CELLS="$(FLOW_DONT_USE)"
+
+OPENROAD_RUN = openroad -no_init -no_splash -exit -threads $(FLOW_CORES)
+
+# ----------------------------------------------------------------------------
+# Stamps
+# ----------------------------------------------------------------------------
+
+# $(call flow_stamp,FILES,SETTINGS): hash of the files' content and of the
+# settings text, written to the target only when it differs.
+define flow_stamp
+	@mkdir -p $(@D)
+	@{ cat $(1); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "changed: $(@F)"; fi
+endef
+
+FLOW_SETUP = flow/config.mk
+
+YOSYS_INPUTS = $(FLOW_RTL) flow/synth.tcl $(FLOW_SETUP)
+YOSYS_PERIOD = $(shell sed -nE 's/.*-period +([0-9.]+).*/\1/p' constraints/io_home_agent.sdc | head -1)
+
+SYNTH_INPUTS = $(FLOW_STAMPS)/yosys.sha $(FLOW_BUILD)/1_2_yosys.v constraints/io_home_agent.sdc
+
+FLOORPLAN_INPUTS = $(FLOW_STAMPS)/synth.sha $(FLOW_SETUP) \
+  flow/outline.tcl flow/floorplan.tcl flow/rules.tcl flow/pins.tcl \
+  flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl flow/padding_cells.py flow/setup.tcl \
+  doc/interface.rst
+
+PLACE_INPUTS = $(FLOW_STAMPS)/floorplan.sha $(FLOW_SETUP) flow/place.tcl \
+  flow/scan_stitch.tcl flow/report.tcl flow/layout_image.py
+
+.PHONY: synth floorplan place place-check flow-report FORCE
+
+$(FLOW_STAMPS)/yosys.sha: FORCE
+	$(call flow_stamp,$(YOSYS_INPUTS),$(TRACKER_ENTRIES) $(YOSYS_PERIOD) $(FLOW_DONT_USE))
+
+$(FLOW_STAMPS)/synth.sha: FORCE $(FLOW_BUILD)/1_2_yosys.v
+	$(call flow_stamp,$(SYNTH_INPUTS),)
+
+$(FLOW_STAMPS)/floorplan.sha: FORCE $(FLOW_BUILD)/1_synth.odb
+	$(call flow_stamp,$(FLOORPLAN_INPUTS),)
+
+$(FLOW_STAMPS)/place.sha: FORCE $(FLOW_BUILD)/2_floorplan.odb
+	$(call flow_stamp,$(PLACE_INPUTS),)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+synth: $(FLOW_BUILD)/1_synth.odb
+
+# The netlist depends on the constraints only through the clock period.
+$(FLOW_BUILD)/1_2_yosys.v: $(FLOW_STAMPS)/yosys.sha
+	rm -f $(FLOW_BUILD)/clock_period.txt
+	$(ORFS) $(FLOW_OUT)/clock_period.txt
+	$(ORFS) do-yosys-canonicalize do-yosys
+
+$(FLOW_BUILD)/1_synth.odb: $(FLOW_STAMPS)/synth.sha
+	$(ORFS) do-1_synth
+
+# ----------------------------------------------------------------------------
+# Floorplan: outline, pins, rules, scan flops, macros, taps, power grid
+# ----------------------------------------------------------------------------
+
+floorplan: $(FLOW_BUILD)/2_floorplan.odb
+
+$(FLOW_BUILD)/padding_cells.txt: $(FLOW_STAMPS)/floorplan.sha
+	python3 flow/padding_cells.py $@ $$($(ORFS) print-WC_NLDM_LIB_FILES | sed -n 's/^WC_NLDM_LIB_FILES: //p')
+
+$(FLOW_BUILD)/outline.env: $(FLOW_STAMPS)/floorplan.sha
+	OUTLINE_FILE=$(FLOW_OUT)/outline.env $(ORFS) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/outline.tcl RUN_LOG_NAME_STEM=2_0_outline
+
+$(FLOW_BUILD)/2_floorplan.odb: $(FLOW_STAMPS)/floorplan.sha $(FLOW_BUILD)/outline.env $(FLOW_BUILD)/padding_cells.txt
+	. $(FLOW_BUILD)/outline.env && $(ORFS) DIE_AREA="$$DIE_AREA" CORE_AREA="$$CORE_AREA" do-floorplan
+
+# ----------------------------------------------------------------------------
+# Placement through global placement and scan stitching
+# ----------------------------------------------------------------------------
+
+place: $(PLACED_ODB) $(FLOW_BUILD)/reports/place_summary.txt
+
+$(PLACED_ODB): $(FLOW_STAMPS)/place.sha
+	$(ORFS) PADDING_CELLS=$(FLOW_OUT)/padding_cells.txt \
+	  do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(FLOW_BUILD)/reports/place_summary.txt: $(PLACED_ODB)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report.tcl RUN_LOG_NAME_STEM=3_report
+
+place-check: $(PLACED_ODB)
+	CHECK_ODB=$(abspath $(PLACED_ODB)) $(ORFS) run \
+	  RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=3_check

@@ -1,0 +1,53 @@
+# ============================================================================
+# outline.tcl                    core outline from the synthesized cell area
+# ============================================================================
+
+source [file dirname [info script]]/setup.tcl
+read_db $::env(RESULTS_DIR)/1_synth.odb
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Cell and macro area
+# ----------------------------------------------------------------------------
+
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[to_microns [$master getWidth]] * [to_microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Core at 50% utilization, 2:1 with the long edge north
+# ----------------------------------------------------------------------------
+
+set utilization 0.50
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+
+# Rows are 0.270 um and sites 0.054 um, so the core snaps to both.
+set row_height 0.270
+set site_width 0.054
+set core_height [expr {ceil(sqrt($core_area / 2.0) / $row_height) * $row_height}]
+set core_width [expr {ceil(2.0 * $core_height / $site_width) * $site_width}]
+
+# The margin of four rows holds the pins off the rows and keeps the M2
+# tracks of the platform in step with the rows.
+set margin [expr {4 * $row_height}]
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+
+set out [open $::env(OUTLINE_FILE) w]
+puts $out [format "DIE_AREA='0 0 %.3f %.3f'" $die_width $die_height]
+puts $out [format "CORE_AREA='%.3f %.3f %.3f %.3f'" $margin $margin \
+  [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+puts $out [format "# cells %.1f um2, macros %.1f um2, core %.3f x %.3f um" \
+  $cell_area $macro_area $core_width $core_height]
+close $out
+
+puts [format "outline: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um" \
+  $cell_area $macro_area $core_width $core_height]
