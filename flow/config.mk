@@ -58,6 +58,7 @@ export ADDER_MAP_FILE =
 # Floorplan
 # ----------------------------------------------------------------------------
 
+export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/scan_swap.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export PDN_TCL             = $(FLOW_DIR)/pdn.tcl

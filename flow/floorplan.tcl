@@ -6,4 +6,3 @@ set flow_dir [file dirname [info script]]
 source $flow_dir/setup.tcl
 source $flow_dir/rules.tcl
 source $flow_dir/pins.tcl
-source $flow_dir/scan_swap.tcl

@@ -50,7 +50,7 @@ endef
 
 FLOW_SETUP = flow/config.mk
 
-YOSYS_INPUTS = $(FLOW_RTL) flow/synth.tcl $(FLOW_SETUP)
+YOSYS_INPUTS = $(FLOW_RTL) flow/synth.tcl flow/scan_flops.v $(FLOW_SETUP)
 YOSYS_PERIOD = $(shell sed -nE 's/.*-period +([0-9.]+).*/\1/p' constraints/io_home_agent.sdc | head -1)
 
 SYNTH_INPUTS = $(FLOW_STAMPS)/yosys.sha $(FLOW_BUILD)/1_2_yosys.v constraints/io_home_agent.sdc

@@ -27,6 +27,14 @@ splitnets
 yosys rename -wire t:*DFF*
 
 dfflibmap {*}$lib_args {*}$lib_dont_use_args
+
+# Scan flops: every flop but a synchronizer first stage becomes SDFH here,
+# with SE and SI tied low, because a flop replaced later in the database
+# leaves the loaded constraints pointing at freed pins. SE joins scan_en at
+# floorplan and SI the chain after placement.
+select -set plain_flops t:DFFHQNx*_ASAP7_75t_L
+select -set first_stages @plain_flops n:*u_*sync*first_stage* %i
+techmap -map [file dirname $::env(SYNTH_SCRIPT)]/scan_flops.v @plain_flops @first_stages %d
 opt
 setundef -zero
 

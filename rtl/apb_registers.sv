@@ -5,6 +5,7 @@
 module apb_registers (
   input  logic          pclk,
   input  logic          apb_rst_n,
+  input  logic          core_rst_n_apb,
 
   // APB slave
   input  logic          apb_psel,
@@ -233,6 +234,16 @@ module apb_registers (
       ue_log <= status_ue_log;
       stale_count <= status_stale_count;
       poison <= status_poison;
+    end
+  end
+
+  // A snapshot taken before a core reset may land after its assertion, so
+  // the reset wins. The first snapshot after the release is fresh.
+  always_ff @(posedge pclk) begin
+    if (!core_rst_n_apb) begin
+      core_ready <= 1'b0;
+      core_cfg_valid <= 1'b0;
+    end else if (status_done) begin
       core_ready <= status_core_ready;
       core_cfg_valid <= status_cfg_valid;
     end

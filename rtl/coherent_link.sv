@@ -47,6 +47,8 @@ module coherent_link #(
   logic [POINTER_WIDTH-1:0]  read_pointer;
   logic [COUNT_WIDTH-1:0]    fill;
   logic                      do_pop;
+  logic                      bypass;
+  logic                      store;
 
   // input register
   always_ff @(posedge clk) begin
@@ -59,8 +61,13 @@ module coherent_link #(
 
   assign do_pop = pop && head_valid;
 
+  // An empty buffer passes the input register straight to the head. A flit
+  // that is not popped in that cycle is stored.
+  assign bypass = (fill == '0);
+  assign store = rx_valid_q && !(bypass && pop);
+
   always_ff @(posedge clk) begin
-    if (rx_valid_q)
+    if (store)
       buffer[write_pointer] <= rx_flit_q;
   end
 
@@ -70,16 +77,16 @@ module coherent_link #(
       read_pointer <= '0;
       fill <= '0;
     end else begin
-      if (rx_valid_q)
+      if (store)
         write_pointer <= (write_pointer == POINTER_WIDTH'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
-      if (do_pop)
+      if (do_pop && !bypass)
         read_pointer <= (read_pointer == POINTER_WIDTH'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
-      fill <= fill + COUNT_WIDTH'(rx_valid_q) - COUNT_WIDTH'(do_pop);
+      fill <= fill + COUNT_WIDTH'(store) - COUNT_WIDTH'(do_pop && !bypass);
     end
   end
 
-  assign head_valid = (fill != '0);
-  assign head_flit = buffer[read_pointer];
+  assign head_valid = !bypass || rx_valid_q;
+  assign head_flit = bypass ? rx_flit_q : buffer[read_pointer];
 
   // ==========================================================================
   // Credit return
@@ -115,6 +122,7 @@ module coherent_link #(
   // Transmit
   // ==========================================================================
 
+  logic        tx_credit_pin;
   logic        tx_credit_q;
   logic [4:0]  tx_credit_count;
   logic        tx_valid_q;
@@ -123,14 +131,20 @@ module coherent_link #(
   assign send_ready = (tx_credit_count != 5'd0);
   assign do_send = send_valid && send_ready;
 
+  // The partner returns its initial credits from the first edge after rst_n
+  // rises, up to two cycles before the reset synchronizer lets the counter
+  // run. Two stages without reset carry those pulses past the release.
+  always_ff @(posedge clk) begin
+    tx_credit_pin <= tx_credit;
+    tx_credit_q <= tx_credit_pin;
+  end
+
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      tx_credit_q <= 1'b0;
       tx_credit_count <= 5'd0;
       tx_valid_q <= 1'b0;
       tx_overflow <= 1'b0;
     end else begin
-      tx_credit_q <= tx_credit;
       tx_valid_q <= do_send;
       tx_overflow <= tx_credit_q && !do_send && (tx_credit_count == 5'd31);
       if (tx_credit_q && !do_send && (tx_credit_count != 5'd31))

@@ -118,6 +118,7 @@ module conflict_tracker #(
   input  logic          result_poisoned,
   input  logic          result_free_valid,
   input  logic [2:0]    result_free_way,
+  input  logic          result_victim_valid,
   input  logic [29:0]   result_victim_tag,
   output logic          dir_write_valid,
   output logic [7:0]    dir_write_set,
@@ -152,6 +153,15 @@ module conflict_tracker #(
 
   localparam int ENTRIES = TRACKER_ENTRIES;
   localparam int EVICT   = TRACKER_ENTRIES - 1;
+  localparam int INDEX   = $clog2(TRACKER_ENTRIES);
+
+  // Tags carry six entry bits. Every array lookup by a tag is guarded by a
+  // range check where the tag comes from outside.
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic [INDEX-1:0] slot(input logic [5:0] entry);
+    slot = entry[INDEX-1:0];
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // ==========================================================================
   // Encodings
@@ -237,6 +247,7 @@ module conflict_tracker #(
   logic [ENTRIES-1:0]   ack_sent;
   logic [ENTRIES-1:0]   resp_done;
   logic                 evict_new;
+  logic                 evict_freeing;
 
   // ==========================================================================
   // Candidates of cycle 1
@@ -247,7 +258,6 @@ module conflict_tracker #(
   logic [5:0]    replay_entry;
   logic [39:0]   replay_line;
   logic          replay_load;
-  logic          replay_blocked;
 
   assign replay_load  = queue_valid && (!replay_held || grant_replay) && !line_request;
   assign queue_pop    = replay_load;
@@ -269,10 +279,6 @@ module conflict_tracker #(
       replay_line  <= line_address;
     end
   end
-
-  // An eviction may have been inserted ahead of the candidate after it was
-  // queued. It is then dropped and pushed again once the eviction is gone.
-  assign replay_blocked = wait_evict[replay_entry];
 
   // sibling update, prefetched from the head of coh_req
   logic          update_held;
@@ -314,44 +320,6 @@ module conflict_tracker #(
   assign evict_valid = valid[EVICT] && !started[EVICT] && !wait_line[EVICT];
 
   // ==========================================================================
-  // Free entry, chosen a cycle ahead
-  // ==========================================================================
-
-  logic [5:0]          free_entry;
-  logic [ENTRIES-1:0]  free_one_hot;
-  logic [ENTRIES-1:0]  unused_entries;
-  logic [ENTRIES-1:0]  unused_after;
-  logic                allocate;
-
-  assign allocate = grant_aw || grant_ar || grant_update;
-
-  always_comb begin
-    unused_entries        = ~valid;
-    unused_entries[EVICT] = 1'b0;
-    unused_after          = unused_entries & ~free_one_hot;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
-      entry_free   <= 1'b0;
-      free_entry   <= '0;
-      free_one_hot <= '0;
-    end else if (allocate) begin
-      entry_free   <= unused_after != '0;
-      free_entry   <= lowest(unused_after);
-      free_one_hot <= one_hot(unused_after != '0, lowest(unused_after));
-    end else begin
-      entry_free   <= unused_entries != '0;
-      free_entry   <= lowest(unused_entries);
-      free_one_hot <= one_hot(unused_entries != '0, lowest(unused_entries));
-    end
-  end
-
-  assign aw_take       = grant_aw;
-  assign aw_take_entry = free_entry;
-  assign ar_take       = grant_ar;
-
-  // ==========================================================================
   // Release, response and free events
   // ==========================================================================
 
@@ -387,6 +355,45 @@ module conflict_tracker #(
   assign r_done_one_hot  = one_hot(r_done_valid, r_done_entry);
 
   // ==========================================================================
+  // Free entry, chosen a cycle ahead
+  // ==========================================================================
+
+  logic [5:0]          free_entry;
+  logic [ENTRIES-1:0]  free_one_hot;
+  logic [ENTRIES-1:0]  unused_entries;
+  logic [ENTRIES-1:0]  unused_after;
+  logic                allocate;
+
+  assign allocate = grant_aw || grant_ar || grant_update;
+
+  // An entry that retires in this cycle may be chosen for the next one.
+  always_comb begin
+    unused_entries        = ~valid | retire_one_hot;
+    unused_entries[EVICT] = 1'b0;
+    unused_after          = unused_entries & ~free_one_hot;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      entry_free   <= 1'b0;
+      free_entry   <= '0;
+      free_one_hot <= '0;
+    end else if (allocate) begin
+      entry_free   <= unused_after != '0;
+      free_entry   <= lowest(unused_after);
+      free_one_hot <= one_hot(unused_after != '0, lowest(unused_after));
+    end else begin
+      entry_free   <= unused_entries != '0;
+      free_entry   <= lowest(unused_entries);
+      free_one_hot <= one_hot(unused_entries != '0, lowest(unused_entries));
+    end
+  end
+
+  assign aw_take       = grant_aw;
+  assign aw_take_entry = free_entry;
+  assign ar_take       = grant_ar;
+
+  // ==========================================================================
   // Conflict check and allocate-or-park (cycle 1)
   // ==========================================================================
 
@@ -397,7 +404,10 @@ module conflict_tracker #(
   logic          candidate_read;
   kind_t         candidate_kind;
 
-  assign new_request = allocate || (grant_evict && evict_new);
+  logic          evict_admit;
+
+  assign evict_admit = grant_evict && evict_new;
+  assign new_request = allocate || evict_admit;
 
   always_comb begin
     candidate_line      = aw_cand_line;
@@ -424,7 +434,9 @@ module conflict_tracker #(
     end
   end
 
-  // line compare over every entry that holds its line
+  // Line compare over every entry that holds its line. An entry woken into
+  // the replay queue cannot be taken out again, so an eviction counts it as
+  // active and waits for it.
   logic [ENTRIES-1:0]  line_hit;
   logic [ENTRIES-1:0]  line_tail_hit;
   logic [ENTRIES-1:0]  line_active_hit;
@@ -437,8 +449,8 @@ module conflict_tracker #(
     for (int e = 0; e < ENTRIES; e++) begin
       line_hit[e]        = hold[e] && !release_one_hot[e] && line[e] == candidate_line;
       line_tail_hit[e]   = line_hit[e] && tail[e];
-      line_active_hit[e] = line_hit[e] && started[e];
-      line_parked_hit[e] = line_hit[e] && !started[e];
+      line_active_hit[e] = line_hit[e] && (started[e] || queued[e]);
+      line_parked_hit[e] = line_hit[e] && !started[e] && !queued[e];
     end
   end
 
@@ -482,11 +494,9 @@ module conflict_tracker #(
 
   // directory lookup, speculative for new requests
   logic          lookup_new;
-  logic          lookup_replay;
 
   assign lookup_new    = (axi_new && candidate_supported) || grant_update;
-  assign lookup_replay = grant_replay && !replay_blocked;
-  assign lookup_valid  = lookup_new || grant_evict || lookup_replay;
+  assign lookup_valid  = lookup_new || grant_evict || grant_replay;
   assign lookup_line   = candidate_line;
 
   always_comb begin
@@ -516,7 +526,7 @@ module conflict_tracker #(
       stage4_update <= 1'b0;
     end else begin
       stage2_valid  <= lookup_valid;
-      stage2_kill   <= (lookup_new && park_new) || (grant_evict && evict_new && evict_parks);
+      stage2_kill   <= (lookup_new && park_new) || (evict_admit && evict_parks);
       stage3_update <= stage2_valid && !stage2_kill && stage2_update;
       stage4_update <= stage3_update;
     end
@@ -524,7 +534,7 @@ module conflict_tracker #(
 
   always_ff @(posedge clk) begin
     stage2_entry  <= lookup_entry;
-    stage2_update <= grant_update || (grant_replay && kind[replay_entry] == KIND_UPDATE);
+    stage2_update <= grant_update || (grant_replay && kind[slot(replay_entry)] == KIND_UPDATE);
     stage3_entry  <= stage2_entry;
     stage4_entry  <= stage3_entry;
   end
@@ -567,7 +577,7 @@ module conflict_tracker #(
   logic          needs_way;
 
   assign decide_entry    = result_entry;
-  assign decide_kind     = kind[decide_entry];
+  assign decide_kind     = kind[slot(decide_entry)];
   assign socket_bit      = 8'd1 << decide_update_socket;
   assign other_sharers   = result_sharers & ~socket_bit;
   assign removed_sharers = result_sharers & ~socket_bit;
@@ -633,7 +643,7 @@ module conflict_tracker #(
       end
 
       KIND_UPDATE: begin
-        if (needs_way) begin
+        if (needs_way && result_victim_valid) begin
           decide_evict   = evict_available;
           decide_unstart = 1'b1;
         end else begin
@@ -648,12 +658,12 @@ module conflict_tracker #(
           end
           case (decide_update_opcode)
             UPDATE_ADD: begin
-              decide_write         = 1'b1;
+              decide_write         = !needs_way;
               decide_write_state   = STATE_SHARED;
               decide_write_sharers = (result_hit && !result_poisoned) ? result_sharers | socket_bit : socket_bit;
             end
             UPDATE_SET: begin
-              decide_write         = 1'b1;
+              decide_write         = !needs_way;
               decide_write_state   = STATE_OWNED;
               decide_write_sharers = socket_bit;
               if (!result_poisoned && result_hit && other_sharers != 8'd0) begin
@@ -672,19 +682,21 @@ module conflict_tracker #(
         end
       end
 
+      // The victim way stays valid through the snoops, so no other update
+      // can take it. A second pass after the snoop work frees it.
       default: begin
-        decide_write = result_hit;
-        if (result_poisoned) begin
+        if (evict_freeing || !(result_poisoned || (result_hit && result_sharers != 8'd0))) begin
+          decide_write = result_hit;
+          decide_done  = 1'b1;
+        end else if (result_poisoned) begin
           decide_job         = 1'b1;
           decide_job_sockets = 8'hff;
           decide_job_opcode  = SNP_INV_DATA;
           decide_job_data    = 1'b1;
-        end else if (result_hit && result_sharers != 8'd0) begin
+        end else begin
           decide_job        = 1'b1;
           decide_job_opcode = result_state == STATE_OWNED ? SNP_INV_DATA : SNP_INV;
           decide_job_data   = result_state == STATE_OWNED;
-        end else begin
-          decide_done = 1'b1;
         end
       end
     endcase
@@ -747,11 +759,11 @@ module conflict_tracker #(
   assign dat_check_socket = dat_socket;
   assign dat_live         = dat_opcode_ok && dat_epoch_ok && dat_expected;
   assign dat_holder       = data_busy && dat_entry == data_entry;
-  assign holder_kind      = kind[data_entry];
+  assign holder_kind      = kind[slot(data_entry)];
 
   // Dirty data of a full-line write is not needed, so it is dropped
   assign holder_forward   = holder_kind == KIND_READ
-                            || (dat_dirty && !(holder_kind == KIND_WRITE && data_in[data_entry] && full_line[data_entry]));
+                            || (dat_dirty && !(holder_kind == KIND_WRITE && data_in[slot(data_entry)] && full_line[slot(data_entry)]));
 
   // forwarding of one data pair of the data-return snoop
   logic          forward_lock;
@@ -819,8 +831,8 @@ module conflict_tracker #(
 
   assign responses_open = draining || ports_open;
   assign rdat_entry  = rdat_tag[5:0];
-  assign rdat_live   = rdat_tag[6] == epoch && rdat_entry < 6'(ENTRIES) && valid[rdat_entry]
-                       && step[rdat_entry] == STEP_MEMORY && kind[rdat_entry] == KIND_READ;
+  assign rdat_live   = rdat_tag[6] == epoch && rdat_entry < 6'(ENTRIES) && valid[slot(rdat_entry)]
+                       && step[slot(rdat_entry)] == STEP_MEMORY && kind[slot(rdat_entry)] == KIND_READ;
 
   assign snoop_beat  = dat_head_valid && dat_action == DAT_READ_BEAT && rline_lock != SOURCE_MEMORY;
   assign memory_beat = rdat_valid && ports_open && rdat_live && !snoop_beat && rline_lock != SOURCE_SNOOP;
@@ -849,9 +861,9 @@ module conflict_tracker #(
     end
   end
 
-  assign rline_id    = id[rline_entry];
-  assign rline_start = start_lane[rline_entry];
-  assign rline_len   = error_beat ? error_len : {7'd0, len_one[rline_entry]};
+  assign rline_id    = id[slot(rline_entry)];
+  assign rline_start = start_lane[slot(rline_entry)];
+  assign rline_len   = error_beat ? error_len : {7'd0, len_one[slot(rline_entry)]};
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -884,6 +896,8 @@ module conflict_tracker #(
   logic [5:0]          memory_pick;
   logic                owner_command;
   logic                pick_command;
+  logic                done_memory;
+  logic                done_command;
   logic                decide_command;
   logic                decide_ready;
 
@@ -897,18 +911,23 @@ module conflict_tracker #(
 
   assign memory_pick_valid = memory_candidates != '0;
   assign memory_pick       = lowest(memory_candidates);
-  assign decide_ready      = decide_kind != KIND_WRITE || data_in[decide_entry]
+  assign decide_ready      = decide_kind != KIND_WRITE || data_in[slot(decide_entry)]
                              || (w_done_valid && w_done_entry == decide_entry);
 
+  // A write or a read without snoop data goes to memory in the cycle its
+  // snoop work ends, when no older command waits.
+  assign done_memory    = kind[slot(done_entry)] == KIND_WRITE ? data_in[slot(done_entry)]
+                                                         : kind[slot(done_entry)] == KIND_READ && !done_data;
   assign owner_command  = mcmd_free && dat_head_valid && dat_action == DAT_OWNER_COMMAND;
   assign pick_command   = mcmd_free && !owner_command && memory_pick_valid;
-  assign decide_command = mcmd_free && !owner_command && !memory_pick_valid
+  assign done_command   = mcmd_free && !owner_command && !memory_pick_valid && done_valid && done_memory;
+  assign decide_command = mcmd_free && !owner_command && !memory_pick_valid && !done_command
                           && result_valid && decide_memory && decide_ready;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       mcmd_valid <= 1'b0;
-    end else if (owner_command || pick_command || decide_command) begin
+    end else if (owner_command || pick_command || done_command || decide_command) begin
       mcmd_valid <= 1'b1;
     end else if (mcmd_ready) begin
       mcmd_valid <= 1'b0;
@@ -917,12 +936,12 @@ module conflict_tracker #(
 
   logic [5:0]    command_entry;
 
-  assign command_entry = owner_command ? data_entry : memory_pick;
+  assign command_entry = owner_command ? data_entry : memory_pick_valid ? memory_pick : done_entry;
 
   always_ff @(posedge clk) begin
-    if (owner_command || pick_command) begin
-      mcmd_write <= owner_command || kind[command_entry] != KIND_READ;
-      mcmd_line  <= line[command_entry];
+    if (owner_command || pick_command || done_command) begin
+      mcmd_write <= owner_command || kind[slot(command_entry)] != KIND_READ;
+      mcmd_line  <= line[slot(command_entry)];
       mcmd_tag   <= {epoch, command_entry};
       mcmd_src   <= owner_command;
     end else if (decide_command) begin
@@ -983,15 +1002,18 @@ module conflict_tracker #(
   // Responses
   // ==========================================================================
 
-  // B, in AWID order
+  // B, in AWID order, picked in the cycle the write completes
+  logic [ENTRIES-1:0]  mdone_one_hot;
   logic [ENTRIES-1:0]  b_candidates;
   logic                b_pick_valid;
   logic [5:0]          b_pick;
 
+  assign mdone_one_hot = one_hot(mdone_valid, mdone_entry);
+
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      b_candidates[e] = valid[e] && kind[e] == KIND_WRITE && step[e] == STEP_DONE && data_in[e]
-                        && !wait_id[e] && !picked[e];
+      b_candidates[e] = valid[e] && kind[e] == KIND_WRITE && data_in[e] && !wait_id[e] && !picked[e]
+                        && (step[e] == STEP_DONE || (mdone_one_hot[e] && !owner_write[e]));
     end
   end
 
@@ -1009,8 +1031,8 @@ module conflict_tracker #(
   always_ff @(posedge clk) begin
     if (b_pick_valid) begin
       b_entry <= b_pick;
-      b_id    <= id[b_pick];
-      b_resp  <= supported[b_pick] ? RESP_OKAY : RESP_SLVERR;
+      b_id    <= id[slot(b_pick)];
+      b_resp  <= supported[slot(b_pick)] ? RESP_OKAY : RESP_SLVERR;
     end
   end
 
@@ -1090,8 +1112,8 @@ module conflict_tracker #(
   assign ack_send_valid = ack_held;
 
   // GrantDone ends an AddSharer or SetOwner
-  assign grant_live = grant_entry < 6'(ENTRIES) && valid[grant_entry] && kind[grant_entry] == KIND_UPDATE
-                      && ack_sent[grant_entry] && !resp_done[grant_entry];
+  assign grant_live = grant_entry < 6'(ENTRIES) && valid[slot(grant_entry)] && kind[slot(grant_entry)] == KIND_UPDATE
+                      && ack_sent[slot(grant_entry)] && !resp_done[slot(grant_entry)];
 
   // ==========================================================================
   // Replay pushes
@@ -1106,11 +1128,13 @@ module conflict_tracker #(
     end
   end
 
-  assign push_valid = push_candidates != '0;
+  // An entry is not pushed in the cycle of an eviction's admission, which
+  // then counts it as parked behind the eviction.
+  assign push_valid = push_candidates != '0 && !evict_admit;
   assign push_entry = lowest(push_candidates);
 
   // Line read port for the snoop engine, else the replay prefetch
-  assign line_address = line[line_request ? line_entry : queue_entry];
+  assign line_address = line[slot(line_request ? line_entry : queue_entry)];
 
   // ==========================================================================
   // Entry updates
@@ -1121,7 +1145,6 @@ module conflict_tracker #(
   logic [ENTRIES-1:0]  replay_one_hot;
   logic [ENTRIES-1:0]  decide_one_hot;
   logic [ENTRIES-1:0]  done_one_hot;
-  logic [ENTRIES-1:0]  mdone_one_hot;
   logic [ENTRIES-1:0]  w_done_one_hot;
   logic [ENTRIES-1:0]  pick_one_hot;
   logic [ENTRIES-1:0]  owner_one_hot;
@@ -1130,16 +1153,15 @@ module conflict_tracker #(
   logic [ENTRIES-1:0]  fetch_one_hot;
   logic [ENTRIES-1:0]  ack_one_hot;
   logic [ENTRIES-1:0]  grant_one_hot;
-  logic                evict_admit;
   logic                evict_replay;
   logic                evict_wakes;
+  logic [5:0]          evict_ahead;
 
   assign alloc_one_hot     = allocate ? free_one_hot : '0;
   assign push_one_hot      = one_hot(push_valid, push_entry);
   assign replay_one_hot    = one_hot(grant_replay, replay_entry);
   assign decide_one_hot    = one_hot(result_valid, decide_entry);
   assign done_one_hot      = one_hot(done_valid, done_entry);
-  assign mdone_one_hot     = one_hot(mdone_valid, mdone_entry);
   assign w_done_one_hot    = one_hot(w_done_valid, w_done_entry);
   assign pick_one_hot      = one_hot(pick_command, memory_pick);
   assign owner_one_hot     = one_hot(owner_command, data_entry);
@@ -1148,12 +1170,15 @@ module conflict_tracker #(
   assign fetch_one_hot     = one_hot(fetch_start, payload_read_entry);
   assign ack_one_hot       = one_hot(ack_held && ack_send_ready, ack_entry);
   assign grant_one_hot     = one_hot(grant_valid && grant_live, grant_entry);
-  assign evict_admit       = grant_evict && evict_new;
   assign evict_replay      = grant_evict && !evict_new;
 
   // An update that must wait for the eviction entry no longer counts as
-  // active on its line, so an eviction parked behind it is woken.
-  assign evict_wakes       = result_valid && decide_unstart && wait_line[EVICT] && pred[EVICT] == decide_entry;
+  // active on its line, so an eviction parked behind it is woken. The test
+  // uses registered state only, so an update that stops in the cycle of the
+  // admission is caught a cycle later.
+  assign evict_ahead       = pred[EVICT];
+  assign evict_wakes       = wait_line[EVICT] && hold[slot(evict_ahead)] && !started[slot(evict_ahead)]
+                             && !queued[slot(evict_ahead)] && wait_evict[slot(evict_ahead)];
 
   // fields loaded at allocation
   logic [ENTRIES-1:0]  field_load;
@@ -1207,14 +1232,25 @@ module conflict_tracker #(
     assign start_lane[g] = start_field;
   end
 
-  // eviction admission state
+  // eviction admission and free pass
+  logic          evict_snooped;
+
+  assign evict_snooped = step[EVICT] == STEP_OWNER && !owner_write[EVICT];
+
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      evict_new <= 1'b0;
+      evict_new     <= 1'b0;
+      evict_freeing <= 1'b0;
     end else if (evict_start) begin
-      evict_new <= 1'b1;
-    end else if (evict_admit) begin
-      evict_new <= 1'b0;
+      evict_new     <= 1'b1;
+      evict_freeing <= 1'b0;
+    end else begin
+      if (evict_admit) begin
+        evict_new <= 1'b0;
+      end
+      if (evict_snooped) begin
+        evict_freeing <= 1'b1;
+      end
     end
   end
 
@@ -1313,10 +1349,8 @@ module conflict_tracker #(
             queued[e] <= 1'b1;
           end
           if (replay_one_hot[e]) begin
-            queued[e] <= 1'b0;
-            if (!replay_blocked) begin
-              started[e] <= 1'b1;
-            end
+            queued[e]  <= 1'b0;
+            started[e] <= 1'b1;
           end
 
           // line release wakes the successor
@@ -1370,6 +1404,8 @@ module conflict_tracker #(
           if (done_one_hot[e]) begin
             if (kind[e] == KIND_READ && done_data) begin
               step[e] <= STEP_DONE;
+            end else if (done_command) begin
+              step[e] <= STEP_MEMORY;
             end else if (kind[e] == KIND_READ || kind[e] == KIND_WRITE) begin
               step[e] <= STEP_QUEUE;
             end else begin
@@ -1378,6 +1414,10 @@ module conflict_tracker #(
           end
           if (step[e] == STEP_OWNER && !owner_write[e]) begin
             step[e] <= STEP_DONE;
+          end
+          if (e == EVICT && evict_snooped) begin
+            step[e]    <= STEP_IDLE;
+            started[e] <= 1'b0;
           end
 
           // memory

@@ -23,6 +23,7 @@ module directory_pipeline (
   output logic          result_poisoned,
   output logic          result_free_valid,
   output logic [2:0]    result_free_way,
+  output logic          result_victim_valid,
   output logic [2:0]    result_victim_way,
   output logic [29:0]   result_victim_tag,
   output logic [1:0]    result_victim_state,
@@ -522,6 +523,9 @@ module directory_pipeline (
   end
 
   assign free_ways = ~final_valid & ~final_poisoned;
+
+  // no victim when every way is poisoned
+  assign result_victim_valid = (final_valid & ~final_poisoned) != 8'd0;
 
   assign result_valid    = decide_valid;
   assign result_entry    = decide_entry;

@@ -139,6 +139,7 @@ module io_home_agent #(
   logic  core_rst_n;
   logic  apb_rst_n;
   logic  apb_rst_n_core;
+  logic  core_rst_n_apb;
 
   reset_synchronizer core_reset (
     .clk        (clk),
@@ -160,6 +161,14 @@ module io_home_agent #(
     .async_rst_n(presetn),
     .test_mode  (test_mode),
     .sync_rst_n (apb_rst_n_core)
+  );
+
+  // copy of the core reset seen by the APB block, so STATUS reads zero
+  reset_synchronizer core_reset_apb (
+    .clk        (pclk),
+    .async_rst_n(rst_n),
+    .test_mode  (test_mode),
+    .sync_rst_n (core_rst_n_apb)
   );
 
   // Scan chains are stitched after synthesis
@@ -227,6 +236,7 @@ module io_home_agent #(
   apb_registers registers (
     .pclk                (pclk),
     .apb_rst_n           (apb_rst_n),
+    .core_rst_n_apb      (core_rst_n_apb),
     .apb_psel            (apb_psel),
     .apb_penable         (apb_penable),
     .apb_pwrite          (apb_pwrite),
@@ -346,6 +356,11 @@ module io_home_agent #(
     .ports_open(ports_open),
     .epoch     (epoch)
   );
+
+  // memory beats and response flits are taken from the drain on
+  logic          responses_open;
+
+  assign responses_open = draining || ports_open;
 
   // ==========================================================================
   // AXI slave port and write buffer
@@ -522,6 +537,7 @@ module io_home_agent #(
   memory_port memory (
     .clk              (clk),
     .core_rst_n       (core_rst_n),
+    .responses_open   (responses_open),
     .mcmd_valid       (mcmd_valid),
     .mcmd_write       (mcmd_write),
     .mcmd_line        (mcmd_line),
@@ -566,10 +582,6 @@ module io_home_agent #(
   // ==========================================================================
   // Coherent channels
   // ==========================================================================
-
-  logic          responses_open;
-
-  assign responses_open = draining || ports_open;
 
   // coh_req: sibling updates in, nothing out
   logic          req_head_valid;
@@ -745,6 +757,29 @@ module io_home_agent #(
     .pop       (queue_pop)
   );
 
+  logic          lookup_valid;
+  logic [5:0]    lookup_entry;
+  logic [39:0]   lookup_line;
+  logic          lookup_kill;
+  logic          result_valid;
+  logic [5:0]    result_entry;
+  logic [39:0]   result_line;
+  logic          result_hit;
+  logic [2:0]    result_way;
+  logic [1:0]    result_state;
+  logic [7:0]    result_sharers;
+  logic          result_poisoned;
+  logic          result_free_valid;
+  logic [2:0]    result_free_way;
+  logic          result_victim_valid;
+  logic [29:0]   result_victim_tag;
+  logic          dir_write_valid;
+  logic [7:0]    dir_write_set;
+  logic [2:0]    dir_write_way;
+  logic [1:0]    dir_write_state;
+  logic [7:0]    dir_write_sharers;
+  logic [29:0]   dir_write_tag;
+
   logic          job_valid;
   logic [5:0]    job_entry;
   logic [7:0]    job_sockets;
@@ -782,6 +817,7 @@ module io_home_agent #(
     .job_sockets     (job_sockets),
     .job_opcode      (job_opcode),
     .job_data        (job_data),
+    .job_line        (result_line),
     .line_request    (line_request),
     .line_entry      (line_entry),
     .line_address    (line_address),
@@ -808,28 +844,6 @@ module io_home_agent #(
     .stale_valid     (snoop_stale),
     .stale_ready     (stale_ready)
   );
-
-  logic          lookup_valid;
-  logic [5:0]    lookup_entry;
-  logic [39:0]   lookup_line;
-  logic          lookup_kill;
-  logic          result_valid;
-  logic [5:0]    result_entry;
-  logic [39:0]   result_line;
-  logic          result_hit;
-  logic [2:0]    result_way;
-  logic [1:0]    result_state;
-  logic [7:0]    result_sharers;
-  logic          result_poisoned;
-  logic          result_free_valid;
-  logic [2:0]    result_free_way;
-  logic [29:0]   result_victim_tag;
-  logic          dir_write_valid;
-  logic [7:0]    dir_write_set;
-  logic [2:0]    dir_write_way;
-  logic [1:0]    dir_write_state;
-  logic [7:0]    dir_write_sharers;
-  logic [29:0]   dir_write_tag;
 
   conflict_tracker #(
     .TRACKER_ENTRIES(TRACKER_ENTRIES)
@@ -931,6 +945,7 @@ module io_home_agent #(
     .result_poisoned  (result_poisoned),
     .result_free_valid(result_free_valid),
     .result_free_way  (result_free_way),
+    .result_victim_valid(result_victim_valid),
     .result_victim_tag(result_victim_tag),
     .dir_write_valid  (dir_write_valid),
     .dir_write_set    (dir_write_set),
@@ -980,6 +995,7 @@ module io_home_agent #(
     .result_poisoned      (result_poisoned),
     .result_free_valid    (result_free_valid),
     .result_free_way      (result_free_way),
+    .result_victim_valid  (result_victim_valid),
     .result_victim_way    (),
     .result_victim_tag    (result_victim_tag),
     .result_victim_state  (),

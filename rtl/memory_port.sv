@@ -5,6 +5,7 @@
 module memory_port (
   input  logic          clk,
   input  logic          core_rst_n,
+  input  logic          responses_open,
 
   // commands from the core
   input  logic          mcmd_valid,
@@ -289,7 +290,6 @@ module memory_port (
       data_pending <= 3'd0;
       requests_done <= 3'd0;
       bursts_done <= 3'd0;
-      mdone_valid <= 1'b0;
     end else begin
       if (push)
         push_pointer <= push_pointer + 2'd1;
@@ -301,11 +301,11 @@ module memory_port (
       data_pending <= data_pending + 3'(push) - 3'(job_step && job_beat);
       requests_done <= requests_done + 3'(request_write_accepted) - 3'(complete);
       bursts_done <= bursts_done + 3'(data_accepted) - 3'(complete);
-      mdone_valid <= complete;
     end
-    if (complete)
-      mdone_entry <= queue_entry[done_pointer];
   end
+
+  assign mdone_valid = complete;
+  assign mdone_entry = queue_entry[done_pointer];
 
   // ==========================================================================
   // Read data register and skid
@@ -320,7 +320,8 @@ module memory_port (
   logic          read_accept;
   logic          read_free;
 
-  assign mem_rdata_ready = !read_skid_valid && core_rst_n;
+  // Beats are taken from the start of the drain on, never before.
+  assign mem_rdata_ready = !read_skid_valid && responses_open && core_rst_n;
   assign read_accept = mem_rdata_valid && mem_rdata_ready;
   assign read_free = !read_valid_q || rdat_ready;
 

@@ -17,6 +17,7 @@ module snoop_engine #(
   input  logic [7:0]   job_sockets,
   input  logic [1:0]   job_opcode,
   input  logic         job_data,
+  input  logic [39:0]  job_line,
 
   // line of the job being picked
   output logic         line_request,
@@ -62,6 +63,15 @@ module snoop_engine #(
 );
 
   localparam int ENTRIES = TRACKER_ENTRIES;
+  localparam int INDEX   = $clog2(TRACKER_ENTRIES);
+
+  // Tags carry six entry bits. Every array lookup by a tag is guarded by a
+  // range check where the tag comes from outside.
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic [INDEX-1:0] slot(input logic [5:0] entry);
+    slot = entry[INDEX-1:0];
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
 
   localparam logic [3:0] RSP_RSPI      = 4'd1;
   localparam logic [3:0] RSP_GRANTDONE = 4'd2;
@@ -87,6 +97,8 @@ module snoop_engine #(
   logic                pick_valid;
   logic [5:0]          pick_entry;
   logic                pick_load;
+  logic                issue_free;
+  logic                direct;
 
   logic [ENTRIES-1:0]  finished;
 
@@ -127,12 +139,17 @@ module snoop_engine #(
 
   assign line_request = pick_load;
   assign line_entry   = pick_entry;
-  assign pick_load  = pick_valid && (!issue_valid || (send_ready && issue_last));
+  assign issue_free   = !issue_valid || (send_ready && issue_last);
+  assign pick_load    = pick_valid && issue_free;
+
+  // A job that finds nothing pending and the issuer free starts in the
+  // cycle of its decide, with the line of the directory result.
+  assign direct = job_valid && !pick_valid && issue_free && !(job_data && data_busy);
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       issue_valid <= 1'b0;
-    end else if (pick_load) begin
+    end else if (pick_load || direct) begin
       issue_valid <= 1'b1;
     end else if (send_ready && issue_last) begin
       issue_valid <= 1'b0;
@@ -142,9 +159,14 @@ module snoop_engine #(
   always_ff @(posedge clk) begin
     if (pick_load) begin
       issue_entry     <= pick_entry;
-      issue_opcode    <= opcode[pick_entry];
+      issue_opcode    <= opcode[slot(pick_entry)];
       issue_line      <= line_address;
-      issue_remaining <= awaiting[pick_entry];
+      issue_remaining <= awaiting[slot(pick_entry)];
+    end else if (direct) begin
+      issue_entry     <= job_entry;
+      issue_opcode    <= job_opcode;
+      issue_line      <= job_line;
+      issue_remaining <= job_sockets;
     end else if (issue_valid && send_ready) begin
       issue_remaining[issue_socket] <= 1'b0;
     end
@@ -164,7 +186,7 @@ module snoop_engine #(
   assign rsp_entry    = rsp_flit[23:18];
 
   assign rsp_ack      = rsp_valid && ports_open && rsp_opcode == RSP_RSPI && rsp_epoch_ok
-                        && rsp_entry < 6'(ENTRIES) && active[rsp_entry] && awaiting[rsp_entry][rsp_socket];
+                        && rsp_entry < 6'(ENTRIES) && active[slot(rsp_entry)] && awaiting[slot(rsp_entry)][rsp_socket];
   assign grant_valid  = rsp_valid && ports_open && rsp_opcode == RSP_GRANTDONE && rsp_epoch_ok;
   assign grant_entry  = rsp_entry;
   assign rsp_stale    = rsp_valid && ports_open && !rsp_ack && !(grant_valid && grant_live);
@@ -173,13 +195,19 @@ module snoop_engine #(
   assign stale_valid  = rsp_stale && stale_ready;
 
   // coh_dat head check
-  assign dat_expected = dat_check_entry < 6'(ENTRIES) && active[dat_check_entry]
-                        && awaiting[dat_check_entry][dat_check_socket];
+  assign dat_expected = dat_check_entry < 6'(ENTRIES) && active[slot(dat_check_entry)]
+                        && awaiting[slot(dat_check_entry)][dat_check_socket];
 
-  // Completion, one a cycle
+  // Completion, one a cycle. An RspI taken in this cycle already counts,
+  // which saves a cycle on every snooped write.
+  logic [7:0]  rsp_socket_bit;
+
+  assign rsp_socket_bit = 8'd1 << rsp_socket;
+
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      finished[e] = active[e] && !pending[e] && awaiting[e] == 8'd0;
+      finished[e] = active[e] && !pending[e]
+                    && (awaiting[e] & ~((rsp_ack && rsp_entry == 6'(e)) ? rsp_socket_bit : 8'd0)) == 8'd0;
     end
   end
 
@@ -194,7 +222,7 @@ module snoop_engine #(
     end
   end
 
-  assign done_data  = got_data[done_entry];
+  assign done_data  = got_data[slot(done_entry)];
 
   // Per-entry state
   always_ff @(posedge clk) begin
@@ -213,7 +241,7 @@ module snoop_engine #(
           awaiting[e]  <= job_sockets;
           opcode[e]    <= job_opcode;
           data_job[e]  <= job_data;
-          pending[e]   <= 1'b1;
+          pending[e]   <= !direct;
           active[e]    <= 1'b1;
           got_data[e]  <= 1'b0;
         end else begin
@@ -240,9 +268,12 @@ module snoop_engine #(
     if (!core_rst_n) begin
       data_busy  <= 1'b0;
       data_entry <= '0;
-    end else if (pick_load && data_job[pick_entry]) begin
+    end else if (pick_load && data_job[slot(pick_entry)]) begin
       data_busy  <= 1'b1;
       data_entry <= pick_entry;
+    end else if (direct && job_data) begin
+      data_busy  <= 1'b1;
+      data_entry <= job_entry;
     end else if (done_valid && done_entry == data_entry) begin
       data_busy <= 1'b0;
     end

@@ -6,7 +6,7 @@ include = "signoff/io_home_agent.limits.toml"
 design  = "design.json"
 
 [files]
-synth = "build/io_home_agent/1_synth.v"
+synth = "build/io_home_agent/1_2_yosys.v"
 odb   = "build/io_home_agent/6_final.odb"
 gds   = "build/io_home_agent/6_final.gds"
 
