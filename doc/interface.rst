@@ -290,8 +290,10 @@ Each channel is a virtual channel with its own credits. A sender may send
 one flit a cycle while it holds a credit. The receiver returns one credit
 a cycle by a one-cycle pulse on the channel's credit signal as it frees a
 buffer slot. After reset each receiver returns its initial credits as
-pulses. The agent's receive buffers and the initial credits it returns
-are listed below.
+pulses. The agent counts transmit credit pulses from the first ``clk``
+edge after ``rst_n`` rises, so the mesh stop may return its initial
+credits from then on. The agent's receive buffers and the initial credits
+it returns are listed below.
 
 =========  =========  ============================  ==================
 channel    direction  use                           buffer and credits
@@ -427,11 +429,10 @@ offset   name            type  reset       fields
 0x024    POISON          RO    0x0         bit 0: a poisoned way exists
 =======  ==============  ====  ==========  ===================================
 
-RC registers clear when read. The counters are 32 bits. A read returns
-the last snapshot carried from the core, and the clear reaches the core
-a few cycles later, so an event counted in that window is lost. A
-testbench therefore compares counts only across reads with no events in
-flight.
+RC registers clear when read. The counters are 16 bits and saturate. A
+read of an RC register waits for a handshake with the core, which returns
+the count and clears it in one cycle, so an event is never lost or counted
+twice. Such a read takes about four ``pclk`` and five ``clk`` cycles.
 
 CTRL.axi_enable low holds ``s_axi_awready`` and ``s_axi_arready`` low.
 Transactions already admitted complete, and their W beats are still

@@ -196,7 +196,15 @@ grant and leave a copy that the directory no longer records.
 An update that must allocate in a full set starts an eviction in the
 reserved entry, if that entry is free, and parks behind it. Otherwise it
 replays later. The update replays when the eviction releases the victim
-line.
+line. The victim way stays valid until the eviction's snoops and
+write-back are done, and a second lookup of the eviction then writes it
+invalid, so no other allocation can take the way while its sharers still
+hold the line. An entry that has been woken into the replay queue counts
+as active for an eviction, because it cannot be taken out of the queue.
+
+If every way of a set is poisoned, an AddSharer or SetOwner that needs a
+way sends SnpInvData to all eight sockets, writes no entry and is
+acknowledged. The set's broadcast keeps every later request to it safe.
 
 2.4 AXI shapes
 --------------

@@ -941,16 +941,19 @@ module conflict_tracker #(
   always_ff @(posedge clk) begin
     if (owner_command || pick_command || done_command) begin
       mcmd_write <= owner_command || kind[slot(command_entry)] != KIND_READ;
-      mcmd_line  <= line[slot(command_entry)];
       mcmd_tag   <= {epoch, command_entry};
       mcmd_src   <= owner_command;
     end else if (decide_command) begin
       mcmd_write <= decide_kind != KIND_READ;
-      mcmd_line  <= result_line;
       mcmd_tag   <= {epoch, decide_entry};
       mcmd_src   <= 1'b0;
     end
   end
+
+  // The line is read from the entry after the command register, which
+  // takes the 40-bit entry mux off the command choice. The entry holds its
+  // line until its memory work is done.
+  assign mcmd_line = line[slot(mcmd_tag[5:0])];
 
   // owner-data stream
   assign odat_valid = dat_head_valid && dat_action == DAT_OWNER_BEAT;
