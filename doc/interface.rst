@@ -394,9 +394,10 @@ RemoveSharer gets no GrantDone.
 
 A response whose tag does not name a live entry of the current epoch, or
 whose entry is not waiting for that socket, is dropped and counted in
-STALE_COUNT. A memory read beat with such a tag and a flit with a
-reserved opcode are dropped and counted in the same way, and the flit's
-credit is returned.
+STALE_COUNT. A memory read with such a tag and a flit with a reserved
+opcode are dropped and counted in the same way, and the flit's credit is
+returned. The count is one for each response: the two beats of a memory
+read, or the two data flits of a socket's answer, count once.
 
 5 Registers
 ===========

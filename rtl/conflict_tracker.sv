@@ -397,88 +397,99 @@ module conflict_tracker #(
   // Conflict check and allocate-or-park (cycle 1)
   // ==========================================================================
 
-  logic          new_request;
-  logic [39:0]   candidate_line;
-  logic [7:0]    candidate_id;
-  logic          candidate_supported;
-  logic          candidate_read;
-  kind_t         candidate_kind;
-
+  logic          axi_new;
   logic          evict_admit;
 
+  assign axi_new     = grant_aw || grant_ar;
   assign evict_admit = grant_evict && evict_new;
-  assign new_request = allocate || evict_admit;
+
+  // fields of a new request
+  logic [39:0]   request_line;
+  logic [7:0]    request_id;
+  logic          request_supported;
+  kind_t         request_kind;
 
   always_comb begin
-    candidate_line      = aw_cand_line;
-    candidate_id        = aw_cand_id;
-    candidate_supported = aw_cand_supported;
-    candidate_read      = 1'b0;
-    candidate_kind      = KIND_WRITE;
+    request_line      = aw_cand_line;
+    request_id        = aw_cand_id;
+    request_supported = aw_cand_supported;
+    request_kind      = KIND_WRITE;
     if (grant_ar) begin
-      candidate_line      = ar_cand_line;
-      candidate_id        = ar_cand_id;
-      candidate_supported = ar_cand_supported;
-      candidate_read      = 1'b1;
-      candidate_kind      = KIND_READ;
+      request_line      = ar_cand_line;
+      request_id        = ar_cand_id;
+      request_supported = ar_cand_supported;
+      request_kind      = KIND_READ;
     end else if (grant_update) begin
-      candidate_line      = update_line;
-      candidate_supported = 1'b1;
-      candidate_kind      = KIND_UPDATE;
-    end else if (grant_evict) begin
-      candidate_line      = line[EVICT];
-      candidate_supported = 1'b1;
-      candidate_kind      = KIND_EVICT;
-    end else if (grant_replay) begin
-      candidate_line      = replay_line;
+      request_line      = update_line;
+      request_supported = 1'b1;
+      request_kind      = KIND_UPDATE;
     end
   end
 
-  // Line compare over every entry that holds its line. An entry woken into
-  // the replay queue cannot be taken out again, so an eviction counts it as
-  // active and waits for it.
-  logic [ENTRIES-1:0]  line_hit;
-  logic [ENTRIES-1:0]  line_tail_hit;
-  logic [ENTRIES-1:0]  line_active_hit;
-  logic [ENTRIES-1:0]  line_parked_hit;
+  // Every candidate register is compared with every entry, and the grant
+  // selects the match vectors afterwards. A compare behind the candidate
+  // mux does not fit the cycle. Replays skip the check.
+  logic [ENTRIES-1:0]  line_open;
+  logic [ENTRIES-1:0]  aw_line_match;
+  logic [ENTRIES-1:0]  ar_line_match;
+  logic [ENTRIES-1:0]  update_line_match;
+  logic [ENTRIES-1:0]  evict_line_match;
+  logic [ENTRIES-1:0]  aw_id_hit;
+  logic [ENTRIES-1:0]  ar_id_hit;
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      line_open[e]         = hold[e] && !release_one_hot[e];
+      aw_line_match[e]     = line[e] == aw_cand_line;
+      ar_line_match[e]     = line[e] == ar_cand_line;
+      update_line_match[e] = line[e] == update_line;
+      evict_line_match[e]  = line[e] == line[EVICT];
+      aw_id_hit[e]         = valid[e] && id_tail[e] && !resp_done[e] && id[e] == aw_cand_id
+                             && kind[e] == KIND_WRITE && !b_one_hot[e];
+      ar_id_hit[e]         = valid[e] && id_tail[e] && !resp_done[e] && id[e] == ar_cand_id
+                             && kind[e] == KIND_READ && !r_done_one_hot[e];
+    end
+  end
+
+  // line order of a new request
+  logic [ENTRIES-1:0]  request_hit;
+  logic [ENTRIES-1:0]  request_tail_hit;
   logic                line_conflict;
+
+  assign request_hit      = line_open & (({ENTRIES{grant_aw}} & aw_line_match)
+                                       | ({ENTRIES{grant_ar}} & ar_line_match)
+                                       | ({ENTRIES{grant_update}} & update_line_match));
+  assign request_tail_hit = request_hit & tail;
+  assign line_conflict    = request_supported && request_hit != '0;
+
+  // An entry woken into the replay queue cannot be taken out again, so an
+  // eviction counts it as active and waits for it.
+  logic [ENTRIES-1:0]  evict_hit;
+  logic [ENTRIES-1:0]  evict_tail_hit;
+  logic [ENTRIES-1:0]  evict_active_hit;
+  logic [ENTRIES-1:0]  evict_parked_hit;
   logic                active_conflict;
   logic                parked_conflict;
 
-  always_comb begin
-    for (int e = 0; e < ENTRIES; e++) begin
-      line_hit[e]        = hold[e] && !release_one_hot[e] && line[e] == candidate_line;
-      line_tail_hit[e]   = line_hit[e] && tail[e];
-      line_active_hit[e] = line_hit[e] && (started[e] || queued[e]);
-      line_parked_hit[e] = line_hit[e] && !started[e] && !queued[e];
-    end
-  end
+  assign evict_hit        = line_open & evict_line_match;
+  assign evict_tail_hit   = evict_hit & tail;
+  assign evict_active_hit = evict_hit & (started | queued);
+  assign evict_parked_hit = evict_hit & ~started & ~queued;
+  assign active_conflict  = evict_active_hit != '0;
+  assign parked_conflict  = evict_parked_hit != '0;
 
-  assign line_conflict   = candidate_supported && line_hit != '0;
-  assign active_conflict = line_active_hit != '0;
-  assign parked_conflict = line_parked_hit != '0;
-
-  // ID compare over reads (AR) or writes (AW) whose response is not yet sent
+  // ID order over reads (AR) or writes (AW) whose response is not yet sent
   logic [ENTRIES-1:0]  id_hit;
   logic                id_conflict;
 
-  always_comb begin
-    for (int e = 0; e < ENTRIES; e++) begin
-      id_hit[e] = valid[e] && id_tail[e] && !resp_done[e] && id[e] == candidate_id
-                  && (candidate_read ? kind[e] == KIND_READ && !r_done_one_hot[e]
-                                     : kind[e] == KIND_WRITE && !b_one_hot[e]);
-    end
-  end
-
+  assign id_hit      = grant_ar ? ar_id_hit : aw_id_hit;
   assign id_conflict = id_hit != '0;
 
   // park decision
-  logic          axi_new;
   logic          park_new;
   logic          evict_parks;
   logic [5:0]    new_entry;
 
-  assign axi_new     = grant_aw || grant_ar;
   assign park_new    = line_conflict || (grant_ar && id_conflict);
   assign evict_parks = active_conflict;
   assign new_entry   = free_entry;
@@ -488,23 +499,25 @@ module conflict_tracker #(
   logic [5:0]    new_id_pred;
   logic [5:0]    evict_pred;
 
-  assign new_pred    = lowest(line_tail_hit);
+  assign new_pred    = lowest(request_tail_hit);
   assign new_id_pred = lowest(id_hit);
-  assign evict_pred  = lowest(line_active_hit);
+  assign evict_pred  = lowest(evict_active_hit);
 
   // directory lookup, speculative for new requests
   logic          lookup_new;
 
-  assign lookup_new    = (axi_new && candidate_supported) || grant_update;
-  assign lookup_valid  = lookup_new || grant_evict || grant_replay;
-  assign lookup_line   = candidate_line;
+  assign lookup_new   = (axi_new && request_supported) || grant_update;
+  assign lookup_valid = lookup_new || grant_evict || grant_replay;
 
   always_comb begin
     lookup_entry = new_entry;
+    lookup_line  = request_line;
     if (grant_evict) begin
       lookup_entry = 6'(EVICT);
+      lookup_line  = line[EVICT];
     end else if (grant_replay) begin
       lookup_entry = replay_entry;
+      lookup_line  = replay_line;
     end
   end
 
@@ -1218,10 +1231,10 @@ module conflict_tracker #(
       end
     end else begin : request_fields
       always_ff @(posedge field_clock[g]) begin
-        line_field      <= candidate_line;
-        id_field        <= candidate_id;
-        kind_field      <= candidate_kind;
-        supported_field <= candidate_supported;
+        line_field      <= request_line;
+        id_field        <= request_id;
+        kind_field      <= request_kind;
+        supported_field <= request_supported;
         len_one_field   <= ar_cand_len[0];
         start_field     <= ar_cand_start;
       end
@@ -1286,9 +1299,9 @@ module conflict_tracker #(
         // allocation of a new AXI request or update
         if (alloc_one_hot[e]) begin
           valid[e]       <= 1'b1;
-          hold[e]        <= candidate_supported;
-          tail[e]        <= candidate_supported;
-          started[e]     <= !candidate_supported || !park_new;
+          hold[e]        <= request_supported;
+          tail[e]        <= request_supported;
+          started[e]     <= !request_supported || !park_new;
           queued[e]      <= 1'b0;
           wait_line[e]   <= line_conflict;
           pred[e]        <= new_pred;
@@ -1297,7 +1310,7 @@ module conflict_tracker #(
           id_tail[e]     <= axi_new;
           wait_evict[e]  <= 1'b0;
           step[e]        <= STEP_IDLE;
-          if (!candidate_supported) begin
+          if (!request_supported) begin
             step[e] <= STEP_DONE;
           end
           data_in[e]     <= w_done_one_hot[e];
@@ -1335,12 +1348,13 @@ module conflict_tracker #(
           if (e == EVICT && evict_replay) begin
             started[e] <= 1'b1;
           end
-          if (evict_admit && line_parked_hit[e]) begin
+          if (evict_admit && evict_parked_hit[e]) begin
             wait_evict[e] <= 1'b1;
           end
 
           // chain tails handed to the new request
-          if (((allocate && candidate_supported) || (evict_admit && !parked_conflict)) && line_tail_hit[e]) begin
+          if ((allocate && request_supported && request_tail_hit[e])
+              || (evict_admit && !parked_conflict && evict_tail_hit[e])) begin
             tail[e] <= 1'b0;
           end
           if (axi_new && id_hit[e]) begin
@@ -1492,7 +1506,8 @@ module conflict_tracker #(
       assert (!(dir_write_valid && lookup_valid));
       assert (!(allocate && !entry_free));
       assert (!(evict_start && valid[EVICT] && !retire_one_hot[EVICT]));
-      assert (!(new_request && line_hit != '0 && candidate_supported && line_tail_hit == '0));
+      assert (!(allocate && request_supported && request_hit != '0 && request_tail_hit == '0));
+      assert (!(evict_admit && evict_hit != '0 && evict_tail_hit == '0));
     end
   end
 

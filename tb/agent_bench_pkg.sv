@@ -118,6 +118,19 @@ package agent_bench_pkg;
     return initial_line(line);
   endfunction
 
+  // read beats with a tag of no live transaction, sent to test the drop
+  typedef struct packed {
+    logic [255:0] data;
+    logic [6:0]   tag;
+    bit           last;
+  } read_beat_t;
+
+  read_beat_t injected_beats [$];
+
+  line_t      last_read_line = '0;
+  logic [6:0] last_read_tag  = '0;
+  int         reads_accepted = 0;
+
   int     memory_busy            = 0;
   int     mesh_busy              = 0;
   bit     record_write_accepts   = 0;
@@ -209,6 +222,11 @@ package agent_bench_pkg;
   // flits that no snoop asked for, sent to test the stale-response path
   logic [31:0] injected_responses [$];
 
+  line_t      last_snoop_line   = '0;
+  logic [6:0] last_snoop_tag    = '0;
+  int         last_snoop_socket = 0;
+  longint     last_update_sent  = 0;
+
   // ==========================================================================
   // Sibling home
   // ==========================================================================
@@ -265,5 +283,19 @@ package agent_bench_pkg;
   longint core_release_cycle  = 0;
   bit     ports_open          = 0;
   longint ports_open_cycle    = 0;
+
+  // ==========================================================================
+  // Reset epoch
+  // ==========================================================================
+
+  // Both resets together clear the epoch. A core reset alone toggles it at
+  // release only if the drain before it had finished.
+  bit expected_epoch = 0;
+  bit drain_finished = 0;
+
+  function automatic void check_epoch(string what, logic [6:0] tag);
+    if (reset_acted && ports_open && tag[6] != expected_epoch)
+      fail($sformatf("%s tag %h carries epoch %0b, expected %0b", what, tag, tag[6], expected_epoch));
+  endfunction
 
 endpackage

@@ -475,6 +475,14 @@ module io_home_agent_tb;
       fail($sformatf("register %h reads %h, expected %h under mask %h", address, data, expected, mask));
   endtask
 
+  // A counter is read only once its last event has crossed to the APB side.
+  task automatic expect_count(logic [11:0] address, int expected, string what);
+    logic [31:0] value;
+    run_cycles(100);
+    apb_read(address, value);
+    if (value != expected) fail($sformatf("%s reads %0d, expected %0d", what, value, expected));
+  endtask
+
   // ==========================================================================
   // Resets
   // ==========================================================================
@@ -585,6 +593,15 @@ module io_home_agent_tb;
         fail($sformatf("coh_rsp rx credits held %0d, expected all %0d back", rx_credits_rsp, rx_credit_limit_rsp));
       if (rx_credits_dat != rx_credit_limit_dat)
         fail($sformatf("coh_dat rx credits held %0d, expected all %0d back", rx_credits_dat, rx_credit_limit_dat));
+    end
+
+    // Runs that inject errors or stale responses read their counts, so
+    // every counter is zero here.
+    if (ports_open) begin
+      expect_count(REG_ECC_CE_COUNT, 0, "ECC_CE_COUNT at the end of the run");
+      expect_count(REG_ECC_UE_COUNT, 0, "ECC_UE_COUNT at the end of the run");
+      expect_count(REG_STALE_COUNT, 0, "STALE_COUNT at the end of the run");
+      apb_expect(REG_POISON, 32'h0, 32'h1);
     end
   endtask
 
@@ -836,6 +853,19 @@ module io_home_agent_tb;
       end
       wait_idle();
     end
+
+    // many more owner changes and owner reads than tracker entries
+    for (int i = 0; i < 8; i++) send(full_write(8'h06, lines[i]));
+    wait_idle();
+    for (int round = 0; round < 13; round++) begin
+      for (int i = 0; i < 8; i++) begin
+        owner = owner_of(lines[i]);
+        update(UPDATE_SET_OWNER, owner < 0 ? i : (owner + 1 + $urandom % (SOCKETS - 1)) % SOCKETS, lines[i]);
+      end
+      wait_idle();
+      for (int i = 0; i < 8; i++) send(line_read(8'h08 + i % 2, lines[i]));
+      wait_idle();
+    end
     finish_run();
   endtask
 
@@ -902,6 +932,92 @@ module io_home_agent_tb;
   // ==========================================================================
   // Run sibling
   // ==========================================================================
+
+  // Every socket leaves the sharers of a shared line, of a line it alone
+  // shares and of a line it owns, and later requests snoop only those left.
+  task automatic remove_every_socket(int rounds);
+    line_t both;
+    line_t alone;
+    line_t owned;
+    int    earlier;
+
+    for (int round = 0; round < rounds; round++) begin
+      for (int s = 0; s < SOCKETS; s++) begin
+        both  = make_line(30'h7C0 + round * SOCKETS + s, 8'h5C);
+        alone = make_line(30'h7C0 + round * SOCKETS + s, 8'h5D);
+        owned = make_line(30'h7C0 + round * SOCKETS + s, 8'h5E);
+        update(UPDATE_ADD_SHARER, s, both);
+        update(UPDATE_ADD_SHARER, (s + 3) % SOCKETS, both);
+        update(UPDATE_ADD_SHARER, s, alone);
+        update(UPDATE_SET_OWNER, s, owned);
+        wait_idle();
+
+        update(UPDATE_REMOVE_SHARER, s, both);
+        update(UPDATE_REMOVE_SHARER, s, alone);
+        update(UPDATE_REMOVE_SHARER, s, owned);
+        wait_idle();
+
+        earlier = snoops_received;
+        send(full_write(8'h50, both));
+        send(full_write(8'h51, alone));
+        send(line_read(8'h52, owned));
+        wait_idle();
+        if (snoops_received != earlier + 1)
+          fail($sformatf("%0d snoops after RemoveSharer of socket %0d, expected one SnpInv to socket %0d",
+                         snoops_received - earlier, s, (s + 3) % SOCKETS));
+      end
+    end
+  endtask
+
+  // The ways of an empty set fill from way 0. Each later update of a new
+  // line evicts one victim with a single sharer, and its line names the
+  // way. The lookup follows its update flit by a fixed delay on an idle
+  // agent, so one LFSR phase must fit every choice.
+  task automatic check_victims(logic [7:0] set, int evictions);
+    line_t      ways [WAYS];
+    line_t      line;
+    logic [7:0] states [LFSR_PERIOD];
+    bit         phases [LFSR_PERIOD];
+    int         earlier;
+    int         victim;
+    int         fitting;
+    longint     since;
+
+    states[0] = LFSR_SEED;
+    for (int k = 1; k < LFSR_PERIOD; k++) states[k] = lfsr_next(states[k - 1]);
+    foreach (phases[d]) phases[d] = 1;
+
+    for (int w = 0; w < WAYS; w++) begin
+      ways[w] = make_line(30'h7A0 + w, set);
+      update(UPDATE_ADD_SHARER, w, ways[w]);
+      wait_idle();
+    end
+
+    for (int n = 0; n < evictions; n++) begin
+      run_cycles($urandom % 8);
+      line    = make_line(30'h800 + n, set);
+      earlier = snoops_received;
+      update(UPDATE_ADD_SHARER, n % SOCKETS, line);
+      wait_idle();
+      victim = -1;
+      for (int w = 0; w < WAYS; w++) if (ways[w] == last_snoop_line) victim = w;
+      if (snoops_received != earlier + 1 || victim < 0) begin
+        fail($sformatf("update of line %h in full set %h sent %0d snoops, expected one SnpInv to a victim line",
+                       line, set, snoops_received - earlier));
+        return;
+      end
+      since = last_update_sent - core_release_cycle;
+      for (int d = 0; d < LFSR_PERIOD; d++)
+        if (full_set_victim(states[(since + d) % LFSR_PERIOD]) != victim) phases[d] = 0;
+      ways[victim] = line;
+    end
+
+    fitting = 0;
+    foreach (phases[d]) fitting += phases[d];
+    if (fitting == 0)
+      fail($sformatf("victims of %0d evictions in set %h follow no phase of the LFSR from seed %h",
+                     evictions, set, LFSR_SEED));
+  endtask
 
   task automatic run_sibling();
     line_t line;
@@ -1021,6 +1137,10 @@ module io_home_agent_tb;
       send(line_read(8'h40 + k, line));
     end
     wait_idle();
+
+    // many more RemoveSharers and evictions than tracker entries
+    remove_every_socket(12);
+    check_victims(8'h5A, 100);
     finish_run();
   endtask
 
@@ -1037,18 +1157,20 @@ module io_home_agent_tb;
     socket_delay_min = 10;
     socket_delay_max = 30;
 
-    // correctable error in way 0
+    // correctable error in way 0, counted by every lookup of the set until
+    // the clearing write corrects it
     line = make_line(30'h800, 8'h60);
     apb_write(REG_ECC_INJECT, (0 << 8) | (5 << 2) | 1);
     run_cycles(60);
     update(UPDATE_ADD_SHARER, 1, line);
     wait_idle();
     apb_expect(REG_ECC_INJECT, 32'h0, 32'h1);
-    send(line_read(8'h01, line));
-    wait_idle();
-    run_cycles(40);
-    apb_read(REG_ECC_CE_COUNT, value);
-    if (value == 0) fail("ECC_CE_COUNT is zero after a read of a corrupted entry");
+    expect_count(REG_ECC_CE_COUNT, 0, "ECC_CE_COUNT before any lookup of the corrupted entry");
+    for (int k = 0; k < 3; k++) begin
+      send(line_read(8'h01, line));
+      wait_idle();
+    end
+    expect_count(REG_ECC_CE_COUNT, 3, "ECC_CE_COUNT after three lookups of the corrupted entry");
     apb_expect(REG_ECC_CE_LOG, 32'h060, 32'h7FF);
     apb_expect(REG_ECC_CE_COUNT, 32'h0, 32'hFFFF_FFFF);
     apb_expect(REG_ECC_UE_COUNT, 32'h0, 32'hFFFF_FFFF);
@@ -1056,6 +1178,9 @@ module io_home_agent_tb;
     send(full_write(8'h02, line));
     wait_idle();
     if (holds(1, line)) fail("write over a corrected entry did not invalidate its sharer");
+    send(line_read(8'h01, line));
+    wait_idle();
+    expect_count(REG_ECC_CE_COUNT, 1, "ECC_CE_COUNT after the clearing write and one more read");
 
     // uncorrectable error under a dirty owner
     owned_line = make_line(30'h810, 8'h61);
@@ -1067,11 +1192,18 @@ module io_home_agent_tb;
     poisoned_set[8'h61] = 1;
     send(line_read(8'h03, owned_line));
     wait_idle();
-    run_cycles(40);
-    apb_read(REG_ECC_UE_COUNT, value);
-    if (value == 0) fail("ECC_UE_COUNT is zero after a read of a double error");
+    expect_count(REG_ECC_UE_COUNT, 1, "ECC_UE_COUNT after the first lookup of a double error");
     apb_expect(REG_ECC_UE_LOG, 32'h061, 32'h7FF);
     apb_expect(REG_POISON, 32'h1, 32'h1);
+
+    // the poisoned way stays in error, so every lookup of its set counts
+    for (int k = 0; k < 6; k++) begin
+      send(line_read(8'h03, make_line(30'h813 + k % 2, 8'h61)));
+      wait_idle();
+    end
+    expect_count(REG_ECC_UE_COUNT, 6, "ECC_UE_COUNT after six reads of the poisoned set");
+    apb_expect(REG_ECC_UE_COUNT, 32'h0, 32'hFFFF_FFFF);
+    apb_expect(REG_ECC_CE_COUNT, 32'h0, 32'hFFFF_FFFF);
 
     // the poisoned set answers every request by broadcast
     owner_store(owned_line);
@@ -1086,22 +1218,32 @@ module io_home_agent_tb;
     send(partial_write(8'h06, make_line(30'h811, 8'h61)));
     wait_idle();
 
-    // errors in other ways, while traffic runs in other sets
-    for (int way = 1; way < 4; way++) begin
-      for (int w = 0; w <= way; w++) update(UPDATE_ADD_SHARER, w, make_line(30'h820 + w, 8'h62 + way));
-      wait_idle();
-      for (int w = 0; w <= way; w++) update(UPDATE_REMOVE_SHARER, w, make_line(30'h820 + w, 8'h62 + way));
-      wait_idle();
-      apb_write(REG_ECC_INJECT, (way << 8) | ((way * 11) << 2) | 1);
-      run_cycles(60);
-      for (int w = 0; w <= way; w++) update(UPDATE_ADD_SHARER, 7 - w, make_line(30'h830 + w, 8'h62 + way));
-      wait_idle();
-      send(line_read(8'h07, make_line(30'h830 + way, 8'h62 + way)));
-      wait_idle();
-      run_cycles(40);
-      apb_read(REG_ECC_CE_COUNT, value);
-      if (value == 0) fail($sformatf("no correctable error counted for way %0d", way));
-      apb_expect(REG_ECC_CE_LOG, (way << 8) | (8'h62 + way), 32'h7FF);
+    // A single error in every other way, once in a tag bit and once in a
+    // sharer bit. Their Hamming positions (21 and 42) are complements, so
+    // a wrong syndrome bit corrects the wrong bit and the entry misses or
+    // names the wrong sharer, which the following write shows.
+    for (int way = 1; way < WAYS; way++) begin
+      for (int flip = 0; flip < 2; flip++) begin
+        logic [7:0] set;
+        set  = 8'h70 + way * 2 + flip;
+        line = make_line(30'h830 + way, set);
+        for (int w = 0; w <= way; w++) update(UPDATE_ADD_SHARER, w, make_line(30'h820 + w, set));
+        wait_idle();
+        for (int w = 0; w <= way; w++) update(UPDATE_REMOVE_SHARER, w, make_line(30'h820 + w, set));
+        wait_idle();
+        apb_write(REG_ECC_INJECT, (way << 8) | ((flip ? 35 : 15) << 2) | 1);
+        run_cycles(60);
+        for (int w = 0; w <= way; w++) update(UPDATE_ADD_SHARER, 7 - w, make_line(30'h830 + w, set));
+        wait_idle();
+        send(line_read(8'h07, line));
+        wait_idle();
+        send(full_write(8'h07, line));
+        wait_idle();
+        if (holds(7 - way, line))
+          fail($sformatf("write over a corrected entry in way %0d left socket %0d with its copy", way, 7 - way));
+        expect_count(REG_ECC_CE_COUNT, 2, $sformatf("ECC_CE_COUNT after a read and a write over way %0d", way));
+        apb_expect(REG_ECC_CE_LOG, (way << 8) | set, 32'h7FF);
+      end
     end
     apb_expect(REG_STALE_COUNT, 32'h0, 32'hFFFF_FFFF);
 
@@ -1131,10 +1273,6 @@ module io_home_agent_tb;
     end
     send(line_read(8'h08, make_line(30'h842, 8'h61)));
     send(line_read(8'h08, owned_line));
-    wait_idle();
-    run_cycles(40);
-    apb_expect(REG_ECC_CE_COUNT, 32'h0, 32'hFFFF_FFFF);
-    apb_expect(REG_ECC_UE_COUNT, 32'h0, 32'hFFFF_FFFF);
     finish_run();
   endtask
 
@@ -1228,6 +1366,11 @@ module io_home_agent_tb;
     end
     wait_idle();
 
+    // many more unsupported shapes than tracker entries
+    for (int k = 0; k < 108; k++)
+      send(unsupported_shape(k % 2, 8'h08 + k % 4, make_line(30'hA40 + k % 6, 8'hB8), k / 2));
+    wait_idle();
+
     // long unsupported bursts with backpressure
     b_ready_percent = 50;
     r_ready_percent = 50;
@@ -1245,6 +1388,54 @@ module io_home_agent_tb;
   // ==========================================================================
   // Run core_reset
   // ==========================================================================
+
+  // A read beat and a RspI that name live entries under the previous
+  // epoch, and a RspI from a socket its entry never snooped, are dropped
+  // and counted without touching the live transactions.
+  task automatic stale_epoch_responses();
+    line_t      shared_line;
+    line_t      slow_line;
+    line_data_t noise;
+    read_beat_t beat;
+    int         earlier;
+
+    socket_delay_min = 300;
+    socket_delay_max = 300;
+    shared_line = make_line(30'hB50, 8'hD8);
+    slow_line   = make_line(30'hB51, 8'hD8);
+    update(UPDATE_ADD_SHARER, 5, shared_line);
+    wait_idle();
+
+    slow_lines[slow_line] = 600;
+    earlier = reads_accepted;
+    send(line_read(8'h0C, slow_line));
+    for (int i = 0; i < 400 && reads_accepted == earlier; i++) @(posedge clk);
+    if (reads_accepted == earlier) fail("no memory read for a read of an idle agent");
+    noise     = random_line();
+    beat.tag  = {!last_read_tag[6], last_read_tag[5:0]};
+    beat.data = noise[255:0];
+    beat.last = 0;
+    injected_beats.push_back(beat);
+    beat.data = noise[511:256];
+    beat.last = 1;
+    injected_beats.push_back(beat);
+    expect_count(REG_STALE_COUNT, 1, "STALE_COUNT after a two-beat read of the previous epoch");
+
+    earlier = snoops_received;
+    send(full_write(8'h0D, shared_line));
+    for (int i = 0; i < 400 && snoops_received == earlier; i++) @(posedge clk);
+    if (snoops_received == earlier) fail("no SnpInv for a write over a sharer");
+    injected_responses.push_back({RESPONSE_INVALID, 3'd5, !last_snoop_tag[6], last_snoop_tag[5:0], 18'b0});
+    expect_count(REG_STALE_COUNT, 1, "STALE_COUNT after a RspI of the previous epoch");
+    injected_responses.push_back({RESPONSE_INVALID, 3'd6, last_snoop_tag, 18'b0});
+    expect_count(REG_STALE_COUNT, 1, "STALE_COUNT after a RspI from a socket that was not snooped");
+
+    wait_idle();
+    slow_lines.delete();
+    socket_delay_min = 10;
+    socket_delay_max = 40;
+    expect_count(REG_STALE_COUNT, 0, "STALE_COUNT once the live transactions have finished");
+  endtask
 
   task automatic run_core_reset();
     logic [31:0] value;
@@ -1298,6 +1489,14 @@ module io_home_agent_tb;
     wait_idle();
     run_cycles(40);
     apb_expect(REG_STALE_COUNT, 32'h2, 32'hFFFF_FFFF);
+
+    // a core reset in the middle of the drain of another keeps the epoch
+    core_reset_pulse(60.0);
+    run_cycles(800);
+    if (ports_open) fail("ports open 800 cycles after a core reset, inside the drain");
+    core_reset_pulse(60.0);
+    wait_open();
+    stale_epoch_responses();
 
     // two resets in succession with memory reads outstanding
     mem_read_latency_min = 500;

@@ -111,6 +111,7 @@ module memory_model (
       if (mem_req_valid && mem_req_ready) begin
         if (mem_req_tag[5:0] >= TRACKER_ENTRIES)
           fail($sformatf("memory request tag %h names no tracker entry", mem_req_tag));
+        check_epoch("memory request", mem_req_tag);
         if (mem_req_write) begin
           write_access_t access;
           access.line            = mem_req_addr;
@@ -140,6 +141,9 @@ module memory_model (
           access.captured        = !write_ahead(mem_req_addr, accepted);
           access.data            = memory_line(mem_req_addr);
           reads_waiting.push_back(access);
+          last_read_line = mem_req_addr;
+          last_read_tag  = mem_req_tag;
+          reads_accepted++;
         end
         accepted++;
       end
@@ -201,6 +205,7 @@ module memory_model (
   // reset are kept and returned after it, as a real controller would.
   int  returning;
   int  return_beat;
+  bit  injecting;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -208,10 +213,16 @@ module memory_model (
       mem_rdata_error <= 1'b0;
       returning       = -1;
       return_beat     = 0;
+      injecting       = 0;
+      injected_beats.delete();
     end
     else begin
       if (mem_rdata_valid && mem_rdata_ready) begin
-        if (return_beat == 1) begin
+        if (injecting) begin
+          void'(injected_beats.pop_front());
+          injecting = 0;
+        end
+        else if (return_beat == 1) begin
           reads_waiting.delete(returning);
           returning   = -1;
           return_beat = 0;
@@ -221,7 +232,10 @@ module memory_model (
         end
       end
 
-      if (returning < 0 && !chance(mem_rdata_gap_percent)) begin
+      // injected beats go out between reads
+      if (returning < 0 && injected_beats.size() > 0) injecting = 1;
+
+      if (returning < 0 && !injecting && !chance(mem_rdata_gap_percent)) begin
         foreach (reads_waiting[i]) begin
           if (returning < 0 && reads_waiting[i].captured && reads_waiting[i].due <= cycle) returning = i;
         end
@@ -232,7 +246,14 @@ module memory_model (
         end
       end
 
-      if (returning >= 0) begin
+      if (injecting) begin
+        mem_rdata_valid <= 1'b1;
+        mem_rdata_data  <= injected_beats[0].data;
+        mem_rdata_tag   <= injected_beats[0].tag;
+        mem_rdata_last  <= injected_beats[0].last;
+        mem_rdata_error <= 1'b0;
+      end
+      else if (returning >= 0) begin
         mem_rdata_valid <= 1'b1;
         mem_rdata_data  <= reads_waiting[returning].data[return_beat * 256 +: 256];
         mem_rdata_tag   <= reads_waiting[returning].tag;
@@ -245,6 +266,7 @@ module memory_model (
     end
   end
 
-  always @(posedge clk) memory_busy = writes_waiting.size() + reads_waiting.size() + data_beats.size();
+  always @(posedge clk)
+    memory_busy = writes_waiting.size() + reads_waiting.size() + data_beats.size() + injected_beats.size();
 
 endmodule

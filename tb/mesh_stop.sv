@@ -147,6 +147,10 @@ module mesh_stop (
 
     if (flit[9:0] != '0) fail($sformatf("snoop flit %h has non-zero reserved bits", flit));
     if (tag[5:0] >= TRACKER_ENTRIES) fail($sformatf("snoop tag %h names no tracker entry", tag));
+    check_epoch("snoop", tag);
+    last_snoop_line   = line;
+    last_snoop_tag    = tag;
+    last_snoop_socket = socket;
     problem = snoop_issued(opcode, socket, tag, line);
     if (problem != "") fail(problem);
     foreach (scheduled[i])
@@ -200,6 +204,7 @@ module mesh_stop (
     end
     if (flit[12:0] != '0) fail($sformatf("UpdAck flit %h has non-zero reserved bits", flit));
     if (tag[5:0] >= TRACKER_ENTRIES) fail($sformatf("UpdAck tag %h names no tracker entry", tag));
+    check_epoch("UpdAck", tag);
     if (!updates[id].active || updates[id].acknowledged) begin
       fail($sformatf("UpdAck for update %h, which is not pending", id));
       return;
@@ -434,6 +439,7 @@ module mesh_stop (
         coh_req_rx_flit  <= req_queue.pop_front();
         coh_req_rx_valid <= 1'b1;
         rx_credits_req--;
+        last_update_sent = cycle;
       end
 
       coh_rsp_rx_valid <= 1'b0;

@@ -35,6 +35,7 @@ module scoreboard (
   // and the coh_rsp and coh_dat rx credits come up early, for the drain.
   logic   in_reset_before = 1'b1;
   int     reset_edges     = 0;
+  int     overlap_edges   = 0;
   bit     apb_reset_seen  = 0;
   bit     apb_in_reset    = 0;
   bit     late_reported   = 0;
@@ -55,7 +56,10 @@ module scoreboard (
           (s_axi_bvalid || s_axi_rvalid || mem_req_valid || mem_wdata_valid || coh_snp_tx_valid || coh_rsp_tx_valid))
         fail("a valid output is high after the first clk edge of the core reset");
       reset_edges++;
-      if (!presetn) apb_in_reset = 1;
+      if (!presetn) begin
+        apb_in_reset = 1;
+        overlap_edges++;
+      end
       ports_open      = 0;
       in_reset_before <= 1'b1;
     end
@@ -67,6 +71,10 @@ module scoreboard (
         apb_reset_seen     = apb_in_reset;
         apb_in_reset       = 0;
         late_reported      = 0;
+        if (overlap_edges >= OVERLAP_EDGES_MIN) expected_epoch = 0;
+        else if (drain_finished) expected_epoch = !expected_epoch;
+        drain_finished = 0;
+        overlap_edges  = 0;
       end
       in_reset_before <= 1'b0;
       if (!presetn) apb_reset_seen = 1;
@@ -77,6 +85,7 @@ module scoreboard (
                          cycle - released));
         ports_open       = 1;
         ports_open_cycle = cycle;
+        drain_finished   = 1;
       end
 
       if (!ports_open && reset_acted &&

@@ -19,6 +19,10 @@ package io_home_agent_ref;
   localparam int  OPEN_CYCLES_MAX = 1323;
   localparam real RESET_MIN_NS    = 51.0;
 
+  // The resets count as asserted together when they overlap by the
+  // minimum length, which spans 43 rising edges of clk.
+  localparam int  OVERLAP_EDGES_MIN = 43;
+
   localparam int REQ_RX_BUFFER   = 4;
   localparam int RSP_RX_BUFFER   = 8;
   localparam int DAT_RX_BUFFER   = 4;
@@ -419,6 +423,25 @@ package io_home_agent_ref;
       default: return $sformatf("update with opcode %0d", opcode);
     endcase
     return problem;
+  endfunction
+
+  // ==========================================================================
+  // Victim choice
+  // ==========================================================================
+
+  localparam logic [7:0] LFSR_SEED   = 8'h01;
+  localparam int         LFSR_PERIOD = 255;
+
+  function automatic logic [7:0] lfsr_next(logic [7:0] value);
+    /*verilator no_inline_task*/
+    return {value[6:0], value[7] ^ value[5] ^ value[4] ^ value[3]};
+  endfunction
+
+  // In a set whose eight ways are all valid and none poisoned, the victim
+  // is the way named by the low three LFSR bits.
+  function automatic logic [2:0] full_set_victim(logic [7:0] value);
+    /*verilator no_inline_task*/
+    return value[2:0];
   endfunction
 
   // ==========================================================================
