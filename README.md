@@ -55,6 +55,20 @@ against a target of -59 ps at this stage), the shared-write goal, the
 placed size, the surviving mutants, and everything from the clock tree
 on. There is one level, so flat timing across levels does not apply.
 
+## Known weaknesses
+
+- Two mutants of the last draw survive (`make test`, 29 of 30 and 19 of
+  20 caught): a free entry reused one cycle late, which changes only the
+  shared-write interval in its third decimal, and the tail hand-off of an
+  eviction admitted behind a parked entry. Both need a sharper test.
+- The bench accepts a read that matches any value its line held between
+  the AR handshake and the first R beat, so it is not cycle-exact on read
+  data. Icarus cannot build the bench (associative arrays of structs).
+- The directory counts an ECC error at every lookup that sees it, so the
+  counters count lookups, not distinct errors.
+- The protocol models leave out reset, credits, ECC and more than one AXI
+  ID in the pipeline model (`doc/protocol_models.rst`).
+
 ## Tools
 
 The build needs the installed OpenROAD, OpenROAD-flow-scripts (at
