@@ -12,8 +12,8 @@ north) sized for 50% from the synthesized cell area, the eight directory
 RAMs in mirrored pairs along the south edge, the two write-data RAMs
 under their pins in the north-east with one turned R180, the strobe RAM
 at the west end of that pair and the payload RAM in the centre. The
-floorplan check (``make place-check``) passed on R05 with every target
-met, and the picture below is R05.
+floorplan check (``make place-check``) passed on R05 and R06 with every
+target met, and the picture below is R06.
 
 .. image:: place.png
 
@@ -50,8 +50,22 @@ the 40-bit compare against every entry, and ends at ``tracker.pred``.
     -> place13804/Y (BUFx10, fanout 33) -> XNOR2 OR4 OR4 OR4 OR5
     -> tracker.pred[0][135]/D                 slack -158.20 (VIOLATED)
 
-The fix under way compares each registered candidate with every entry in
-parallel and selects the match vectors by the grant afterwards.
+R06 compares each registered candidate (AW, AR, sibling update and the
+eviction's line) with every entry in parallel and selects the match
+vectors by the grant afterwards. A timing report of the R06 database,
+loaded again with the constraints and placement parasitics, gave the
+conflict path its slack back:
+
+    tracker.pred[0][111]/D     required 1118.06  arrival 1118.24   -0.17
+    tracker.tail[1]/D          required 1116.98  arrival 1084.57   32.41
+
+The three extra 32 x 40-bit compares cost about 7,000 cells, and the
+outline, sized from the synthesized area, grew to 272 x 136 um. The worst
+path is now the entry state update and the memory command's choice, a
+control cone of about 34 levels from the snoop and data-head state to
+``tracker.step`` and ``mcmd_tag`` (-196 ps). That cone is the next RTL
+change: its choice among owner data, queued, snoop-done and decide
+commands should be made from registered requests a cycle ahead.
 
 =====  ==========  ===========  ==========================================
 run    cells       WNS (ps)     worst endpoint
@@ -60,8 +74,9 @@ R02    77,100      -88          tracker.pred (48 entries)
 R03    85,516      -257         mcmd_line
 R04    67,415      -249         mcmd_line
 R05    66,045      -158         tracker.pred
+R06    73,002      -196         tracker.step, mcmd_tag (pred at -0.2)
 =====  ==========  ===========  ==========================================
 
-Not run: clock tree, hold, routing. The placed count (66,045 with taps,
-about 61,000 without) is above the planned 50,000 at the smallest allowed
+Not run: clock tree, hold, routing. The placed count (73,002 with taps
+in R06, about 68,000 without) is above the planned 50,000 at the smallest allowed
 TRACKER_ENTRIES, as R01 explains.

@@ -28,6 +28,8 @@ R04    d8e2a69       32       global       -249         -133.2  n/a       n/a   
                               placement
 R05    4cfb552       32       global       -158         -117.6  n/a       n/a    66,045       51.0
                               placement
+R06    ad7a558       32       global       -196         -102.7  n/a       n/a    73,002       50.7
+                              placement
 =====  ============  =======  ===========  ===========  ======  ========  =====  ===========  ==========
 
 (1) R03 ran on the working tree just before that commit, with the scan

@@ -11,7 +11,7 @@ is one flat hard block in ASAP7 at 850 MHz with twelve SRAM macros.
 
 ![placed layout, cell density with macros in red](runs/place.png)
 
-The picture is run R05 after global placement (commit 4cfb552): the eight
+The picture is run R06 after global placement (commit ad7a558): the eight
 directory RAMs along the south edge, the write-data pair in the
 north-east, the tracker and ports in the north-west.
 
@@ -22,19 +22,19 @@ the whole sign-off have not run yet, and the RTL is not frozen.
 ## Targets
 
 Each figure names its run. Bench figures are from `signoff run --only
-lock,design,bench` on commit 4cfb552; placement figures from run R05
-(`runs/runs.rst`).
+lock,design,bench,mutants` on commit ad7a558; placement figures from
+run R06 on the same commit (`runs/runs.rst`).
 
 | target                                   | specification           | measured                        | run        | status  |
 |------------------------------------------|-------------------------|---------------------------------|------------|---------|
-| core clock                               | 1.176 ns (850 MHz)      | -158 ps worst slack at SS       | R05        | open    |
+| core clock                               | 1.176 ns (850 MHz)      | -196 ps worst slack at SS       | R06        | open    |
 | sustained writes, no sharers             | 2.0 cycles a line       | 2.000                           | bench      | met     |
 | write latency, AW to mem_req_valid       | at most 8 cycles        | 6                               | bench      | met     |
 | shared writes, interval x entries / trip | at most 1.10            | 8.472 x 32 / 240 = 1.130        | bench      | open    |
-| placed standard cells                    | about 50,000            | 66,045 with taps (61,028 cells) | R05        | open    |
+| placed standard cells                    | about 50,000            | 73,002 with taps                | R06        | open    |
 | TRACKER_ENTRIES                          | 32 to 48, nearest 50k   | 32                              | R01        | chosen  |
-| outline                                  | 2:1, 50% utilization    | 265.2 x 132.6 um core, 51.0%    | R05        | met     |
-| pin sides and order, macro placement     | as the floorplan        | all checks pass                 | R05        | met     |
+| outline                                  | 2:1, 50% utilization    | 272.2 x 136.1 um core, 50.7%    | R06        | met     |
+| pin sides and order, macro placement     | as the floorplan        | all checks pass                 | R06        | met     |
 | SLVT share                               | at most 28%             | not measured                    |            | open    |
 | core skew, hold, IR drop, DRC, LVS       | as the limits           | not run (no clock tree)         |            | open    |
 | manufacturability rule check             | zero                    | not written (needs routing)     |            | open    |
@@ -50,8 +50,9 @@ through global placement with the designed floorplan, reserved tracks,
 padding, power grid and sixteen scan chains, held to the floorplan by
 `make place-check`.
 
-Open, with figures in `signoff/pending`: timing at placement (-158 ps,
-against a target of -59 ps at this stage), the shared-write goal, the
+Open, with figures in `signoff/pending`: timing at placement (-196 ps,
+against a target of -59 ps at this stage, now limited by the entry state
+and memory command choice; the conflict decision itself is at -0.2 ps), the shared-write goal, the
 placed size, the surviving mutants, and everything from the clock tree
 on. There is one level, so flat timing across levels does not apply.
 
