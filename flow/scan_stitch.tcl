@@ -107,3 +107,6 @@ foreach chain $chains {
   incr index
 }
 close $report
+
+# Buffers that timing-driven placement added have no supply yet.
+global_connect

@@ -77,6 +77,16 @@ R05    66,045      -158         tracker.pred
 R06    73,002      -196         tracker.step, mcmd_tag (pred at -0.2)
 =====  ==========  ===========  ==========================================
 
+The floorplan check gained two items after R06, macro legality and
+supply connection. On the R06 database the supply item failed:
+
+    MISS  every supply pin on a supply net of its kind (14128 not)
+
+Every one of them was a VDD or VSS pin of a buffer that timing-driven
+global placement had inserted (4,662 BUFx2, 1,100 BUFx3 and others). The
+placement hook now runs ``global_connect`` after stitching, and the rerun
+passed with 0 unconnected pins and unchanged slack.
+
 Not run: clock tree, hold, routing. The placed count (73,002 with taps
 in R06, about 68,000 without) is above the planned 50,000 at the smallest allowed
 TRACKER_ENTRIES, as R01 explains.

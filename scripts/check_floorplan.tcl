@@ -316,6 +316,54 @@ foreach inst [$block getInsts] {
 check [expr {$unchained == 0}] "every scan flop on a chain ($unchained left out)"
 
 # ----------------------------------------------------------------------------
+# Macro legality and supplies
+# ----------------------------------------------------------------------------
+
+# A macro must lie inside the core, on the manufacturing grid, and clear of
+# every other macro.
+set grid [[[ord::get_db] getTech] getManufacturingGrid]
+set macros [concat $data_rams $directory_rams $register_files]
+set illegal 0
+foreach macro $macros {
+  set box [$macro getBBox]
+  set inside [expr {[$box xMin] >= [$core xMin] && [$box yMin] >= [$core yMin]
+                    && [$box xMax] <= [$core xMax] && [$box yMax] <= [$core yMax]}]
+  set on_grid [expr {[$box xMin] % $grid == 0 && [$box yMin] % $grid == 0}]
+  set clear 1
+  foreach other $macros {
+    if {$other eq $macro} {
+      continue
+    }
+    set second [$other getBBox]
+    if {[$box xMin] < [$second xMax] && [$second xMin] < [$box xMax]
+        && [$box yMin] < [$second yMax] && [$second yMin] < [$box yMax]} {
+      set clear 0
+    }
+  }
+  if {!($inside && $on_grid && $clear && [$macro isFixed])} {
+    puts "      [$macro getName]: inside $inside, on grid $on_grid, clear $clear, fixed [$macro isFixed]"
+    incr illegal
+  }
+}
+check [expr {$illegal == 0}] "[llength $macros] macros inside the core, on grid, fixed and clear of each other ($illegal not)"
+
+# Every supply pin of every instance, macros included, must be on a supply net.
+set unconnected 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ne "POWER" && $type ne "GROUND"} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$net isSpecial] || [$net getSigType] ne $type} {
+      incr unconnected
+    }
+  }
+}
+check [expr {$unconnected == 0}] "every supply pin on a supply net of its kind ($unconnected not)"
+
+# ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
 
