@@ -108,7 +108,7 @@ var
   grant       : array [line_t] of array [socket_t] of grant_t;
 
 -- ============================================================================
--- Helpers
+-- Functions
 -- ============================================================================
 
 function sharer_count(sharers : sharers_t) : 0..SOCKETS;

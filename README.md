@@ -91,3 +91,5 @@ SIGNOFF PASS signs the block off.
 | `make signoff`     | the whole sign-off (not yet meaningful: no routed database)           |
 
 `TRACKER_ENTRIES` and `FLOW_CORES` may be set on the make command line.
+`make ci` took 17 minutes from an empty build folder on 15 cores (commit
+9ff98c2), of which synthesis and placement take about 12.
