@@ -73,9 +73,12 @@ CTS_INPUTS = $(FLOW_STAMPS)/legal.sha flow/backend.mk flow/clock_tree.tcl \
 
 ROUTE_INPUTS = $(FLOW_STAMPS)/cts.sha flow/route_layers.tcl flow/route_repair.tcl flow/route_rule.tcl
 
-FINAL_INPUTS = $(FLOW_STAMPS)/route.sha flow/final_rc.tcl
+ECO_INPUTS = $(FLOW_STAMPS)/route.sha flow/eco_repair.tcl flow/eco_route.tcl flow/extract_rc.tcl \
+  constraints/io_home_agent.sdc constraints/io_home_agent_shift.sdc
 
-.PHONY: synth floorplan place place-check cts route final gds FORCE
+FINAL_INPUTS = $(FLOW_STAMPS)/eco.sha flow/final_rc.tcl flow/extract_rc.tcl
+
+.PHONY: synth floorplan place place-check cts route eco final gds FORCE
 
 $(FLOW_STAMPS)/yosys.sha: FORCE
 	$(call flow_stamp,$(YOSYS_INPUTS),$(TRACKER_ENTRIES) $(YOSYS_PERIOD) $(FLOW_DONT_USE))
@@ -97,6 +100,9 @@ $(FLOW_STAMPS)/cts.sha: FORCE $(FLOW_BUILD)/3_place.odb
 
 $(FLOW_STAMPS)/route.sha: FORCE $(FLOW_BUILD)/4_cts.odb
 	$(call flow_stamp,$(ROUTE_INPUTS),)
+
+$(FLOW_STAMPS)/eco.sha: FORCE $(FLOW_BUILD)/5_2_route.odb
+	$(call flow_stamp,$(ECO_INPUTS),)
 
 $(FLOW_STAMPS)/final.sha: FORCE $(FLOW_BUILD)/5_route.odb
 	$(call flow_stamp,$(FINAL_INPUTS),)
@@ -172,13 +178,30 @@ $(FLOW_BUILD)/4_cts.odb: $(FLOW_STAMPS)/cts.sha
 # Routing, fill and final views
 # ----------------------------------------------------------------------------
 
-route: $(FLOW_BUILD)/5_route.odb
+route: $(FLOW_BUILD)/5_2_route.odb
 
-$(FLOW_BUILD)/5_route.odb: $(FLOW_STAMPS)/route.sha
+$(FLOW_BUILD)/5_2_route.odb: $(FLOW_STAMPS)/route.sha
 	$(ORFS_BACKEND) do-5_1_grt
 	$(call flow_summary,grt,5_1_grt.odb,5_1_grt.sdc)
-	$(ORFS_BACKEND) PRE_DETAIL_ROUTE_TCL=$(CURDIR)/flow/route_rule.tcl \
-	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS_BACKEND) PRE_DETAIL_ROUTE_TCL=$(CURDIR)/flow/route_rule.tcl do-5_2_route
+
+# $(call eco_step,SCRIPT,LOG,INPUT,OUTPUT,MODE,SDC): one session on the
+# routed database
+define eco_step
+	ECO_INPUT=$(3) ECO_OUTPUT=$(4) ECO_MODE=$(5) ECO_SDC=$(6) $(ORFS_BACKEND) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/$(1) RUN_LOG_NAME_STEM=$(2)
+endef
+
+# Repair after detailed routing: the functional mode with scan_en free,
+# then hold in the shift mode, then routing of the changed nets and fill.
+eco: $(FLOW_BUILD)/5_route.odb
+
+$(FLOW_BUILD)/5_route.odb: $(FLOW_STAMPS)/eco.sha
+	$(call eco_step,eco_repair.tcl,5_3_eco_func,5_2_route.odb,5_3_eco_func.odb,func,$(CURDIR)/constraints/io_home_agent.sdc)
+	$(call eco_step,eco_repair.tcl,5_3_eco_shift,5_3_eco_func.odb,5_3_eco_shift.odb,shift,$(CURDIR)/constraints/io_home_agent_shift.sdc)
+	$(call eco_step,eco_route.tcl,5_3_eco_route,5_3_eco_shift.odb,,,)
+	$(ORFS_BACKEND) do-5_route do-5_route.sdc
+	$(call flow_summary,eco,5_route.odb,5_route.sdc)
 
 final: $(FLOW_BUILD)/6_final.odb
 
