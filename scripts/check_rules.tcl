@@ -376,7 +376,27 @@ proc crowding {layer_name name x0 y0 x1 y1 distance} {
   return ""
 }
 
+# A trunk reaches the pins of its loads through via stacks, where the
+# router adds short jogs on the layers between. A wire below M6 counts as
+# such an access when it is at most 2 um long and comes within 0.5 um of
+# a pin of its own net.
+proc pin_access {pin_boxes x0 y0 x1 y1} {
+  if {max($x1 - $x0, $y1 - $y0) > [to_dbu 2.0]} {
+    return 0
+  }
+  set reach [to_dbu 0.5]
+  foreach box $pin_boxes {
+    set dx [expr {max(0, [$box xMin] - $x1, $x0 - [$box xMax])}]
+    set dy [expr {max(0, [$box yMin] - $y1, $y0 - [$box yMax])}]
+    if {$dx <= $reach && $dy <= $reach} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set trunk_unrouted {}
+set trunk_access 0
 set off_layer {}
 set off_track {}
 set close {}
@@ -388,12 +408,17 @@ foreach net $trunks {
     lappend trunk_unrouted $name
     continue
   }
+  set pin_boxes [lmap iterm [$net getITerms] {$iterm getBBox}]
   foreach shape $net_shape_list {
     lassign $shape kind layer_name x0 y0 x1 y1
     set centre [at [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
     if {$layer_name ni $checked_layers} {
       if {$kind eq "wire"} {
-        lappend off_layer "$name: $layer_name wire at $centre"
+        if {[pin_access $pin_boxes $x0 $y0 $x1 $y1]} {
+          incr trunk_access
+        } else {
+          lappend off_layer "$name: $layer_name wire at $centre"
+        }
       }
       continue
     }
@@ -428,6 +453,7 @@ foreach net $trunks {
 check [expr {[llength $trunk_unrouted] == 0}] \
   "trunk nets routed: [expr {[llength $trunks] - [llength $trunk_unrouted]}] of [llength $trunks]" \
   [lmap name $trunk_unrouted {string cat "no wire: " $name}]
+puts "      $trunk_access trunk wires below M6 taken as pin access"
 check [expr {[llength $off_layer] == 0}] "trunk wires off M6 and M7: [llength $off_layer]" $off_layer
 check [expr {[llength $off_track] == 0}] \
   "trunk wires off tracks of index 1 modulo 4: [llength $off_track] of $trunk_segments" $off_track
