@@ -47,6 +47,11 @@ R09    afed23b   32     global       -2.3      -0.01    -7.3        0         n/
                         repaired
 R09    afed23b   32     routed,      -155      -6.6     -34 (FF)    0         0        73,473    52.7
                         GDS
+R10    8d01f6a   32     repair       +5.3 (5)  n/a      +10.0 (5)   n/a       n/a      n/a       n/a
+                        after
+                        routing
+R10    8d01f6a   32     rerouted,    -128      -4.6     -3.5 (FF)   n/a       0        75,104    53.2
+                        GDS
 =====  ========  =====  ===========  ========  =======  ==========  ========  =======  ========  =====
 
 (1) R07's worst path ran from ``presetn`` through the reset bypass to
@@ -60,10 +65,15 @@ rows are from the whole ``signoff run`` (extracted parasitics, setup at
 SS, hold at the worst corner named), with the sign-off's placed-cell
 figure, which leaves out fillers.
 
+(5) R10 is R09's routed database through the repair stage of commit
+8d01f6a, with the repaired nets on global-route estimates and every
+other net on its extracted wires; it then routed the block again. Its
+routed row is from the whole ``signoff run``, worst hold over both modes.
+
 (3) R03 ran on the working tree just before that commit, with the scan
 flops mapped in synthesis but the tie cells not yet removed; the commit
 holds the fix that R04 measured.
 
 The records R01 (trial synthesis), R02 (placement), R07 (first clock
-tree), R08 (first route and sign-off) and R09 (second route) give causes
-and fixes.
+tree), R08 (first route and sign-off), R09 (second route) and R10
+(repair after routing) give causes and fixes.

@@ -11,18 +11,19 @@ is one flat hard block in ASAP7 at 850 MHz with twelve SRAM macros.
 
 ![routed layout, M1 to M7](runs/route.png)
 
-The picture is the routed GDS of run R09 (commit afed23b, drawn by `make
-picture`): the eight directory RAMs along the south edge, the write-data
+The picture is the routed GDS of run R10 (drawn by `make picture`): the eight directory RAMs along the south edge, the write-data
 pair in the north-east, the tracker in the centre and the ports along the
 north edge.
 
-**Status: not signed off.** The RTL is frozen. Run R09 rebuilt the block
-from synthesis to a routed database and GDS with no routing or antenna
-violation, and the whole `signoff run` ran on it in both modes at SS, TT
-and FF (`runs/r09_signoff.txt`). It ends SIGNOFF FAIL: setup, hold, slew,
-port-register skew, IR drop, the RTL comparison and the shared-write goal
-are open, with their figures in `signoff/pending`. Every other check
-passes.
+**Status: not signed off.** The RTL is frozen. Run R10 took R09's routed
+database through the new repair stage after detailed routing (`make eco`),
+routed it again with no routing or antenna violation, and the whole
+`signoff run` ran on it in both modes at SS, TT and FF
+(`runs/r10_signoff.txt`). It ended SIGNOFF FAIL, and its one failed check, clocks, failed only
+because its pending row had nothing left to cover (the row is removed). Setup (-128 ps on one
+select net of the tracker), hold (at most 3.5 ps on two endpoints), slew,
+IR drop, the RTL comparison and the shared-write goal are open, with their
+figures in `signoff/pending`. Every other check passes.
 
 ## RTL freeze
 
@@ -36,30 +37,32 @@ um core (`make util-check`, runs R08 and R09).
 
 Each figure names its run. Bench figures are from `make test` (`signoff
 run --only lock,design,bench,coverage,mutants`) on commit 83cb23a; flow
-figures from run R09 (flow at commit afed23b, same RTL), routed and
-extracted, from its whole `signoff run` and `make own-checks`
-(`runs/runs.rst`, `runs/r05_second_route.rst`).
+figures from run R10 (R09's routed database, flow at commit afed23b,
+through the repair stage and the reroute of commit 8d01f6a, same RTL),
+routed and extracted, from its whole `signoff run` and the own checks
+(`runs/runs.rst`, `runs/r06_post_route_repair.rst`).
 
 | target                                   | specification           | measured                        | run        | status  |
 |------------------------------------------|-------------------------|---------------------------------|------------|---------|
-| core clock, setup at SS                  | 1.176 ns (850 MHz)      | -155 ps, 222 endpoints, TNS -6.6 ns | R09    | open    |
-| hold at SS, TT and FF                    | 10 ps uncertainty       | +8 ps SS, -17 ps TT, -34 ps FF  | R09        | open    |
+| core clock, setup at SS                  | 1.176 ns (850 MHz)      | -128 ps, 89 endpoints, TNS -4.6 ns | R10     | open    |
+| hold, both modes, SS, TT and FF          | 10 ps uncertainty       | -2.3 ps func FF (1 endpoint), -3.5 ps shift FF (2) | R10 | open |
 | sustained writes, no sharers             | 2.0 cycles a line       | 2.000                           | bench      | met     |
 | write latency, AW to mem_req_valid       | at most 8 cycles        | 6                               | bench      | met     |
 | shared writes, interval x entries / trip | at most 1.10            | 8.472 x 32 / 240 = 1.130        | bench      | open    |
 | coverage, lines and branches             | at least 90%            | 99.9% and 99.5%                 | make test  | met     |
 | mutants                                  | 26 of 30, 14 of 20      | 30 of 30, 20 of 20              | make test  | met     |
-| placed standard cells                    | about 50,000            | 73,473 (sign-off figure); 78,606 with hold buffers | R09 | open |
+| placed standard cells                    | about 50,000            | 75,104 without fill (SLVT check); 80,237 with 5,891 hold buffers | R10 | open |
 | TRACKER_ENTRIES                          | 32 to 48, nearest 50k   | 32                              | R01        | chosen  |
-| outline                                  | 2:1, 50% utilization    | 272.8 x 136.4 um core, 52.7% routed | R09    | met     |
-| SLVT share                               | at most 28%             | 7.4% of 73,473 cells            | R09        | met     |
-| core skew                                | at most 80 ps           | 106.0 ps SS, 83.9 ps FF         | R09        | open    |
-| port registers from the mean             | within 58.8 ps          | 84.6 ps SS, 4 of 3,318 over     | R09        | open    |
-| scan chains                              | 16, flushed             | 16 chains flush on the routed netlist | R09  | met     |
-| manufacturability rule check             | zero                    | 7,747 trunk segments below M6, 1 off track, 2 close | R09 | open |
-| routing, DRC, LVS, antenna               | no violation            | 0 overflow, 0 router violations, sign-off DRC, LVS and antenna pass | R09 | met |
-| static IR drop                           | at most 3% a rail       | 5.3% VDD, 7.9% VSS              | R09        | open    |
-| power, sustained workload, TT            | reported                | 85.4 mW (63.6 mW of it macros)  | R09        | open    |
+| outline                                  | 2:1, 50% utilization    | 272.8 x 136.4 um core, 53.2% routed | R10    | met     |
+| SLVT share                               | at most 28%             | 7.35% of 75,104 cells           | R10        | met     |
+| core skew                                | at most 80 ps           | 46.1 ps SS, 31.0 ps FF          | R10        | met     |
+| port registers from the mean             | within 58.8 ps          | 24.6 ps SS, 18.5 ps TT, 18.4 ps FF | R10   | met     |
+| slew                                     | 320 ps                  | 195 pins over at SS, worst 502 ps | R10      | open    |
+| scan chains                              | 16, flushed             | 16 chains, 9,830 flops flush on the routed netlist | R10 | met |
+| manufacturability rule check             | zero                    | 376 trunk wires off M6 and M7 (7,620 pin-access jogs not counted), 1 off track, 2 close | R10 | open |
+| routing, DRC, LVS, antenna               | no violation            | 0 router violations, sign-off DRC, LVS and routing pass | R10 | met |
+| static IR drop                           | at most 3% a rail       | 4.44% VDD, 4.86% VSS           | R10        | open    |
+| power, sustained workload, TT            | reported                | 85.5 mW (63.6 mW of it macros)  | R10        | reported |
 
 ## Closed and open
 
@@ -70,20 +73,24 @@ macros behind wrappers, the self-checking testbench with twelve runs
 (every mutant of the draw caught, coverage above 99%), the four-state reset
 check, the flow from synthesis to GDS with the designed floorplan,
 reserved tracks, padding, power grid, sixteen scan chains, clock gates as
-leaf drivers, trunks held to M6 and M7 and repair on global routes. On
-R09 the sign-off passes gate-level simulation, equivalence, structure,
-crossings, placement, macros, grid, routing, antenna, DRC, LVS, power,
-corners and parasitics. The project's own checks (`make own-checks`) each
-failed once on a bad input (`make own-checks-bad`).
+leaf drivers, trunks held to M6 and M7, repair on global routes and a
+repair stage after detailed routing. Core skew and port-register skew
+are met since the stage splits the overloaded clock feed nets. On R10 the
+sign-off passes lock, design, bench, coverage, mutants, gate-level
+simulation, size, equivalence, structure, crossings, placement, macros,
+grid, routing, power, DRC, LVS, corners, parasitics, clocks, constraints
+and exceptions. The project's own checks (`make
+own-checks`) each failed once on a bad input (`make own-checks-bad`,
+run again on R09 with the new trunk rule).
 
-Open, with figures in `signoff/pending`: setup on a 155-load select net
-of the tracker whose routed wire adds 340 ps, hold at TT and FF on scan
-inputs, slew, core skew and port-register skew, IR drop at the payload
-RAM, the RTL comparison of the final netlist (registers not matched
-though equivalence with the synthesized netlist passes), the trunk rule
-(pin-access segments below M6 still to be told from real wires, leaves
-not held to M4 and M5), the placed size and the shared-write goal. No
-repair or ECO runs after detailed routing yet.
+Open, with figures in `signoff/pending`: setup on the tracker's replay
+select net (a BUFx24 and a BUFx8 driving 129 loads, 273 ps of wire to the
+farthest), hold on three scan-input endpoints by up to 3.5 ps, slew on
+the same nets, IR drop at the two register-file macros, the RTL
+comparison of the final netlist, the trunk rule (376 trunk wires off M6
+and M7, leaves not held to M4 and M5), the placed size and the
+shared-write goal. The repair stage's own estimate met setup; the full
+reroute that follows it moved the long net again (`runs/r06_post_route_repair.rst`).
 
 There is one level, so flat timing across levels does not apply.
 
@@ -94,8 +101,18 @@ There is one level, so flat timing across levels does not apply.
 - Copying each clock gate into every leaf cluster made 732 gates out of
   32; gating is finer than the RTL asked for, and each copy loads the
   enable.
-- The bump map is not fixed, so IR drop rests on an assumed grid of feed
-  points (`signoff/io_home_agent.toml`).
+- The bump map is not fixed, so IR drop rests on an assumed array of
+  16 um bumps (`scripts/bump_sources.py`, `signoff/io_home_agent.toml`).
+- The sign-off adds each macro's locked 2.5 mW to the power that its
+  Liberty view already gives (2.4 mW for each RAM, 4.7 mW for each
+  register file), so IR drop takes the macros at 4.9 to 7.2 mW, not at
+  the 2.5 mW of the specification.
+- The repair stage after detailed routing reroutes the whole block,
+  because the router broke untouched nets when it kept the old wires. Its
+  repairs are made on estimates for the nets they change, and a second
+  round after the reroute is not written yet.
+- The clock feed nets are split in the repair stage after routing, not in
+  the tree stage, so the tree's hold repair saw the older, wider skew.
 - The bench accepts a read that matches any value its line held between
   the AR handshake and the first R beat, so it is not cycle-exact on read
   data. Icarus cannot build the bench (associative arrays of structs).
@@ -124,7 +141,7 @@ SIGNOFF PASS signs the block off.
 | `make place`          | synthesis, floorplan and global placement into `build/io_home_agent`  |
 | `make place-check`    | holds the placed database to the floorplan and scan targets           |
 | `make early`          | `signoff run --early` on the placed database                          |
-| `make cts`, `route`, `final`, `gds` | clock tree and repair, routing, final views, GDS        |
+| `make cts`, `route`, `eco`, `final`, `gds` | clock tree and repair, routing, repair after routing, final views, GDS |
 | `make own-checks`     | rule check, skew, SLVT share, utilization, scan flush, four-state run |
 | `make own-checks-bad` | each own check on its bad input, where it must fail                   |
 | `make picture`        | draws `runs/route.png` from the routed GDS                             |
@@ -135,4 +152,5 @@ SIGNOFF PASS signs the block off.
 stage reruns when the content of its inputs changes. `make ci` took 17
 minutes from an empty build folder on 15 cores (commit 9ff98c2); the full
 flow to GDS took about three and a half hours on 6 to 8 threads in R09,
-half of it in detailed routing, and the whole `signoff run` one hour.
+half of it in detailed routing; the repair stage with its reroute took
+2 h 10 min on 11 threads in R10, and the whole `signoff run` one hour.
