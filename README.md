@@ -87,7 +87,8 @@ Open, with figures in `signoff/pending`: setup on the tracker's replay
 select net (a BUFx24 and a BUFx8 driving 129 loads, 273 ps of wire to the
 farthest), hold on three scan-input endpoints by up to 3.5 ps, slew on
 the same nets, IR drop at the two register-file macros, the RTL
-comparison of the final netlist, the trunk rule (376 trunk wires off M6
+comparison of the final netlist (cause found in synthesis, fix not yet
+through layout), the trunk rule (376 trunk wires off M6
 and M7, leaves not held to M4 and M5), the placed size and the
 shared-write goal. The repair stage's own estimate met setup; the full
 reroute that follows it moved the long net again (`runs/r06_post_route_repair.rst`).
