@@ -115,6 +115,30 @@ proc gcell_line_pin_ends {block} {
   return [list $nets $ends]
 }
 
+# A wire's path as text: layers, points and vias in the order the wire
+# holds them; two equal texts are the same wire.
+proc wire_path {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return ""
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set path {}
+  while {[set op [$decoder next]] != 12} {
+    if {$op <= 3} {
+      lappend path "L[[$decoder getLayer] getName]"
+    } elseif {$op == 4 || $op == 5} {
+      lappend path [$decoder getPoint]
+    } elseif {$op == 6 || $op == 7} {
+      lappend path "V[[$decoder getVia] getName]"
+    } else {
+      lappend path "o$op"
+    }
+  }
+  return $path
+}
+
 set block [ord::get_db_block]
 lassign [gcell_line_pin_ends $block] split_nets split_ends
 foreach net $split_nets {
@@ -142,21 +166,29 @@ foreach net [$block getNets] {
 }
 puts "eco route: [llength $kept_trunks] kept trunk wires routed around without the trunk rule"
 
-# Only the nets that the repair changed are routed. The routed database
-# still holds the global-route guides of every net, and the router routes
-# again every net that has guides, over its old wire: that ended the
-# first pass of R10's repair with 2.26 million violations. Every net that
-# kept its wire loses its guides here, so the router keeps its wire as it
-# is. A net whose wire the repair removed keeps the guides that the
-# incremental global route gave it.
+# Only the nets that the repair changed are routed. A net whose wire the
+# repair removed has the guides that the incremental global route gave
+# it; every other net keeps its wire and its guides. The router's first
+# passes route only the nets without wires; its later passes tear up and
+# route again the nets in a window where violations remain, kept nets
+# too. In R13's trial of commit 5f2f473 the kept nets had no guides: the
+# route stood at 16 violations from the sixth to the sixteenth pass and
+# then diverged (809 at the 33rd pass, 2,547 at the 41st), the likely
+# cause being kept nets torn up with no guides to route them back in.
+# With the guides kept, the same database ended at 0 violations in its
+# seventh pass, and the summary below counts the kept nets that the
+# router changed (R10's 2.26 million violations with every guide kept
+# came with extraction in the same session rewriting every wire; it now
+# has a session of its own).
 set kept 0
 set routed 0
+set kept_paths [dict create]
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
     continue
   }
   if {[$net getWire] ne "NULL"} {
-    $net clearGuides
+    dict set kept_paths [$net getName] [wire_path $net]
     incr kept
   } elseif {[llength [$net getGuides]]} {
     incr routed
@@ -182,6 +214,18 @@ while {[check_antennas] && $round < 3} {
   incr round
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+# Kept nets that the router's repair passes or the antenna repair changed
+set changed {}
+dict for {name path} $kept_paths {
+  if {[wire_path [$block findNet $name]] ne $path} {
+    lappend changed $name
+  }
+}
+set fh [open $::env(REPORTS_DIR)/eco_route_changed_nets.txt w]
+puts $fh [join $changed \n]
+close $fh
+puts "eco route: [llength $changed] of $kept kept nets changed by the router's repair passes (reports/eco_route_changed_nets.txt)"
 
 foreach entry $kept_trunks {
   lassign $entry net rule
