@@ -5,6 +5,8 @@
 CONFIG  := signoff/io_home_agent.toml
 CORES   ?= 8
 SIGNOFF := signoff run $(CONFIG) -j $(CORES)
+# extra options of the whole sign-off run of 'make signoff', e.g. --record
+SIGNOFF_FLAGS ?=
 
 .PHONY: all test ci bench model early signoff clean
 
@@ -62,7 +64,7 @@ picture: final
 # Every part runs, and the target fails if any part does.
 signoff: gds
 	status=0; \
-	$(SIGNOFF) || status=1; \
+	$(SIGNOFF) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k own-checks own-checks-bad || status=1; \
 	$(MAKE) views || status=1; \
 	exit $$status
