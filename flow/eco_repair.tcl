@@ -6,6 +6,11 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(ECO_INPUT)
+
+# The stock stages set the platform's list themselves. Without it R15's
+# repair took HB1xp67 delay cells as slew buffers, whose routed loads
+# left 408 ps of slew and the worst setup path at -23.4 ps.
+set_dont_use $::env(DONT_USE_CELLS)
 source $::env(PLATFORM_DIR)/setRC.tcl
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/place.tcl
@@ -13,6 +18,10 @@ source [file dirname [info script]]/clock_tree.tcl
 source [file dirname [info script]]/port_buffers.tcl
 set block [ord::get_db_block]
 set mode $::env(ECO_MODE)
+set tag [file rootname $::env(ECO_OUTPUT)]
+
+# A second round starts from a filled database.
+remove_fillers
 
 # The same layer ranges as the routing stage. The trunk rule is held back
 # while global routes change, as it was there, and put on again for
@@ -31,7 +40,7 @@ foreach net [$block getNets] {
 
 # From the extraction session before the repair. Nets that the repair
 # changes are estimated from global routes.
-read_spef $::env(RESULTS_DIR)/5_3_eco.spef
+read_spef $::env(RESULTS_DIR)/$::env(ECO_SPEF)
 
 # ----------------------------------------------------------------------------
 # Constraints of the mode
@@ -48,9 +57,9 @@ set_propagated_clock [all_clocks]
 puts "eco $mode: before"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-report_check_types -max_slew -max_capacitance -violators -digits 1 > $::env(REPORTS_DIR)/eco_${mode}_electrical_before.rpt
+report_check_types -max_slew -max_capacitance -violators -digits 1 > $::env(REPORTS_DIR)/${tag}_electrical_before.rpt
 report_checks -path_delay min -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
-  > $::env(REPORTS_DIR)/eco_${mode}_hold_before.rpt
+  > $::env(REPORTS_DIR)/${tag}_hold_before.rpt
 
 # ----------------------------------------------------------------------------
 # Snapshot
@@ -112,6 +121,53 @@ puts "eco $mode: $port_buffers port buffers"
 # Repair
 # ----------------------------------------------------------------------------
 
+# repair_design judges a kept net by its global-route estimate, and so
+# left slew misses that its extracted wire shows (R15: a BUFx2 driving 11
+# flops at 346 ps). The drivers of those misses are sized up along the
+# buffer ladder, up to three times.
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set pins {}
+  foreach line [split [sta::redirect_string_end] \n] {
+    if {[string match "*(VIOLATED)*" $line]} {
+      lappend pins [lindex $line 0]
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+proc upsize_slew_drivers {} {
+  set ladder {BUFx2 BUFx3 BUFx4f BUFx6f BUFx8 BUFx12f BUFx16f BUFx24}
+  set resized 0
+  foreach name [slew_violators] {
+    set iterm [sta::sta_to_db_pin [get_pins $name]]
+    set driver {}
+    foreach candidate [[$iterm getNet] getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq ""} {
+      puts "eco: no driver for the slew miss at $name"
+      continue
+    }
+    set master [[$driver getMaster] getName]
+    if {![regexp {^(BUF[^_]*|HB[^_]*)_ASAP7_75t_(\w+)$} $master -> size flavour]} {
+      puts "eco: slew miss at $name, driver [$driver getName] ($master) is no buffer"
+      continue
+    }
+    set step [lsearch $ladder $size]
+    if {$step == [llength $ladder] - 1} {
+      continue
+    }
+    set next [lindex $ladder [expr {$step + 1}]]_ASAP7_75t_$flavour
+    replace_cell [$driver getName] $next
+    incr resized
+  }
+  return $resized
+}
+
 # Hold keeps 5 ps over the extracted wires, as the stages before do. The
 # repair after routing of R10 used 10 ps and added 775 scan-path buffers
 # where 162 hops would have missed without them (specification, section
@@ -119,6 +175,9 @@ puts "eco $mode: $port_buffers port buffers"
 # stage alone.
 if {$mode eq "func"} {
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+  for {set pass 0} {$pass < 3 && [llength [slew_violators]]} {incr pass} {
+    puts "eco func: [upsize_slew_drivers] slew drivers sized up"
+  }
   repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
 }
 repair_timing -hold -hold_margin 5 -verbose
@@ -183,7 +242,7 @@ foreach net [signal_nets $block] {
 }
 puts "eco $mode: wires of $changed changed nets removed"
 
-global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$mode.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/${tag}_congestion.rpt
 
 # ----------------------------------------------------------------------------
 # Result
@@ -192,5 +251,5 @@ global_route -end_incremental -allow_congestion -congestion_report_file $::env(R
 puts "eco $mode: after, changed nets on global routes"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-report_check_types -max_slew -max_capacitance -violators -digits 1 > $::env(REPORTS_DIR)/eco_${mode}_electrical_after.rpt
+report_check_types -max_slew -max_capacitance -violators -digits 1 > $::env(REPORTS_DIR)/${tag}_electrical_after.rpt
 orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)

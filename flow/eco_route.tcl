@@ -196,8 +196,9 @@ foreach net [$block getNets] {
 }
 puts "eco route: $routed nets to route, $kept nets keep their wires"
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
-  -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1]
+set round $::env(ECO_MODE)
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_${round}_drc.rpt \
+  -output_maze $::env(RESULTS_DIR)/eco_${round}_maze.log -verbose 1]
 # With nothing changed, every wire stands as routed.
 if {$routed} {
   detailed_route {*}$route_args
@@ -207,13 +208,13 @@ if {$routed} {
 # Antennas
 # ----------------------------------------------------------------------------
 
-set round 0
-while {[check_antennas] && $round < 3} {
+set antenna_rounds 0
+while {[check_antennas] && $antenna_rounds < 3} {
   repair_antennas
   detailed_route {*}$route_args
-  incr round
+  incr antenna_rounds
 }
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+check_antennas -report_file $::env(REPORTS_DIR)/eco_${round}_antennas.log
 
 # Kept nets that the router's repair passes or the antenna repair changed
 set changed {}
@@ -222,10 +223,10 @@ dict for {name path} $kept_paths {
     lappend changed $name
   }
 }
-set fh [open $::env(REPORTS_DIR)/eco_route_changed_nets.txt w]
+set fh [open $::env(REPORTS_DIR)/eco_${round}_changed_nets.txt w]
 puts $fh [join $changed \n]
 close $fh
-puts "eco route: [llength $changed] of $kept kept nets changed by the router's repair passes (reports/eco_route_changed_nets.txt)"
+puts "eco route $round: [llength $changed] of $kept kept nets changed by the router's repair passes (reports/eco_${round}_changed_nets.txt)"
 
 foreach entry $kept_trunks {
   lassign $entry net rule

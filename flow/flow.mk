@@ -75,7 +75,8 @@ CTS_INPUTS = $(FLOW_STAMPS)/legal.sha flow/backend.mk flow/clock_tree.tcl \
 ROUTE_INPUTS = $(FLOW_STAMPS)/cts.sha flow/route_layers.tcl flow/route_repair.tcl flow/route_rule.tcl \
   flow/trunk_guides.tcl
 
-ECO_INPUTS = $(FLOW_STAMPS)/route.sha flow/eco_extract.tcl flow/eco_repair.tcl flow/eco_route.tcl flow/extract_rc.tcl \
+ECO_INPUTS = $(FLOW_STAMPS)/route.sha flow/eco_extract.tcl flow/eco_repair.tcl flow/eco_route.tcl flow/eco_check.tcl \
+  flow/extract_rc.tcl \
   flow/port_buffers.tcl \
   constraints/io_home_agent.sdc constraints/io_home_agent_shift.sdc
 
@@ -194,25 +195,61 @@ $(FLOW_BUILD)/5_2_route.odb: $(FLOW_STAMPS)/route.sha
 	$(call flow_summary,grt,5_1_grt.odb,5_1_grt.sdc)
 	$(ORFS_BACKEND) PRE_DETAIL_ROUTE_TCL=$(CURDIR)/flow/route_rule.tcl do-5_2_route
 
-# $(call eco_step,SCRIPT,LOG,INPUT,OUTPUT,MODE,SDC): one session on the
-# routed database
+# $(call eco_step,SCRIPT,LOG,INPUT,OUTPUT,MODE,SDC[,SPEF]): one session on
+# the routed database
 define eco_step
-	ECO_INPUT=$(3) ECO_OUTPUT=$(4) ECO_MODE=$(5) ECO_SDC=$(6) $(ORFS_BACKEND) run \
+	ECO_INPUT=$(3) ECO_OUTPUT=$(4) ECO_MODE=$(5) ECO_SDC=$(6) ECO_SPEF=$(7) $(ORFS_BACKEND) run \
 	  RUN_SCRIPT=$(CURDIR)/flow/$(1) RUN_LOG_NAME_STEM=$(2)
 endef
 
-# Repair after detailed routing: extraction, the functional mode with
-# scan_en free, then hold in the shift mode, then routing of the changed
-# nets only and fill.
+ECO_FUNC_SDC  := $(CURDIR)/constraints/io_home_agent.sdc
+ECO_SHIFT_SDC := $(CURDIR)/constraints/io_home_agent_shift.sdc
+
+# $(call eco_round,N,INPUT,SPEF): the functional mode with scan_en free,
+# then hold in the shift mode, then routing of the changed nets only and
+# fill (5_3_fillcell.odb)
+define eco_round
+	$(call eco_step,eco_repair.tcl,5_3_eco$(1)_func,$(2),5_3_eco$(1)_func.odb,func,$(ECO_FUNC_SDC),$(3))
+	$(call eco_step,eco_repair.tcl,5_3_eco$(1)_shift,5_3_eco$(1)_func.odb,5_3_eco$(1)_shift.odb,shift,$(ECO_SHIFT_SDC),$(3))
+	$(call eco_step,eco_route.tcl,5_3_eco$(1)_route,5_3_eco$(1)_shift.odb,,round$(or $(1),1),)
+endef
+
+# $(call eco_checks,N): extraction of 5_3_fillcell.odb and each mode's
+# misses on it, into eco_misses_N.txt (empty when there is none)
+define eco_checks
+	$(call eco_step,eco_extract.tcl,5_3_eco_check$(1)_extract,5_3_fillcell.odb,5_3_eco_check$(1).spef,,)
+	$(call eco_step,eco_check.tcl,5_3_eco_check$(1)_func,5_3_fillcell.odb,eco_misses_$(1)_func.txt,func,$(ECO_FUNC_SDC),5_3_eco_check$(1).spef)
+	$(call eco_step,eco_check.tcl,5_3_eco_check$(1)_shift,5_3_fillcell.odb,eco_misses_$(1)_shift.txt,shift,$(ECO_SHIFT_SDC),5_3_eco_check$(1).spef)
+	cat $(FLOW_BUILD)/eco_misses_$(1)_func.txt $(FLOW_BUILD)/eco_misses_$(1)_shift.txt > $(FLOW_BUILD)/eco_misses_$(1).txt
+endef
+
+# Repair after detailed routing, in up to two rounds. The second round
+# runs on the first round's route where its extracted wires still leave
+# a miss in either mode. The misses after the last round are reported
+# (reports/eco_check_*.txt) and left to the sign-off.
 eco: $(FLOW_BUILD)/5_route.odb
 
 $(FLOW_BUILD)/5_route.odb: $(FLOW_STAMPS)/eco.sha
+	rm -f $(FLOW_BUILD)/eco_misses_*.txt
 	$(call eco_step,eco_extract.tcl,5_3_eco_extract,5_2_route.odb,5_3_eco.spef,,)
-	$(call eco_step,eco_repair.tcl,5_3_eco_func,5_2_route.odb,5_3_eco_func.odb,func,$(CURDIR)/constraints/io_home_agent.sdc)
-	$(call eco_step,eco_repair.tcl,5_3_eco_shift,5_3_eco_func.odb,5_3_eco_shift.odb,shift,$(CURDIR)/constraints/io_home_agent_shift.sdc)
-	$(call eco_step,eco_route.tcl,5_3_eco_route,5_3_eco_shift.odb,,,)
+	$(call eco_round,,5_2_route.odb,5_3_eco.spef)
+	$(call eco_checks,1)
+	if [ -s $(FLOW_BUILD)/eco_misses_1.txt ]; then \
+	  echo "eco: second round for $$(tr '\n' ' ' < $(FLOW_BUILD)/eco_misses_1.txt)" && \
+	  cp $(FLOW_BUILD)/5_3_fillcell.odb $(FLOW_BUILD)/5_3_eco1_fillcell.odb && \
+	  $(MAKE) --no-print-directory eco-round2 && \
+	  $(MAKE) --no-print-directory eco-checks2; \
+	fi
 	$(ORFS_BACKEND) do-5_route do-5_route.sdc
 	$(call flow_summary,eco,5_route.odb,5_route.sdc)
+
+# Parts of the eco recipe, not run on their own
+.PHONY: eco-round2 eco-checks2
+eco-round2:
+	$(call eco_round,2,5_3_eco1_fillcell.odb,5_3_eco_check1.spef)
+
+eco-checks2:
+	$(call eco_checks,2)
 
 final: $(FLOW_BUILD)/6_final.odb
 
