@@ -149,22 +149,34 @@ foreach net $split_nets {
 }
 puts "eco route: [llength $split_nets] nets with $split_ends wire ends on a pin at a gcell line routed again"
 
-# Kept trunk wires lose the trunk rule while the router runs. Their pin
-# landings were drawn tapered, at single spacing, but the router reads
-# them back with the rule's double spacing everywhere and cannot clear
-# the result (R13: 834 M2 spacing violations at clock-net landings, most
-# against the supply rails, unchanged from the third to the fifth pass).
-# A trunk that is routed again keeps the rule, and every trunk has it
-# back before the database is written. New wires are then held only at
-# single spacing from kept trunks, which the rule check measures.
+# Kept trunk wires carry a rule of their own while the router runs,
+# double spacing on M6 and M7 only. Their pin landings below M6 were
+# drawn tapered, at single spacing, and the full trunk rule read them
+# back at double spacing (R13: 834 M2 spacing violations at clock-net
+# landings, unchanged from the third to the fifth pass). With no rule at
+# all, R15's new wires came within double spacing of 117 kept trunk
+# shapes on M6 and M7. A trunk that is routed again keeps the full rule,
+# and every trunk has it back before the database is written.
+set tech [ord::get_db_tech]
+set eco_rule [$block findNonDefaultRule trunk_kept_space]
+if {$eco_rule eq "NULL"} {
+  set eco_rule [odb::dbTechNonDefaultRule_create $block trunk_kept_space]
+  foreach name {M2 M3 M4 M5 M6 M7} {
+    set layer [$tech findLayer $name]
+    set layer_rule [odb::dbTechLayerRule_create $eco_rule $layer]
+    $layer_rule setWidth [$layer getWidth]
+    set factor [expr {$name in {M6 M7} ? 2 : 1}]
+    $layer_rule setSpacing [expr {$factor * [$layer getSpacing]}]
+  }
+}
 set kept_trunks {}
 foreach net [$block getNets] {
   if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
     lappend kept_trunks [list $net [$net getNonDefaultRule]]
-    $net setNonDefaultRule NULL
+    $net setNonDefaultRule $eco_rule
   }
 }
-puts "eco route: [llength $kept_trunks] kept trunk wires routed around without the trunk rule"
+puts "eco route: [llength $kept_trunks] kept trunk wires routed with double spacing on M6 and M7 only"
 
 # Only the nets that the repair changed are routed. A net whose wire the
 # repair removed has the guides that the incremental global route gave
