@@ -14,16 +14,85 @@ set reach [to_dbu 0.12]
 # Trunk nets and their pins
 # ----------------------------------------------------------------------------
 
-set rule [$block findNonDefaultRule trunk_double_space]
-set trunks {}
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] eq $rule && $rule ne "NULL"} {
-    lappend trunks $net
+proc rule_nets {} {
+  set rule [[ord::get_db_block] findNonDefaultRule trunk_double_space]
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] eq $rule && $rule ne "NULL"} {
+      lappend found $net
+    }
   }
+  return $found
+}
+
+# A global-route database carries neither the trunk rule nor the landing
+# guides yet, so both are added as in the routing stage and the study step.
+set trunks [rule_nets]
+set global_access 0
+if {![llength $trunks]} {
+  source [file dirname [info script]]/../flow/route_rule.tcl
+  source [file dirname [info script]]/trunk_landings_step.tcl
+  set trunks [rule_nets]
+  set global_access 1
 }
 if {![llength $trunks]} {
   error "landings: no net carries trunk_double_space"
 }
+set rule [$block findNonDefaultRule trunk_double_space]
+
+# Access points
+# The router reads the design once in a session, so blockages added after
+# pin_access are never seen. The access points are computed in a session
+# of their own, and the route runs on its database with -no_pin_access.
+# Those stored by global routing predate the repair that adds and moves
+# cells.
+if {[info exists ::env(LANDING_ACCESS_ONLY)]} {
+  pin_access
+  write_db $::env(LANDING_OUT)/trunks_access.odb
+  exit
+}
+if {$global_access} {
+  error "landings: the access points are those of global routing, run with LANDING_ACCESS_ONLY first"
+}
+
+# Cut-down block
+# LANDING_WINDOW (x0 y0 x1 y1 in um) keeps the trunks whose cell pins all
+# lie inside it. The others lose their guides and stay unrouted. The die
+# stays whole, because the earlier trials with the die set to a window
+# crashed in the router's post-processing.
+if {[info exists ::env(LANDING_WINDOW)]} {
+  set kept {}
+  lassign [lmap value $::env(LANDING_WINDOW) {to_dbu $value}] wx0 wy0 wx1 wy1
+  foreach net $trunks {
+    set inside [expr {![llength [$net getBTerms]]}]
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      if {[$box xMin] < $wx0 || [$box yMin] < $wy0 || [$box xMax] > $wx1 || [$box yMax] > $wy1} {
+        set inside 0
+      }
+    }
+    if {$inside} {
+      lappend kept $net
+    } else {
+      $net clearGuides
+    }
+  }
+  puts "landings: [llength $kept] of [llength $trunks] trunk nets inside the window $::env(LANDING_WINDOW)"
+  if {![llength $kept]} {
+    error "landings: no trunk net lies inside the window"
+  }
+  set trunks $kept
+}
+
+# Trunks routed alone
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne $rule && [llength [$net getGuides]]} {
+    $net clearGuides
+    incr cleared
+  }
+}
+puts "landings: guides of $cleared other nets cleared"
 
 # Layers of the wires already on the trunks
 set layer_wires [dict create]
@@ -311,9 +380,10 @@ proc hole_blockages {holes x_min y_min x_max y_max} {
   return [dict keys $rects]
 }
 
-# With a ring width given, only a band of that width around each hole is
-# blocked. A landing cannot cross the band, and the router does not carry
-# blockages over the whole block.
+# In band mode only a band around each hole is blocked. A landing cannot
+# cross the band, and the router does not carry blockages over the whole
+# block (the first pass on a 40-net cut-down block took 6.6 min instead
+# of over 25 min).
 proc ring_blockages {holes ring die} {
   set bins [hole_bins $holes]
   global bin
@@ -342,8 +412,22 @@ proc ring_blockages {holes ring die} {
   return [dict keys $rects]
 }
 
+# LANDING_BAND is a width in um, all for the whole block, or none for the
+# control without blockages.
+set band 0.5
+if {[info exists ::env(LANDING_BAND)]} {
+  set band $::env(LANDING_BAND)
+}
+if {$band ni {all none} && !([string is double -strict $band] && $band > 0)} {
+  error "landings: LANDING_BAND must be a width in um, all or none, not '$band'"
+}
+
+set blocked_layers {M2 M3 M4 M5}
+if {$band eq "none"} {
+  set blocked_layers {}
+}
 set added {}
-foreach layer_name {M2 M3 M4 M5} {
+foreach layer_name $blocked_layers {
   set layer [$tech findLayer $layer_name]
   set keep [$layer getSpacing [to_dbu 1.0] [to_dbu 1.0]]
   set grow [expr {$reach + $keep}]
@@ -352,10 +436,10 @@ foreach layer_name {M2 M3 M4 M5} {
     list [expr {max([$die xMin], $x0 - $grow)}] [expr {max([$die yMin], $y0 - $grow)}] \
       [expr {min([$die xMax], $x1 + $grow)}] [expr {min([$die yMax], $y1 + $grow)}]
   }]
-  if {[info exists ::env(LANDING_RING)]} {
-    set rects [ring_blockages $grown [to_dbu $::env(LANDING_RING)] $die]
-  } else {
+  if {$band eq "all"} {
     set rects [hole_blockages $grown [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+  } else {
+    set rects [ring_blockages $grown [to_dbu $band] $die]
   }
   set narrow 0
   foreach rect $rects {
@@ -390,8 +474,13 @@ if {[info exists ::env(LANDING_DRY_RUN)]} {
   exit
 }
 
+# The router's full schedule ends after pass 64
+set end_iter 64
+if {[info exists ::env(LANDING_END_ITER)]} {
+  set end_iter $::env(LANDING_END_ITER)
+}
 detailed_route -no_pin_access \
-  -droute_end_iter $::env(LANDING_END_ITER) -verbose 1 \
+  -droute_end_iter $end_iter -verbose 1 \
   -output_drc $::env(LANDING_OUT)/trunks_drc.rpt
 
 foreach obstruction $added {

@@ -1,6 +1,6 @@
 ..
    ===========================================================================
-   trunk_landings_study.rst    trunk landings below M6, R11 and R12
+   trunk_landings_study.rst    trunk landings below M6, R11 to R15
    ===========================================================================
 
 =============================
@@ -275,8 +275,193 @@ Not run: the repair passes after the first, on either block, and the
 signal route after the trunks. The kept step is the trial's script with
 the thread count taken from the environment; the trial ran an earlier
 version of it, which stopped with a Tcl error after removing the
-blockages and writing the database. The method to build next is the
-band blockage with full repair passes, first on the cut-down block,
-then in the routing stage as a trunk pass before the signal pass, with
-the 128 cells moved to a free site in the placement stage.
+blockages and writing the database. Section 7 runs the band blockage
+with the router's repair passes.
 
+7 Band blockages with full repair passes
+========================================
+
+The band blockage of section 6 was run with the router's repair passes
+on a copy of the global-route database (``5_1_grt.odb``) of run R15
+(commit 67ce187, equal to R12's up to routing), every session on 2
+threads. The step now starts from a
+global-route database. It adds the trunk rule and the landing guides as
+the routing stage and the step of section 2 do, clears the guides of the
+78,160 other nets and blocks M2 to M5 in a band of 0.5 um around each
+pin's hole. The 316 trunk nets and their 2,507 cell pins give the same
+stack sites as in section 6 (2,379 straight, 128 windows widened).
+
+7.1 Access points
+-----------------
+
+The router reads the design once in a session. The first cut-down run
+computed the access points with ``pin_access`` and then added the
+blockages in the same session, so the router never saw them. Its passes
+(66, 1 and 0 violations) and its landings match the control without
+blockages exactly. The access points are therefore computed in a session
+of their own (``LANDING_ACCESS_ONLY``), which took 2 min 48 s and left no
+cell pin without an access point, and the route runs in a second session
+with ``-no_pin_access``. Those stored by global routing were not used,
+because the repair after global routing adds and moves cells.
+
+7.2 Runs
+--------
+
+The cut-down block keeps the 40 trunk nets whose cell pins all lie in
+the window x 193 to 227 um, y 45 to 74 um (213 pins). The other trunks
+have no guides and stay unrouted, and the die is not changed. The rule
+check counts 13 of the 40 as trunks, since the other 27 feed only dummy
+loads. Table 7.1 lists the runs with the router's violation count after
+each pass, numbered as in the router's log. Passes that the router
+skipped are left out.
+
+Table 7.1 Runs of the band blockage
+
+=====================  ====  ===========================  ========  =======
+run                    nets  violations after each pass   run time  memory
+=====================  ====  ===========================  ========  =======
+access points          all   n/a                          3 min     0.8 GB
+cut-down, control      40    66 (0), 1 (1), 0 (2)         2 min     2.0 GB
+(no blockage)
+cut-down, band,        40    458 (0), 4 (1), 1 (2), 1     7 min     2.0 GB
+full schedule                from pass 3 to 20, stopped
+                             in pass 21
+cut-down, band,        40    458 (0), 4 (1), 1 (2),       3 min     2.0 GB
+to pass 3                    1 (3)
+whole block, band,     316   3,399 (0), 82 (1), 43 (2),   64 min    11.9 GB
+to pass 24                   16 (3), 15 (4 and 5), 5
+                             from pass 6 to 24
+=====================  ====  ===========================  ========  =======
+
+The cut-down run with the full schedule stood at 1 violation from its
+third pass on and was stopped in pass 21. Since a stopped session writes
+no database, the run was repeated up to pass 3 for the rule check. The
+whole-block run was given ``-droute_end_iter 24`` in advance for the
+same reason. It reached 5 violations in pass 6 after 45 min and kept
+them through pass 24. Pass 6 took 12 min and 11.9 GB, and each later
+stubborn-tile pass 3 to 4 min.
+
+Every violation left in either block is metal spacing on M4 between a
+trunk wire end and a blockage, 0.061 to 0.069 um apart, short of the
+wide-metal spacing of 0.072 um. One of them is the same in both blocks:
+
+::
+
+    violation type: Metal Spacing
+            srcs: obstruction:  obstruction:  obstruction:  obstruction:  obstruction:  net:clknet_7_85__leaf_clk
+            bbox = (222.3060, 46.5600) - (222.3730, 46.5840) on Layer M4
+
+The blockages are removed before the database is written, so these
+violations have no shape left to violate against. No layout rule check
+was run on the written databases to confirm that.
+
+7.3 Rule check
+--------------
+
+The rule check was run on each written database as ``make rule-check``
+runs it, with ``CHECK_ODB`` set to the database. It misses the routed
+signal nets, since no signal net carries wires in these runs, and on the
+cut-down block also the routed trunks. Table 7.2 gives the figures of
+its trunk items next to those of sections 5 and 6, which come from
+R12's databases.
+
+Table 7.2 Trunk items of the rule check
+
+=========================  ===============  ===============  ==========  ============
+database                   landings within  wires beyond     wires off   shapes within
+                           reach            reach            index-1     double
+                                                             tracks      spacing
+=========================  ===============  ===============  ==========  ============
+trunks alone (section 5)   5,795,           1,984,           0 of 3,123  0 of 9,178
+                           528.956 um       1,019.574 um
+blockages, first pass      7,270,           826,             277         n/a
+only (section 6)           483.670 um       185.328 um
+cut-down, control          310, 36.158 um   177, 97.370 um   0 of 131    0 of 379
+cut-down, band, to pass 3  455, 36.236 um   46, 13.887 um    0 of 301    0 of 851
+whole block, band,         7,268,           650,             0 of 4,910  0 of 14,245
+to pass 24                 496.818 um       201.067 um
+=========================  ===============  ===============  ==========  ============
+
+On the whole block the check reads:
+
+::
+
+          pin landings: 7268 trunk wires below M6, 496.818 um, within 0.12 um of a tree or clock gate pin
+    MISS  trunk wires off M6 and M7: 650, 201.067 um, on 192 nets
+    PASS  trunk wires off tracks of index 1 modulo 4: 0 of 4910
+    PASS  trunk shapes within double spacing of a reserved track taken as occupied: 0 of 14245
+    PASS  trunk shapes within double spacing of other shapes: 0 of 14245
+
+The band with repair passes cuts the wires beyond the reach from 1,984
+to 650 and their length from 1,019.574 um to 201.067 um. After the
+repair passes no trunk wire is off its track, where the first pass of
+section 6 left 277. The input differs from section 5's, so the ratio is
+indicative. The trunk wire on M2 to M5 came to 577 um of 7,980 um,
+against 1,308 of 7,769 um in section 5.
+
+7.4 Long landings left
+----------------------
+
+A script walked the whole block's 650 wires as in section 1, gave each
+the pin of its net that it overhangs least and looked up that pin's
+stack site. It reproduces the check's totals. Most of the wires are at
+pins with a free straight stack site (table 7.3), so the band does not
+yet hold the landing to the straight stack.
+
+Table 7.3 Wires beyond the reach on the whole block by the pin's site
+
+==================================  =====  ===========
+stack site of the nearest pin       wires  length (um)
+==================================  =====  ===========
+free straight site within reach     459    169.0
+M5 column blocked by supply         157    24.4
+M6 tracks blocked by supply         16     3.8
+both blocked                        18     3.9
+==================================  =====  ===========
+
+By layer the wires are 52 on M2, 96 on M3, 226 on M4 and 276 on M5. By
+how far they reach past the nearest pin box, 245 end within 0.2 um, 273
+between 0.2 and 0.5 um, 69 between 0.5 and 1.5 um and 63 beyond 1.5 um.
+A wire inside the hole of a pin with a straight site reaches at most
+0.192 um past the pin box. Wires that reach farther lie in a widened
+window, where the holes of neighbouring pins merge, or outside every
+band, where M2 to M5 stay open. How they split among these was not
+counted.
+
+7.5 Not run or not checked
+--------------------------
+
+- The router's full schedule of 64 passes was not completed on either
+  block. The cut-down run was stopped in pass 21, its count unchanged
+  since pass 2. The whole block ended at pass 24, its count unchanged
+  since pass 6.
+- The signal route on top of the trunk wires was not run, so it is not
+  known whether the router keeps the trunk wires and their double
+  spacing when the signals come in. Timing and sign-off were not run.
+- No layout rule check was run after the blockages were removed.
+- The whole block was not routed without blockages on this input, so
+  the comparison is with section 5 on R12's database.
+- The 128 cells without a free stack site were not moved.
+- The watch on the whole-block run was raised from 9 GB to 14 GB in the
+  first pass and to 18 GB in pass 6, with over 20 GB of the machine
+  free. It never fired.
+
+7.6 Routing stage
+-----------------
+
+The method can go into the routing stage as a trunk session between
+global routing and detailed routing. That session runs the rule and
+guide lift of ``route_rule.tcl`` and the landing windows of section 2,
+adds the 0.5 um bands, keeps the signal guides aside, routes the trunks
+with ``-no_pin_access`` and up to pass 8, removes the bands, restores
+the signal guides and writes the database that detailed routing reads.
+The rule and the lift then move out of ``route_rule.tcl`` into the
+trunk session. The trunk session cannot compute access points itself,
+because the router would read the design before the bands exist, so
+global routing must end with ``pin_access`` after its repair and
+detailed placement. The trunk session should count a violation against
+a band as void and stop on any other. On 2 threads the whole-block trunk
+route up to pass 8 took about 50 min and 11.9 GB, and the access points
+3 min. Neither was measured on the flow's 12 threads. The next step is
+the signal route on that database, followed by a look at the 459 long
+landings at pins with a straight site.
