@@ -74,6 +74,15 @@ R13    5a7f438   32     routed       n/a       n/a      n/a         85        0 
 R13    5a7f438   32     repair       +13.4     n/a      +5.0 (8)    n/a       878      82,384    n/a
                         after        (8)                                      (stopped)
                         routing
+R15    67ce187   32     global       +14.1     0.0      +0.8        85        n/a      82,271    53.5
+                        route,
+                        repaired
+R15    67ce187   32     routed       n/a       n/a      n/a         85        0        82,271    53.5
+R15    67ce187   32     repair       +13.4     n/a      +5.0 (9)    n/a       0        82,384    n/a
+                        after        (9)
+                        routing
+R15    67ce187   32     rerouted,    -23.4     -0.33    -0.8 (9)    85        0        82,384    53.6
+                        GDS          (9)
 =====  ========  =====  ===========  ========  =======  ==========  ========  =======  ========  =====
 
 (1) R07's worst path ran from ``presetn`` through the reset bypass to
@@ -113,8 +122,16 @@ after repair on extracted wires for kept nets and global routes for
 changed ones (hold in both modes), and the incremental route's count
 after its fifth pass, where the make was stopped (``runs/r13_release_run.rst``).
 
+(9) R15 is ``make signoff`` from a clean clone of commit 67ce187, on 12
+threads, equal to R12 up to routing. Its repair stage row gives slack
+after repair as R13's does, and the router's count at the end of the
+stage's route. The rerouted row is from the whole ``signoff run``, hold
+at FF in both modes (``runs/r15_release_run.rst``). R14, ``make
+signoff`` at commit 0700d82 continuing R13's build folder, was cut off
+by a machine stop in its repair stage's route and left no figure.
+
 The records R01 (trial synthesis), R02 to R05 (placement), R07 (first
 clock tree), R08 (first route and sign-off), R09 (second route), R10
-(repair after routing), R11 (full run with the closure fixes), R12
-and R13 (release runs), S01 to S03 (shared-write attempts) and the trunk landing
+(repair after routing), R11 (full run with the closure fixes), R12,
+R13 and R15 (release runs), S01 to S03 (shared-write attempts) and the trunk landing
 study give causes and fixes.
