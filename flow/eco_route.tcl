@@ -156,16 +156,19 @@ puts "eco route: [llength $split_nets] nets with $split_ends wire ends on a pin 
 # landings, unchanged from the third to the fifth pass). With no rule at
 # all, R15's new wires came within double spacing of 117 kept trunk
 # shapes on M6 and M7. A trunk that is routed again keeps the full rule,
-# and every trunk has it back before the database is written.
+# and every trunk has it back before the database is written. The rule
+# covers every routing layer, as the tree builder's own rules do: with
+# M2 to M7 only, R16's first try crashed in the router's write-back
+# (signal 11 in dbWireEncoder::newPath).
 set tech [ord::get_db_tech]
 set eco_rule [$block findNonDefaultRule trunk_kept_space]
 if {$eco_rule eq "NULL"} {
   set eco_rule [odb::dbTechNonDefaultRule_create $block trunk_kept_space]
-  foreach name {M2 M3 M4 M5 M6 M7} {
-    set layer [$tech findLayer $name]
+  for {set level 1} {$level <= [$tech getRoutingLayerCount]} {incr level} {
+    set layer [$tech findRoutingLayer $level]
     set layer_rule [odb::dbTechLayerRule_create $eco_rule $layer]
     $layer_rule setWidth [$layer getWidth]
-    set factor [expr {$name in {M6 M7} ? 2 : 1}]
+    set factor [expr {[$layer getName] in {M6 M7} ? 2 : 1}]
     $layer_rule setSpacing [expr {$factor * [$layer getSpacing]}]
   }
 }
