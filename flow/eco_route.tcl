@@ -160,26 +160,14 @@ puts "eco route: [llength $split_nets] nets with $split_ends wire ends on a pin 
 # covers every routing layer, as the tree builder's own rules do: with
 # M2 to M7 only, R16's first try crashed in the router's write-back
 # (signal 11 in dbWireEncoder::newPath).
-set tech [ord::get_db_tech]
-set eco_rule [$block findNonDefaultRule trunk_kept_space]
-if {$eco_rule eq "NULL"} {
-  set eco_rule [odb::dbTechNonDefaultRule_create $block trunk_kept_space]
-  for {set level 1} {$level <= [$tech getRoutingLayerCount]} {incr level} {
-    set layer [$tech findRoutingLayer $level]
-    set layer_rule [odb::dbTechLayerRule_create $eco_rule $layer]
-    $layer_rule setWidth [$layer getWidth]
-    set factor [expr {[$layer getName] in {M6 M7} ? 2 : 1}]
-    $layer_rule setSpacing [expr {$factor * [$layer getSpacing]}]
-  }
-}
 set kept_trunks {}
 foreach net [$block getNets] {
   if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
     lappend kept_trunks [list $net [$net getNonDefaultRule]]
-    $net setNonDefaultRule $eco_rule
+    $net setNonDefaultRule NULL
   }
 }
-puts "eco route: [llength $kept_trunks] kept trunk wires routed with double spacing on M6 and M7 only"
+puts "eco route: [llength $kept_trunks] kept trunk wires routed around without the trunk rule"
 
 # Only the nets that the repair changed are routed. A net whose wire the
 # repair removed has the guides that the incremental global route gave
