@@ -110,3 +110,28 @@ SDC                        the func and shift modes as signed off
 The integration notes (``doc/integration.rst``) give the pins, tracks,
 supplies, clocks, resets and scan chains of the block with R12's
 figures.
+
+5 Runs after release 1.0
+========================
+
+No release has been made since 1.0. The runs below change the repair
+stage after routing, and the next release will take the first commit
+whose whole run signs the block off or leaves only the open items of
+this section.
+
+==========  =========  ===================================================
+run         commit     result
+==========  =========  ===================================================
+R15         67ce187    first whole ``make signoff``; setup -23.4 ps, hold
+                       -0.8 ps and 23 slew pins, because the repair
+                       sessions took delay cells as slew buffers
+R16         7c1e88a    repair stage in two rounds, kept trunks at double
+                       spacing on M6 and M7; no sign-off yet
+R17         7d0a656    repair stage in two rounds, kept trunks without a
+                       rule; every setup, hold, slew and capacitance item
+                       passes; power, IR, the shared-write goal and the
+                       rule check open
+==========  =========  ===================================================
+
+The records are ``runs/r15_release_run.rst`` and
+``runs/r16_r17_repair_rounds.rst``.

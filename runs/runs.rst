@@ -83,6 +83,14 @@ R15    67ce187   32     repair       +13.4     n/a      +5.0 (9)    n/a       0 
                         routing
 R15    67ce187   32     rerouted,    -23.4     -0.33    -0.8 (9)    85        0        82,384    53.6
                         GDS          (9)
+R16    7c1e88a   32     repair,      +19.3     n/a      +1.4        n/a       0        n/a       n/a
+                        round 1      (10)
+R17    7d0a656   32     repair,      +19.1     n/a      +1.3        n/a       0        n/a       n/a
+                        round 1      (10)
+R17    7d0a656   32     repair,      +19.0     n/a      +4.8        n/a       0        82,405    n/a
+                        round 2      (10)
+R17    7d0a656   32     rerouted,    +19.0     0.0      +1.7 (10)   85        0        82,405    53.6
+                        GDS          (10)
 =====  ========  =====  ===========  ========  =======  ==========  ========  =======  ========  =====
 
 (1) R07's worst path ran from ``presetn`` through the reset bypass to
@@ -130,8 +138,15 @@ at FF in both modes (``runs/r15_release_run.rst``). R14, ``make
 signoff`` at commit 0700d82 continuing R13's build folder, was cut off
 by a machine stop in its repair stage's route and left no figure.
 
+(10) R16 and R17 are ``make signoff`` in clean clones whose build
+folders were copies of R15's after routing, so each started at the
+repair stage. Their repair rows give the stage's own check after each
+round's route, on extracted wires with the sign-off constraints (hold
+over both modes). The rerouted row is from R17's whole ``signoff run``,
+hold at FF in both modes (``runs/r16_r17_repair_rounds.rst``).
+
 The records R01 (trial synthesis), R02 to R05 (placement), R07 (first
 clock tree), R08 (first route and sign-off), R09 (second route), R10
 (repair after routing), R11 (full run with the closure fixes), R12,
-R13 and R15 (release runs), S01 to S03 (shared-write attempts) and the trunk landing
+R13 and R15 (release runs), R16 and R17 (repair in two rounds), S01 to S03 (shared-write attempts) and the trunk landing
 study give causes and fixes.

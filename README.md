@@ -11,42 +11,46 @@ is one flat hard block in ASAP7 at 850 MHz with twelve SRAM macros.
 
 ![routed block: macros, pin groups, clock trunks](runs/route.png)
 
-The picture is drawn from the routed database of run R12 (`make
+The picture is drawn from the routed database of run R17 (`make
 picture`): the eight directory RAMs along the south edge, the write-data
 pair and the strobe register file in the north-east, the payload
 register file beside the tracker in the centre, the pin groups by
 interface along the north and south edges, and the clock trunks on M6
 and M7 in red.
 
-**Status: not signed off.** Release 1.0 is not signed off
-(`doc/release_notes.rst`). The last sign-off is run R12
-(`runs/r12_release_run.rst`): `make signoff` from a clean clone of
-commit e7b5b56 routed the block with no router violation, the repair
-stage after routing stopped on a router error (DRT-1231), and the whole
-`signoff run` on the routed database taken past it (recorded into
-`runs/signoff.csv`, `runs/r12_signoff.txt`) ended SIGNOFF OPEN (not
-signed off, 23 checks passed): setup misses by 7.2 ps on 14 endpoints,
-shift-mode hold by 3.8 ps on 4, and 17 pins exceed the slew limit by up
-to 22 ps. The `signoff run --release` that followed ended SIGNOFF FAIL
-on the same items. Everything else that the sign-off can run passes,
-including the RTL comparison, equivalence, gate-level simulation, DRC,
-LVS, functional hold at every corner and the shift mode's removal.
-Power and IR drop cannot run (the sign-off stops on the locked macro
-power of 0.0 mW for the register files), and the flow's own analysis
-stands in at 2.8% (VDD) and 2.2% (VSS). The shared-write goal (best
-attempt 1.109) and the trunk-landing part of the rule check are open.
+**Status: not signed off.** The last whole run is R17
+(`runs/r16_r17_repair_rounds.rst`): `make signoff` at commit 7d0a656 in
+a clean clone whose build folder was a copy of R15's taken after
+routing (the content stamps of every stage up to routing matched, so
+the make started at the repair stage). The repair stage after routing
+now runs in two rounds on extracted wires, and R17's sign-off passes
+every setup, hold, slew and capacitance item in both modes at SS, TT
+and FF: setup +19.0 ps at SS, hold +1.7 ps at FF. Its verdict was
+SIGNOFF FAIL only because the pending rows of slack and electrical had
+gone stale, and the sign-off asks for such rows to be removed. They are
+removed (commit 0d3d54e), and R17's sign-off run again with that list
+is recorded in `runs/r17_signoff.txt` and `runs/signoff.csv`. Still open
+are power and IR drop, which the sign-off cannot run with the locked
+register-file power (`tool:` rows, flow analysis 2.79% VDD and 2.21%
+VSS), the shared-write goal (best attempt 1.109 against 1.10) and the
+manufacturability rule check: trunk landings below M6 longer than the
+0.12 um allowance (3,672 wires), and in R17 also 120 trunk shapes
+within double spacing of a new wire, 9 beside a reserved track and 3
+off track.
 
-Run R13 (`runs/r13_release_run.rst`), `make signoff` from a clean clone
-of commit 5a7f438, routed the block exactly as R12 and got past R12's
-router error, whose cause is now fixed. Its repair stage took setup to
-+13.4 ps, hold to +5.0 ps in both modes and slew violations from 39 to
-0 before rerouting, but the incremental route then kept 834 violations
-at the trunks' pin landings, and the make was stopped before sign-off.
-That cause is fixed too (commit 5f2f473). A trial of the fixed stage on
-a copy of R13's database cleared those violations and reached 16 in its
-seventh pass, but then did not converge (2,547 in the thirty-fifth), so
-the stage has still not ended a run. The sign-off figures above remain
-R12's.
+R17 ran the repair route with kept trunks left without a rule, as R15
+did. The stage at the head of the project (commit 7c1e88a) holds kept
+trunks at double spacing on M6 and M7 while its router runs. Run R16
+uses it: on its first round, whose route ended at 0 violations, the
+rule check's off-track, reserved-track and spacing parts passed (0 of
+8,834). R16 has not completed a sign-off.
+
+Run R15 (`runs/r15_release_run.rst`), `make signoff` from a clean clone
+of commit 67ce187, was the first to run the whole make through. It
+found the cause of the repair stage's poor result: the repair sessions
+had no dont-use list and took HB1xp67 delay cells as slew buffers
+(setup -23.4 ps at SS). Release 1.0 (`doc/release_notes.rst`) remains
+at R12's commit e7b5b56.
 
 ## RTL freeze
 
@@ -69,36 +73,35 @@ Changes after the freeze:
 
 Each figure names its run. Bench figures are from `make test` on commit
 d90e4be (out folder test_r12, the same figures as at 1d03808); flow
-figures are from run R12: synthesis to routing by `make signoff` at
-commit e7b5b56, fill, final report and GDS by the stock stages on the
-routed database, and the whole `signoff run` with `--record` at commit
-a3dba32, whose sign-off configuration equals e7b5b56's
-(`runs/runs.rst`, `runs/r12_release_run.rst`).
+figures are from run R17: `make signoff` at commit 7d0a656 from R15's
+routed build folder, and its whole `signoff run --record` run again
+with the pending list of commit 0d3d54e (`runs/runs.rst`,
+`runs/r16_r17_repair_rounds.rst`).
 
 | target                                   | specification           | measured                        | run        | status  |
 |------------------------------------------|-------------------------|---------------------------------|------------|---------|
-| core clock, setup at SS                  | 1.176 ns (850 MHz)      | -7.2 ps, 14 endpoints, TNS -0.053 ns | R12   | open    |
-| hold, functional mode, SS, TT and FF     | 10 ps uncertainty       | met at every corner             | R12        | met     |
-| hold and removal, shift mode             | met                     | removal met; hold -3.8 ps at FF on 4 endpoints, -0.7 ps at TT on 1 | R12 | open |
+| core clock, setup at SS                  | 1.176 ns (850 MHz)      | +19.0 ps                        | R17        | met     |
+| hold, functional mode, SS, TT and FF     | 10 ps uncertainty       | met at every corner, worst +1.7 ps at FF | R17 | met  |
+| hold and removal, shift mode             | met                     | met at every corner, worst hold +1.7 ps at FF | R17 | met |
 | sustained writes, no sharers             | 2.0 cycles a line       | 2.000                           | bench      | met     |
 | write latency, AW to mem_req_valid       | at most 8 cycles        | 6                               | bench      | met     |
 | shared writes, interval x entries / trip | at most 1.10            | 8.472 x 32 / 240 = 1.130 (three attempts, best 1.109, not in the RTL) | bench | open |
 | coverage, lines and branches             | at least 90%            | 99.9% and 99.5%                 | make test  | met     |
 | mutants                                  | 26 of 30, 14 of 20      | 30 of 30, 20 of 20              | make test  | met     |
-| RTL comparison of the routed netlist     | pass                    | 7 of 7 items                    | R12        | met     |
-| placed standard cells                    | measured (specification, section 9) | 82,271 with 4,050 hold buffers | R12 | reported |
+| RTL comparison of the routed netlist     | pass                    | 7 of 7 items                    | R17        | met     |
+| placed standard cells                    | measured (specification, section 9) | 82,405 with 4,138 hold buffers | R17 | reported |
 | TRACKER_ENTRIES                          | 32 to 48, nearest 50k   | 32                              | R01        | chosen  |
-| outline                                  | 2:1, 37,900 to 38,100 um2 | 275.94 x 137.97 um, 38,071 um2, 53.5% placed | R12 | met |
-| SLVT share                               | at most 28%             | 7.59% of 77,153 cells           | R12        | met     |
-| core skew                                | at most 80 ps           | 47.1 ps SS, 33.4 ps FF          | R12        | met     |
-| port registers from the mean             | within 58.8 ps          | 23.8 ps SS, 14.8 ps FF          | R12        | met     |
-| slew                                     | 320 ps                  | 17 pins over at SS, worst 342 ps | R12       | open    |
-| port buffers                             | every port              | every port                      | R12        | met     |
-| scan chains                              | 16, flushed             | 16 chains, 9,804 flops flush on the routed netlist | R12 | met |
-| manufacturability rule check             | zero                    | 3,667 trunk wires below M6 beyond the 0.12 um landing allowance; 0 off track, 0 close | R12 | open |
-| routing, DRC, LVS                        | no violation            | 0 router violations, sign-off DRC, LVS and routing pass | R12 | met |
-| static IR drop                           | at most 3% a rail       | sign-off cannot run (tool); flow analysis VDD 2.8%, VSS 2.2% | R12 | open |
-| power, sustained workload, TT            | reported                | sign-off cannot run (tool)      | R12        | open    |
+| outline                                  | 2:1, 37,900 to 38,100 um2 | 275.94 x 137.97 um, 38,071 um2, 53.6% placed | R17 | met |
+| SLVT share                               | at most 28%             | 7.64% of 77,287 cells           | R17        | met     |
+| core skew                                | at most 80 ps           | 45.9 ps SS, 32.4 ps FF          | R17        | met     |
+| port registers from the mean             | within 58.8 ps          | 23.2 ps SS, 14.3 ps FF          | R17        | met     |
+| slew and capacitance                     | 320 ps, Liberty limits  | no pin over at SS, TT or FF     | R17        | met     |
+| port buffers                             | every port              | every port                      | R17        | met     |
+| scan chains                              | 16, flushed             | 16 chains, 9,804 flops flush on the routed netlist | R17 | met |
+| manufacturability rule check             | zero                    | 3,672 trunk wires below M6 beyond the 0.12 um landing allowance; 3 off track, 9 beside a reserved track, 120 within double spacing (R16's first round with the stage of 7c1e88a: 0, 0 and 0) | R17 | open |
+| routing, DRC, LVS                        | no violation            | 0 router violations, sign-off DRC, LVS and routing pass | R17 | met |
+| static IR drop                           | at most 3% a rail       | sign-off cannot run (tool); flow analysis VDD 2.79%, VSS 2.21% | R17 | open |
+| power, sustained workload, TT            | reported                | sign-off cannot run (tool)      | R17        | open    |
 
 ## Closed and open
 
@@ -112,37 +115,44 @@ the flow from synthesis to GDS with the designed floorplan, reserved
 tracks, padding, a power grid with macro straps and no halo, sixteen scan
 chains, clock gates as leaf drivers, the feed-net split, scan-port
 buffers and shift-mode hold in the tree stage, trunks held to M6 and M7,
-repair on global routes, the hand-off views (`make views`, run on R12)
-and the integration notes (`doc/integration.rst`). On R12 the sign-off
-passes lock, design, bench, coverage, mutants, gate-level simulation,
-size, equivalence, the RTL comparison, structure, crossings, placement,
-macros, grid, routing, DRC, LVS, corners, parasitics, clocks,
-constraints and exceptions. The project's own checks each failed once on
-a bad input (`make own-checks-bad`, `make report-bad-inputs`); on R12 the
-skew, SLVT, utilization, scan flush and four-state checks pass.
+repair on global routes, the repair stage after routing in two rounds
+on extracted wires, the hand-off views (`make views`, run again on R15
+and R17) and the integration notes (`doc/integration.rst`). On R17 the
+sign-off passes lock, design, bench, coverage, mutants, gate-level
+simulation, size, equivalence, the RTL comparison, structure,
+crossings, placement, macros, grid, routing, DRC, LVS, corners,
+parasitics, slack and electrical (every item), clocks, constraints and
+exceptions. The project's own checks each failed once on a bad input
+(`make own-checks-bad`, `make report-bad-inputs`), and the repair
+stage's check reported the misses of the unrepaired routed block; on
+R17 the skew, SLVT, utilization, scan flush and four-state checks pass.
 
-Open, with figures in `signoff/pending`: setup (-7.2 ps), shift-mode
-hold (-3.8 ps) and slew (17 pins), which the repair stage after routing
-is there to mend (in R13 it reached +13.4 ps, +5.0 ps and no slew
-violation before rerouting, and the reroute did not finish);
-power and IR drop (the sign-off cannot run them with the locked macro
-power, `tool:` rows); the trunk rule (pin landings longer than 0.12 um,
-studied in `runs/trunk_landings_study.rst`); and the shared-write goal,
-which three attempts have missed (best 1.109, `runs/s03_*`).
+Open, with figures in `signoff/pending`: power and IR drop (the
+sign-off cannot run them with the locked macro power, `tool:` rows);
+the trunk rule (pin landings longer than 0.12 um, studied in
+`runs/trunk_landings_study.rst`, and R17's spacing misses, which the
+stage of commit 7c1e88a removes on R16's first round); and the
+shared-write goal, which three attempts have missed (best 1.109,
+`runs/s03_*`). R16 has not completed a sign-off, so the head of the
+project has not been through a whole run, and no run has yet signed
+the block off.
 
 There is one level, so flat timing across levels does not apply.
 
 ## Known weaknesses
 
-- The repair stage after routing has not yet ended a run. In R13 its
-  incremental route no longer stopped on DRT-1231 but kept 834
-  violations at the trunks' tapered pin landings, which the router reads
-  back at the trunk rule's double spacing. The fix takes the rule off
-  kept trunks while the router runs, so new wires are held only at single
-  spacing from them, and the rule check has to show that none came
-  closer. With it the route came down to 16 violations and then
-  diverged in the router's later passes, which route ripped-up kept
-  nets without guides.
+- The repair stage's route changes kept nets besides those it repaired:
+  459 in R17's first round and 10 in its second, because the router's
+  repair passes tear up every net in a window that still has a
+  violation. The changed nets are listed by the stage.
+- The repair stage's first round judges changed nets on global routes.
+  In R16 and R17 that left 11 slew misses on one tracker net after the
+  route, which only the second round mended. A miss left after the
+  second round would reach the sign-off, as the stage makes no third
+  round.
+- The kept-trunk rule of the repair route covers every routing layer
+  because the router crashed writing back wires with a rule on M2 to M7
+  only; the crash itself was not traced.
 - The fanout limit of 32 built a chain of five BUFx2 on the coh_dat
   receive buffer's read pointer in R11 (-20 ps on global routes there).
 - Copying each clock gate into every leaf cluster made 711 gates out of
@@ -196,6 +206,8 @@ SIGNOFF PASS signs the block off.
 stage reruns when the content of its inputs changes. `make ci` took 17
 minutes from an empty build folder on 15 cores (commit 9ff98c2); the full
 flow to GDS took about three and a half hours on 6 to 8 threads in R09,
-half of it in detailed routing; in R12 the flow from synthesis to the
-routed database took 2 h 51 min on 12 threads (detailed routing 1 h 44
-min), and the whole `signoff run` about 50 minutes on 10.
+half of it in detailed routing; in R15, on an otherwise idle machine,
+the flow from synthesis to the routed database took 1 h 11 min on 12
+threads (detailed routing 44 min), the repair stage's round 15 min, and
+the whole `signoff run` about 20 minutes on 12. R17's two-round repair
+stage took 50 min on 7 threads beside other runs.
