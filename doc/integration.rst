@@ -45,6 +45,22 @@ static IR drop             3% a rail            not run by the sign-off (flow
 power                      reported             not run by the sign-off
 =========================  ===================  ===================================
 
+Run R17 (``runs/r16_r17_repair_rounds.rst``) repaired the routed block
+in two rounds after routing, from the same placement and routes as R12.
+Its sign-off met setup (+19.0 ps at SS), hold in both modes (+1.7 ps at
+FF) and the slew and capacitance limits, and its ``make views`` wrote
+and read back every view. The timing models of R17 read as below. The
+rest of this document keeps R12's figures, which were not measured
+again on R17. The clock to output is taken at ``mem_wdata_valid``.
+
+======  ======================  =================  =================
+corner  clock to output         input setup slack  input hold slack
+======  ======================  =================  =================
+SS      499.8 ps                679.5 ps           66.8 ps
+TT      337.5 ps                774.4 ps           63.4 ps
+FF      242.7 ps                817.2 ps           57.9 ps
+======  ======================  =================  =================
+
 1.1 Outline
 -----------
 

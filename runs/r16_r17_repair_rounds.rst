@@ -116,8 +116,11 @@ R12.
 R17's whole sign-off (``runs/r17_signoff.txt``) passed every setup,
 hold, slew and capacitance item in both modes at SS, TT and FF, so
 slack and electrical failed only on their pending rows, which the
-sign-off asked to remove. The rows are removed (commit 0d3d54e). The
-stage's last check and the sign-off agree within 5 ps:
+sign-off asked to remove. The rows are removed (commit 0d3d54e), and
+the whole sign-off run again on R17's build with that list and
+``--record`` ended SIGNOFF OPEN, not signed off, with 25 checks passed
+and power, IR drop and the shared-write goal open. The stage's last
+check and the sign-off agree within 5 ps:
 
 =======================  ==============  ==============
 figure                   stage's check   sign-off
@@ -138,5 +141,6 @@ spacing on the final database.
 - R16 has not completed a sign-off.
 - R17's make failed on the pending rows of slack and electrical, which
   it had made stale, and on the rule check.
+- ``signoff run --release`` was not run on R17.
 - The stage's route still changes kept nets besides the repaired ones
   (459 and 10 in R17's two rounds).

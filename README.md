@@ -28,8 +28,9 @@ every setup, hold, slew and capacitance item in both modes at SS, TT
 and FF: setup +19.0 ps at SS, hold +1.7 ps at FF. Its verdict was
 SIGNOFF FAIL only because the pending rows of slack and electrical had
 gone stale, and the sign-off asks for such rows to be removed. They are
-removed (commit 0d3d54e), and R17's sign-off run again with that list
-is recorded in `runs/r17_signoff.txt` and `runs/signoff.csv`. Still open
+removed (commit 0d3d54e). R17's sign-off run again with that list
+(`signoff run --record`, `runs/r17_signoff.txt`, `runs/signoff.csv`)
+ended SIGNOFF OPEN, not signed off, with 25 checks passed. Still open
 are power and IR drop, which the sign-off cannot run with the locked
 register-file power (`tool:` rows, flow analysis 2.79% VDD and 2.21%
 VSS), the shared-write goal (best attempt 1.109 against 1.10) and the
