@@ -88,13 +88,22 @@ stop meant for R17's first make, which shared its process group. R17's
 make was ended in the same stop, during its sign-off, and started again.
 Every stage of R17 was then up to date, so the second make ran only the
 sign-off, the own checks and the views. R16 was started a third time
-and reran the whole repair stage.
+and reran the whole repair stage, with the same first round. Its second
+round inserted one buffer and 5 hold buffers, routed 22 nets to 0
+violations (137, 17, 8, 0), changed 5 kept nets and wrote the database
+back without a crash. Its check found no miss:
+
+::
+
+    eco check: func   setup    19.3 ps  hold     5.1 ps  slew    0  capacitance    0  misses: none
+    eco check: shift  setup   796.8 ps  hold     5.1 ps  slew    0  capacitance    0  misses: none
 
 3 Rule check on the first round
 ===============================
 
 The rule check ran on each first round's database (``make rule-check``
-with ``CHECK_ODB`` on ``5_3_eco1_fillcell.odb``).
+with ``CHECK_ODB`` on ``5_3_eco1_fillcell.odb``). On R16's database
+after the second round it gave the same figures as on its first.
 
 ===========================================  ===============  ===============
 item                                         R16              R17
@@ -138,7 +147,9 @@ spacing on the final database.
 5 Not run or not met
 ====================
 
-- R16 has not completed a sign-off.
+- R16's repair stage ended with no miss on its own check, but its
+  sign-off, own checks and views had not ended when this record was
+  written.
 - R17's make failed on the pending rows of slack and electrical, which
   it had made stale, and on the rule check.
 - ``signoff run --release`` was not run on R17.

@@ -85,6 +85,8 @@ R15    67ce187   32     rerouted,    -23.4     -0.33    -0.8 (9)    85        0 
                         GDS          (9)
 R16    7c1e88a   32     repair,      +19.3     n/a      +1.4        n/a       0        n/a       n/a
                         round 1      (10)
+R16    7c1e88a   32     repair,      +19.3     n/a      +5.1        n/a       0        n/a       n/a
+                        round 2      (10)
 R17    7d0a656   32     repair,      +19.1     n/a      +1.3        n/a       0        n/a       n/a
                         round 1      (10)
 R17    7d0a656   32     repair,      +19.0     n/a      +4.8        n/a       0        82,405    n/a

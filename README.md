@@ -42,9 +42,12 @@ off track.
 R17 ran the repair route with kept trunks left without a rule, as R15
 did. The stage at the head of the project (commit 7c1e88a) holds kept
 trunks at double spacing on M6 and M7 while its router runs. Run R16
-uses it: on its first round, whose route ended at 0 violations, the
-rule check's off-track, reserved-track and spacing parts passed (0 of
-8,834). R16 has not completed a sign-off.
+uses it: both its rounds routed to 0 violations, the stage's own check
+after the second round found no miss (setup +19.3 ps, hold +5.1 ps, no
+slew or capacitance miss), and the rule check's off-track,
+reserved-track and spacing parts passed on its database (0 of 8,834),
+leaving only the landings (3,667). R16's sign-off had not ended when
+these figures were written.
 
 Run R15 (`runs/r15_release_run.rst`), `make signoff` from a clean clone
 of commit 67ce187, was the first to run the whole make through. It
@@ -99,7 +102,7 @@ with the pending list of commit 0d3d54e (`runs/runs.rst`,
 | slew and capacitance                     | 320 ps, Liberty limits  | no pin over at SS, TT or FF     | R17        | met     |
 | port buffers                             | every port              | every port                      | R17        | met     |
 | scan chains                              | 16, flushed             | 16 chains, 9,804 flops flush on the routed netlist | R17 | met |
-| manufacturability rule check             | zero                    | 3,672 trunk wires below M6 beyond the 0.12 um landing allowance; 3 off track, 9 beside a reserved track, 120 within double spacing (R16's first round with the stage of 7c1e88a: 0, 0 and 0) | R17 | open |
+| manufacturability rule check             | zero                    | 3,672 trunk wires below M6 beyond the 0.12 um landing allowance; 3 off track, 9 beside a reserved track, 120 within double spacing (R16, stage of 7c1e88a: 0, 0 and 0) | R17 | open |
 | routing, DRC, LVS                        | no violation            | 0 router violations, sign-off DRC, LVS and routing pass | R17 | met |
 | static IR drop                           | at most 3% a rail       | sign-off cannot run (tool); flow analysis VDD 2.79%, VSS 2.21% | R17 | open |
 | power, sustained workload, TT            | reported                | sign-off cannot run (tool)      | R17        | open    |
@@ -134,7 +137,7 @@ the trunk rule (pin landings longer than 0.12 um, studied in
 `runs/trunk_landings_study.rst`, and R17's spacing misses, which the
 stage of commit 7c1e88a removes on R16's first round); and the
 shared-write goal, which three attempts have missed (best 1.109,
-`runs/s03_*`). R16 has not completed a sign-off, so the head of the
+`runs/s03_*`). R16's sign-off had not ended, so the head of the
 project has not been through a whole run, and no run has yet signed
 the block off.
 
