@@ -147,9 +147,11 @@ spacing on the final database.
 5 Not run or not met
 ====================
 
-- R16's repair stage ended with no miss on its own check, but its
-  sign-off, own checks and views had not ended when this record was
-  written.
+- R16's whole sign-off (``runs/r16_signoff.txt``, with the pending
+  list of commit 0d3d54e) ended SIGNOFF OPEN with 25 checks passed,
+  setup +19.3 ps at SS and hold +1.7 ps at FF, power, IR drop and the
+  shared-write goal open. Its own checks and views had not ended when
+  this record was written.
 - R17's make failed on the pending rows of slack and electrical, which
   it had made stale, and on the rule check.
 - ``signoff run --release`` was not run on R17.

@@ -46,8 +46,12 @@ uses it: both its rounds routed to 0 violations, the stage's own check
 after the second round found no miss (setup +19.3 ps, hold +5.1 ps, no
 slew or capacitance miss), and the rule check's off-track,
 reserved-track and spacing parts passed on its database (0 of 8,834),
-leaving only the landings (3,667). R16's sign-off had not ended when
-these figures were written.
+leaving only the landings (3,667). R16's whole sign-off
+(`runs/r16_signoff.txt`, recorded in `runs/signoff.csv`) ended SIGNOFF
+OPEN, not signed off, with 25 checks passed: setup +19.3 ps at SS, hold
++1.7 ps at FF, no slew or capacitance miss, and power, IR drop and the
+shared-write goal open. Its own checks and views had not ended at the
+time of writing.
 
 Run R15 (`runs/r15_release_run.rst`), `make signoff` from a clean clone
 of commit 67ce187, was the first to run the whole make through. It
@@ -137,9 +141,9 @@ the trunk rule (pin landings longer than 0.12 um, studied in
 `runs/trunk_landings_study.rst`, and R17's spacing misses, which the
 stage of commit 7c1e88a removes on R16's first round); and the
 shared-write goal, which three attempts have missed (best 1.109,
-`runs/s03_*`). R16's sign-off had not ended, so the head of the
-project has not been through a whole run, and no run has yet signed
-the block off.
+`runs/s03_*`). R16 is the head's stage, but its make began at the
+repair stage from R15's routed build and its own checks had not ended,
+and no run has yet signed the block off.
 
 There is one level, so flat timing across levels does not apply.
 
