@@ -705,6 +705,14 @@ box. A wire ends 0.012 um past its last via, so no landing needs to
 reach more than 0.108 um from its pin. Every other trunk wire below M6
 breaks the rule.
 
+The trunks are routed alone, after global routing and before the signal
+nets. Below M6 each trunk keeps route guides only within 0.108 um of its
+cell pins, and M2 to M5 are blocked in a 0.5 um band around each pin's
+window while the trunks are routed, so that a landing cannot leave its
+window. A pin without a free stack site in reach gets a window out to
+the nearest free one. The bands are then removed, and the signal nets
+are routed around the finished trunks.
+
 The project's rule check reads the routed database and reports block
 shapes on reserved tracks, listed cells without padding, trunk nets off
 M6 and M7 or off tracks of index 1, and trunk spacing below double,

@@ -73,7 +73,7 @@ CTS_INPUTS = $(FLOW_STAMPS)/legal.sha flow/backend.mk flow/clock_tree.tcl \
   constraints/io_home_agent.sdc constraints/io_home_agent_shift.sdc
 
 ROUTE_INPUTS = $(FLOW_STAMPS)/cts.sha flow/route_layers.tcl flow/route_repair.tcl flow/route_rule.tcl \
-  flow/trunk_guides.tcl
+  flow/trunk_guides.tcl flow/route_trunks.tcl
 
 ECO_INPUTS = $(FLOW_STAMPS)/route.sha flow/eco_extract.tcl flow/eco_repair.tcl flow/eco_route.tcl flow/eco_check.tcl \
   flow/extract_rc.tcl \
@@ -190,9 +190,21 @@ $(FLOW_BUILD)/4_cts.odb: $(FLOW_STAMPS)/cts.sha
 
 route: $(FLOW_BUILD)/5_2_route.odb
 
+# $(call trunk_step,STEP,INPUT,OUTPUT): the trunks' access points, then
+# their route with the landings held in bands. The signal route reads
+# the routed trunks from 5_1_grt.odb.
+TRUNK_END_ITER ?= 8
+define trunk_step
+	TRUNK_STEP=$(1) TRUNK_INPUT=$(2) TRUNK_OUTPUT=$(3) TRUNK_END_ITER=$(TRUNK_END_ITER) $(ORFS_BACKEND) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/route_trunks.tcl RUN_LOG_NAME_STEM=5_1_trunks_$(1)
+endef
+
 $(FLOW_BUILD)/5_2_route.odb: $(FLOW_STAMPS)/route.sha
 	$(ORFS_BACKEND) do-5_1_grt
 	$(call flow_summary,grt,5_1_grt.odb,5_1_grt.sdc)
+	cp $(FLOW_BUILD)/5_1_grt.odb $(FLOW_BUILD)/5_1_1_grt_global.odb
+	$(call trunk_step,access,5_1_1_grt_global.odb,5_1_2_trunk_access.odb)
+	$(call trunk_step,route,5_1_2_trunk_access.odb,5_1_grt.odb)
 	$(ORFS_BACKEND) PRE_DETAIL_ROUTE_TCL=$(CURDIR)/flow/route_rule.tcl do-5_2_route
 
 # $(call eco_step,SCRIPT,LOG,INPUT,OUTPUT,MODE,SDC[,SPEF]): one session on
