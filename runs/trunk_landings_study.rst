@@ -465,3 +465,55 @@ route up to pass 8 took about 50 min and 11.9 GB, and the access points
 3 min. Neither was measured on the flow's 12 threads. The next step is
 the signal route on that database, followed by a look at the 459 long
 landings at pins with a straight site.
+
+8 Trunk session in the routing stage
+====================================
+
+The method of section 7 became a session of the routing stage
+(``flow/route_trunks.tcl``, commit e10f8c5). It runs twice between
+global and detailed routing: first for the access points alone, then for
+the trunk route with the bands and ``-droute_end_iter 8``, and it writes
+``5_1_grt.odb``, which the detailed routing stage then reads. Both steps
+were run on R15's global-route database (equal to R12's and R18's) on 2
+threads, with 2 further runs loading the machine.
+
+::
+
+    trunks: 316 trunk nets, 2507 pin windows below M6
+    trunks: 2507 trunk cell pins, 128 without a free stack site in reach
+    trunks: M2 banded by 13999 rectangles around 2507 holes
+    trunks: 821864 guides of other nets held aside
+    violations after each pass: 3399 82 43 16 15 15 5 5
+    trunks: 5 violations against the bands, 0 others left to the signal route
+
+The access step took 2 min 44 s, the route 47 min 30 s with a peak of
+13.3 GB. The passes repeat section 7's up to pass 6. The rule check on
+the written database (trunks only, so its ``routed`` item misses) gave:
+
+::
+
+          pin landings: 7269 trunk wires below M6, 496.475 um, within 0.12 um of a tree or clock gate pin
+    MISS  trunk wires off M6 and M7: 643, 198.028 um, on 191 nets
+    PASS  trunk wires off tracks of index 1 modulo 4: 0 of 4909
+    PASS  trunk shapes within double spacing of other shapes: 0 of 14247
+
+The script ``runs/trunk_landing_holes.tcl`` walked the 650 long wires of section 7's database and tested
+each against the grown hole of every trunk pin (pin box plus 0.12 um
+plus the spacing the router keeps to a blockage). Of the 650, 251 lie
+wholly inside one pin's hole, where that spacing allowance lets them
+reach past 0.12 um. Another 281 leave a single pin's hole but touch
+one or more. Of those, 241 touch two or more holes that have merged,
+and the other 40 touch one hole only. The script used the pin boxes,
+not the windows widened for pins without a free site, so those 40 may
+lie in widened windows. That was not checked. The last 118 (103 on M5) touch no hole.
+They are jogs between M6 tracks in the open areas between the bands,
+which the bands do not cover.
+
+The signal route on top of the routed trunks was tried once on 3
+threads, with section 7's database and the other nets' guides of R15
+restored. The router's passes read 38,687, 6,004 and, at 80% of the
+third pass, 4,226 violations, against R15's 36,775, 8,742 and 7,504
+with the trunks routed together with the signals. The run was stopped
+in its third pass, 2 h 15 min after it started, to free memory for run
+R19, which routes the same way from a clean build. R19's record gives
+the full route.
