@@ -93,6 +93,16 @@ R17    7d0a656   32     repair,      +19.0     n/a      +4.8        n/a       0 
                         round 2      (10)
 R17    7d0a656   32     rerouted,    +19.0     0.0      +1.7 (10)   85        0        82,405    53.6
                         GDS          (10)
+R18    cf9c759   32     global       +14.1     0.0      +0.8        85        n/a      82,271    53.5
+                        route,
+                        repaired
+R18    cf9c759   32     routed       n/a       n/a      n/a         85        0        82,271    53.5
+R18    cf9c759   32     repair,      +19.3     n/a      +1.4        n/a       0        n/a       n/a
+                        round 1      (11)
+R18    cf9c759   32     repair,      +19.3     n/a      +5.1        n/a       0        82,396    n/a
+                        round 2      (11)
+R18    cf9c759   32     rerouted,    +19.3     0.0      +1.7 (11)   85        0        82,396    53.6
+                        GDS          (11)
 =====  ========  =====  ===========  ========  =======  ==========  ========  =======  ========  =====
 
 (1) R07's worst path ran from ``presetn`` through the reset bypass to
@@ -147,8 +157,16 @@ round's route, on extracted wires with the sign-off constraints (hold
 over both modes). The rerouted row is from R17's whole ``signoff run``,
 hold at FF in both modes (``runs/r16_r17_repair_rounds.rst``).
 
+(11) R18 is ``make signoff`` from a clean clone of commit cf9c759 with
+an empty build folder, on 12 threads, equal to R12 up to routing and to
+R16 in the repair stage. Its repair rows are the stage's own check as
+in (10), and its rerouted row is from the whole ``signoff run``, hold at
+FF in both modes (``runs/r18_r19_closing_runs.rst``). It is the release
+run of release 1.1.
+
 The records R01 (trial synthesis), R02 to R05 (placement), R07 (first
 clock tree), R08 (first route and sign-off), R09 (second route), R10
 (repair after routing), R11 (full run with the closure fixes), R12,
-R13 and R15 (release runs), R16 and R17 (repair in two rounds), S01 to S03 (shared-write attempts) and the trunk landing
-study give causes and fixes.
+R13 and R15 (release runs), R16 and R17 (repair in two rounds), R18
+and R19 (closing runs), S01 to S03 (shared-write attempts) and the trunk
+landing study give causes and fixes.
