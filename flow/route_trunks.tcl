@@ -10,6 +10,19 @@ source [file dirname [info script]]/route_rule.tcl
 set tech [ord::get_db_tech]
 set die [$block getDieArea]
 
+# With the trunks routed ahead and their rule on M2 to M7 only, the
+# signal route crashed writing back its wires (R19: signal 11 in
+# dbWireEncoder::newPath), as the repair route had with kept trunks. The
+# rule gets every other routing layer too, at the layer's own spacing.
+for {set level 1} {$level <= [$tech getRoutingLayerCount]} {incr level} {
+  set layer [$tech findRoutingLayer $level]
+  if {[$rule getLayerRule $layer] eq "NULL"} {
+    set layer_rule [odb::dbTechLayerRule_create $rule $layer]
+    $layer_rule setWidth [$layer getWidth]
+    $layer_rule setSpacing [$layer getSpacing]
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Landing guides
 # ----------------------------------------------------------------------------
