@@ -1,18 +1,113 @@
 ..
    ===========================================================================
-   release_notes.rst           io_home_agent release 1.0
+   release_notes.rst           io_home_agent releases 1.0 and 1.1
    ===========================================================================
 
 =================================
 io_home_agent release notes
 =================================
 
-1 Release 1.0
+1 Release 1.1
+=============
+
+Release 1.1 of the io_home_agent is the design and flow of commit
+cf9c759. It is **not signed off**: the release run's sign-off ended
+SIGNOFF OPEN, the release bars fail on the open items of section 1.2, and
+those items remain open.
+
+The release run (R18, ``runs/r18_r19_closing_runs.rst``) was ``make
+signoff`` from a clean clone of cf9c759 with an empty build folder, on
+12 threads. It ran from synthesis through routing, the repair stage
+after routing in two rounds, fill and GDS, the sign-off, the own checks
+and the views without a stop:
+
+- ``signoff run --record`` (the make's sign-off): SIGNOFF OPEN, 25
+  checks passed, with power, IR drop and the shared-write goal open
+  under their pending rows (``runs/r18_signoff.txt``).
+- ``signoff run --release`` on the same build: SIGNOFF FAIL, 26 checks
+  passed (the record check among them, 20 of 20 items),
+  with the shared-write goal failed and power and IR stopped on the
+  locked macro power (``runs/r18_signoff.txt``, second part).
+
+Against release 1.0 (R12), setup at SS went from -7.2 ps to +19.3 ps,
+shift-mode hold from -3.8 ps to +1.7 ps at FF and the slew misses from
+17 pins to none, because the repair stage after routing now runs
+through. The routed database up to detailed routing is the same as
+R12's.
+
+1.1 Checks passed
+-----------------
+
+The sign-off of R18 passes the checks listed below.
+
+========================  =====================================================
+check                     what passed
+========================  =====================================================
+lock, design              locked limits unchanged, design description
+bench, coverage,          16 of 16 bench items, 99.9% of lines and 99.5% of
+mutants                   branches, every drawn mutant caught
+gatesim, equiv, rtl       gate-level simulation, equivalence of synthesis, RTL
+                          comparison of the routed netlist (7 of 7)
+structure, crossings      netlist structure, clock-domain crossings
+placement, macros, grid   placement, macro views, power grid connection
+routing, drc, lvs         routing, the kit's rules, layout against netlist
+corners, parasitics       corner set, extraction
+slack, electrical         setup +19.3 ps at SS, hold +1.7 ps at FF in both
+                          modes, no slew, capacitance or fanout miss
+========================  =====================================================
+
+The checks of clocks, constraints (sdc, constrained) and exceptions pass
+as well. Of the project's own checks, the skew (47.1 ps at SS, 33.4 ps
+at FF), SLVT share (7.64%), utilization, scan flush and four-state reset
+checks pass, and the rule check misses one item.
+
+1.2 Open items
+--------------
+
+Each open item is listed below with its best figure and its cause.
+
+=======================  ==========================  =====================================
+item                     best figure (run)           cause
+=======================  ==========================  =====================================
+power, IR drop           not run by the sign-off;    the sign-off refuses the locked macro
+                         flow analysis 2.79% VDD,    power of 0.0 mW for the register files
+                         2.22% VSS (R18)
+trunk landings (rule     3,667 wires below M6        the router's choice of track and access
+check)                   beyond 0.12 um (R18)        point, which guides only steer; the
+                                                     trunk session after the release
+                                                     commit is recorded in section 1.4
+shared-write goal        1.109 (S03 patch; the RTL   the cycles of an entry's life outside
+                         gives 1.130)                the round trip are port registers, a
+                                                     timing fix and the pipeline
+=======================  ==========================  =====================================
+
+1.3 Views delivered
+-------------------
+
+``make views`` built the views of section 2.3 from R18's final database
+and read each back with the tool that will use it. The integration notes
+(``doc/integration.rst``) give R18's clock and model figures.
+
+1.4 Runs after release 1.1
+--------------------------
+
+The head of the project routes the trunks alone before the signals
+(commit e10f8c5 and after), to take the trunk landings below M6 to
+their pins. Run R19, ``make signoff`` from a clean clone of e10f8c5,
+routed the trunks and then the signals to no violation, but the router
+crashed writing the signal route back (``runs/r18_r19_closing_runs.rst``).
+The rule that caused it is fixed in the trunk session. Routed again
+that way (R19b), the block reached no router violation, with 1,872 long
+trunk landings against R18's 3,667. The repair stage after routing and
+the sign-off have not run on it.
+No release has been cut from the head.
+
+2 Release 1.0
 =============
 
 Release 1.0 of the io_home_agent is the design and flow of commit
 e7b5b56. It is **not signed off**: the release run's sign-off ended
-SIGNOFF FAIL, and the items of section 3 are open.
+SIGNOFF FAIL, and the items of section 2.2 are open.
 
 The release run (R12, ``runs/r12_release_run.rst``) was ``make signoff``
 from a clean clone of e7b5b56 with an empty build folder, on 12
@@ -36,8 +131,8 @@ A later run of ``make signoff`` from a clean clone of commit 5a7f438
 past R12's router error, but was stopped in the repair stage's route
 before any sign-off, so release 1.0 stays at e7b5b56 with R12's results.
 
-2 Checks passed
-===============
+2.1 Checks passed
+-----------------
 
 The sign-off of R12 passes the checks listed below.
 
@@ -59,8 +154,8 @@ The checks of clocks, constraints (sdc, constrained) and exceptions pass
 as well, and at the release run the record check passes with every
 figure within the record.
 
-3 Open items
-============
+2.2 Open items
+--------------
 
 Each open item is listed below with its best figure and its cause.
 
@@ -87,8 +182,8 @@ shared-write goal        1.109 (S03 patch; the RTL   the cycles of an entry's li
                                                      timing fix and the pipeline
 =======================  ==========================  =====================================
 
-4 Views delivered
-=================
+2.3 Views delivered
+-------------------
 
 ``make views`` builds the views below from the final database and reads
 each back with the tool that will use it. It ran on R12's database. None
@@ -111,13 +206,11 @@ The integration notes (``doc/integration.rst``) give the pins, tracks,
 supplies, clocks, resets and scan chains of the block with R12's
 figures.
 
-5 Runs after release 1.0
-========================
+2.4 Runs after release 1.0
+--------------------------
 
-No release has been made since 1.0. The runs below change the repair
-stage after routing, and the next release will take the first commit
-whose whole run signs the block off or leaves only the open items of
-this section.
+The runs below, between releases 1.0 and 1.1, changed the repair stage
+after routing.
 
 ==========  =========  ===================================================
 run         commit     result
@@ -126,7 +219,8 @@ R15         67ce187    first whole ``make signoff``; setup -23.4 ps, hold
                        -0.8 ps and 23 slew pins, because the repair
                        sessions took delay cells as slew buffers
 R16         7c1e88a    repair stage in two rounds, kept trunks at double
-                       spacing on M6 and M7; no sign-off yet
+                       spacing on M6 and M7, begun from R15's routed
+                       build; setup +19.3 ps, hold +1.7 ps, SIGNOFF OPEN
 R17         7d0a656    repair stage in two rounds, kept trunks without a
                        rule; every setup, hold, slew and capacitance item
                        passes; power, IR, the shared-write goal and the

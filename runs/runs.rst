@@ -103,6 +103,10 @@ R18    cf9c759   32     repair,      +19.3     n/a      +5.1        n/a       0 
                         round 2      (11)
 R18    cf9c759   32     rerouted,    +19.3     0.0      +1.7 (11)   85        0        82,396    53.6
                         GDS          (11)
+R19    e10f8c5   32     routed       stopped   n/a      n/a         85        0        82,271    53.5
+                                     (12)                                     (crash)
+R19b   e10f8c5   32     routed       n/a       n/a      n/a         85        0        82,271    53.5
+       (12)
 =====  ========  =====  ===========  ========  =======  ==========  ========  =======  ========  =====
 
 (1) R07's worst path ran from ``presetn`` through the reset bypass to
@@ -163,6 +167,15 @@ R16 in the repair stage. Its repair rows are the stage's own check as
 in (10), and its rerouted row is from the whole ``signoff run``, hold at
 FF in both modes (``runs/r18_r19_closing_runs.rst``). It is the release
 run of release 1.1.
+
+(12) R19 is ``make signoff`` from a clean clone of commit e10f8c5 with
+an empty build folder, on 12 threads, equal to R18 up to global routing.
+Its routing stage routed the trunks alone first, and its detailed
+router ended at 0 violations but crashed writing the route back, which
+stopped the make. R19b routed R19's database after the trunk session
+again with the trunk rule on every routing layer; it stops at the
+routed database, whose rule check found 1,872 long trunk landings
+(``runs/r18_r19_closing_runs.rst``).
 
 The records R01 (trial synthesis), R02 to R05 (placement), R07 (first
 clock tree), R08 (first route and sign-off), R09 (second route), R10

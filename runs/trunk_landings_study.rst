@@ -515,5 +515,10 @@ restored. The router's passes read 38,687, 6,004 and, at 80% of the
 third pass, 4,226 violations, against R15's 36,775, 8,742 and 7,504
 with the trunks routed together with the signals. The run was stopped
 in its third pass, 2 h 15 min after it started, to free memory for run
-R19, which routes the same way from a clean build. R19's record gives
-the full route.
+R19, which routes the same way from a clean build.
+
+R19's signal route crashed writing back, and its rerun R19b (with the
+trunk rule on every routing layer) gave 1,872 long landings (958.636 um)
+on the routed block, against 3,667 in R18 and 643 after the trunk
+session alone. The signal route changed 290 of the 316 trunks
+(``runs/r18_r19_closing_runs.rst``).

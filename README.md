@@ -11,54 +11,46 @@ is one flat hard block in ASAP7 at 850 MHz with twelve SRAM macros.
 
 ![routed block: macros, pin groups, clock trunks](runs/route.png)
 
-The picture is drawn from the routed database of run R17 (`make
+The picture is drawn from the routed database of run R18 (`make
 picture`): the eight directory RAMs along the south edge, the write-data
 pair and the strobe register file in the north-east, the payload
 register file beside the tracker in the centre, the pin groups by
 interface along the north and south edges, and the clock trunks on M6
 and M7 in red.
 
-**Status: not signed off.** The last whole run is R17
-(`runs/r16_r17_repair_rounds.rst`): `make signoff` at commit 7d0a656 in
-a clean clone whose build folder was a copy of R15's taken after
-routing (the content stamps of every stage up to routing matched, so
-the make started at the repair stage). The repair stage after routing
-now runs in two rounds on extracted wires, and R17's sign-off passes
-every setup, hold, slew and capacitance item in both modes at SS, TT
-and FF: setup +19.0 ps at SS, hold +1.7 ps at FF. Its verdict was
-SIGNOFF FAIL only because the pending rows of slack and electrical had
-gone stale, and the sign-off asks for such rows to be removed. They are
-removed (commit 0d3d54e). R17's sign-off run again with that list
-(`signoff run --record`, `runs/r17_signoff.txt`, `runs/signoff.csv`)
-ended SIGNOFF OPEN, not signed off, with 25 checks passed. Still open
-are power and IR drop, which the sign-off cannot run with the locked
-register-file power (`tool:` rows, flow analysis 2.79% VDD and 2.21%
-VSS), the shared-write goal (best attempt 1.109 against 1.10) and the
-manufacturability rule check: trunk landings below M6 longer than the
-0.12 um allowance (3,672 wires), and in R17 also 120 trunk shapes
-within double spacing of a new wire, 9 beside a reserved track and 3
-off track.
+**Status: not signed off.** Release 1.1 (`doc/release_notes.rst`) is
+commit cf9c759, and its release run is R18
+(`runs/r18_r19_closing_runs.rst`): `make signoff CORES=12 FLOW_CORES=12
+SIGNOFF_FLAGS=--record` from a clean clone of cf9c759 with an empty
+build folder, which ran from synthesis through routing, the repair
+stage after routing in two rounds, GDS, the sign-off, the own checks and
+the views without a stop, followed by `signoff run --release` on its
+build. The make's sign-off (`runs/r18_signoff.txt`, recorded in
+`runs/signoff.csv`) ended SIGNOFF OPEN, not signed off, with 25 checks
+passed: setup +19.3 ps at SS, hold +1.7 ps at FF in both modes, no slew
+or capacitance miss. The release run's `signoff run --release` ended
+SIGNOFF FAIL with 26 checks passed, failing on power, IR drop and the
+shared-write goal, as it must while they are open. Open are
+power and IR drop, which the sign-off cannot run with the locked
+register-file power (`tool:` rows, flow analysis 2.79% VDD and 2.22%
+VSS), the shared-write goal (three attempts, best 1.109 against 1.10)
+and one item of the manufacturability rule check: 3,667 trunk wires
+below M6 beyond the 0.12 um landing allowance. Every other own check
+passes on R18.
 
-R17 ran the repair route with kept trunks left without a rule, as R15
-did. The stage at the head of the project (commit 7c1e88a) holds kept
-trunks at double spacing on M6 and M7 while its router runs. Run R16
-uses it: both its rounds routed to 0 violations, the stage's own check
-after the second round found no miss (setup +19.3 ps, hold +5.1 ps, no
-slew or capacitance miss), and the rule check's off-track,
-reserved-track and spacing parts passed on its database (0 of 8,834),
-leaving only the landings (3,667). R16's whole sign-off
-(`runs/r16_signoff.txt`, recorded in `runs/signoff.csv`) ended SIGNOFF
-OPEN, not signed off, with 25 checks passed: setup +19.3 ps at SS, hold
-+1.7 ps at FF, no slew or capacitance miss, and power, IR drop and the
-shared-write goal open. Its own checks and views had not ended at the
-time of writing.
-
-Run R15 (`runs/r15_release_run.rst`), `make signoff` from a clean clone
-of commit 67ce187, was the first to run the whole make through. It
-found the cause of the repair stage's poor result: the repair sessions
-had no dont-use list and took HB1xp67 delay cells as slew buffers
-(setup -23.4 ps at SS). Release 1.0 (`doc/release_notes.rst`) remains
-at R12's commit e7b5b56.
+The head of the project (commit e10f8c5 and after) routes the clock
+trunks alone between global and detailed routing, with their landings
+below M6 held to the pins by bands on M2 to M5, and the signals after
+them. Run R19, `make signoff` from a clean clone of e10f8c5 with an
+empty build folder, routed the trunks and then the signals to no
+violation, but the router crashed writing the signal route back, so
+the make stopped before the repair stage. The trunk rule now covers
+every routing layer, which cured the same crash in the repair stage
+before. Routed again that way from R19's trunk database (R19b), the
+block reached no router violation, and the rule check found 1,872
+long landings (959 um) against R18's 3,667, with every other item
+passing. The repair stage, sign-off and views have not run on it
+(`runs/r18_r19_closing_runs.rst`).
 
 ## RTL freeze
 
@@ -80,36 +72,35 @@ Changes after the freeze:
 ## Targets
 
 Each figure names its run. Bench figures are from `make test` on commit
-d90e4be (out folder test_r12, the same figures as at 1d03808); flow
-figures are from run R17: `make signoff` at commit 7d0a656 from R15's
-routed build folder, and its whole `signoff run --record` run again
-with the pending list of commit 0d3d54e (`runs/runs.rst`,
-`runs/r16_r17_repair_rounds.rst`).
+d90e4be (out folder test_r12, the same figures as at 1d03808), and the
+sign-off of R18 repeated them; flow figures are from run R18, `make
+signoff` from a clean clone of commit cf9c759 with an empty build folder
+(`runs/runs.rst`, `runs/r18_r19_closing_runs.rst`).
 
 | target                                   | specification           | measured                        | run        | status  |
 |------------------------------------------|-------------------------|---------------------------------|------------|---------|
-| core clock, setup at SS                  | 1.176 ns (850 MHz)      | +19.0 ps                        | R17        | met     |
-| hold, functional mode, SS, TT and FF     | 10 ps uncertainty       | met at every corner, worst +1.7 ps at FF | R17 | met  |
-| hold and removal, shift mode             | met                     | met at every corner, worst hold +1.7 ps at FF | R17 | met |
+| core clock, setup at SS                  | 1.176 ns (850 MHz)      | +19.3 ps                        | R18        | met     |
+| hold, functional mode, SS, TT and FF     | 10 ps uncertainty       | met at every corner, worst +1.7 ps at FF | R18 | met  |
+| hold and removal, shift mode             | met                     | met at every corner, worst hold +1.7 ps at FF | R18 | met |
 | sustained writes, no sharers             | 2.0 cycles a line       | 2.000                           | bench      | met     |
 | write latency, AW to mem_req_valid       | at most 8 cycles        | 6                               | bench      | met     |
 | shared writes, interval x entries / trip | at most 1.10            | 8.472 x 32 / 240 = 1.130 (three attempts, best 1.109, not in the RTL) | bench | open |
 | coverage, lines and branches             | at least 90%            | 99.9% and 99.5%                 | make test  | met     |
 | mutants                                  | 26 of 30, 14 of 20      | 30 of 30, 20 of 20              | make test  | met     |
-| RTL comparison of the routed netlist     | pass                    | 7 of 7 items                    | R17        | met     |
-| placed standard cells                    | measured (specification, section 9) | 82,405 with 4,138 hold buffers | R17 | reported |
+| RTL comparison of the routed netlist     | pass                    | 7 of 7 items                    | R18        | met     |
+| placed standard cells                    | measured (specification, section 9) | 82,396 with 4,129 hold buffers | R18 | reported |
 | TRACKER_ENTRIES                          | 32 to 48, nearest 50k   | 32                              | R01        | chosen  |
-| outline                                  | 2:1, 37,900 to 38,100 um2 | 275.94 x 137.97 um, 38,071 um2, 53.6% placed | R17 | met |
-| SLVT share                               | at most 28%             | 7.64% of 77,287 cells           | R17        | met     |
-| core skew                                | at most 80 ps           | 45.9 ps SS, 32.4 ps FF          | R17        | met     |
-| port registers from the mean             | within 58.8 ps          | 23.2 ps SS, 14.3 ps FF          | R17        | met     |
-| slew and capacitance                     | 320 ps, Liberty limits  | no pin over at SS, TT or FF     | R17        | met     |
-| port buffers                             | every port              | every port                      | R17        | met     |
-| scan chains                              | 16, flushed             | 16 chains, 9,804 flops flush on the routed netlist | R17 | met |
-| manufacturability rule check             | zero                    | 3,672 trunk wires below M6 beyond the 0.12 um landing allowance; 3 off track, 9 beside a reserved track, 120 within double spacing (R16, stage of 7c1e88a: 0, 0 and 0) | R17 | open |
-| routing, DRC, LVS                        | no violation            | 0 router violations, sign-off DRC, LVS and routing pass | R17 | met |
-| static IR drop                           | at most 3% a rail       | sign-off cannot run (tool); flow analysis VDD 2.79%, VSS 2.21% | R17 | open |
-| power, sustained workload, TT            | reported                | sign-off cannot run (tool)      | R17        | open    |
+| outline                                  | 2:1, 37,900 to 38,100 um2 | 275.94 x 137.97 um, 38,071 um2, 53.6% placed | R18 | met |
+| SLVT share                               | at most 28%             | 7.64% of 77,278 cells           | R18        | met     |
+| core skew                                | at most 80 ps           | 47.1 ps SS, 33.4 ps FF          | R18        | met     |
+| port registers from the mean             | within 58.8 ps          | 23.8 ps SS, 14.8 ps FF          | R18        | met     |
+| slew and capacitance                     | 320 ps, Liberty limits  | no pin over at SS, TT or FF     | R18        | met     |
+| port buffers                             | every port              | every port                      | R18        | met     |
+| scan chains                              | 16, flushed             | 16 chains, 9,804 flops flush on the routed netlist | R18 | met |
+| manufacturability rule check             | zero                    | 3,667 trunk wires below M6 beyond the 0.12 um landing allowance; off-track, reserved-track and spacing parts 0 | R18 | open |
+| routing, DRC, LVS                        | no violation            | 0 router violations, sign-off DRC, LVS and routing pass | R18 | met |
+| static IR drop                           | at most 3% a rail       | sign-off cannot run (tool); flow analysis VDD 2.79%, VSS 2.22% | R18 | open |
+| power, sustained workload, TT            | reported                | sign-off cannot run (tool)      | R18        | open    |
 
 ## Closed and open
 
@@ -124,43 +115,46 @@ tracks, padding, a power grid with macro straps and no halo, sixteen scan
 chains, clock gates as leaf drivers, the feed-net split, scan-port
 buffers and shift-mode hold in the tree stage, trunks held to M6 and M7,
 repair on global routes, the repair stage after routing in two rounds
-on extracted wires, the hand-off views (`make views`, run again on R15
-and R17) and the integration notes (`doc/integration.rst`). On R17 the
-sign-off passes lock, design, bench, coverage, mutants, gate-level
+on extracted wires, the hand-off views (`make views`, run again on R15,
+R17 and R18) and the integration notes (`doc/integration.rst`, R18's
+figures). On R18 the sign-off passes lock, design, bench, coverage, mutants, gate-level
 simulation, size, equivalence, the RTL comparison, structure,
 crossings, placement, macros, grid, routing, DRC, LVS, corners,
 parasitics, slack and electrical (every item), clocks, constraints and
 exceptions. The project's own checks each failed once on a bad input
 (`make own-checks-bad`, `make report-bad-inputs`), and the repair
 stage's check reported the misses of the unrepaired routed block; on
-R17 the skew, SLVT, utilization, scan flush and four-state checks pass.
+R18 the skew, SLVT, utilization, scan flush and four-state checks pass,
+and the rule check passes every item but the landings.
 
 Open, with figures in `signoff/pending`: power and IR drop (the
 sign-off cannot run them with the locked macro power, `tool:` rows);
-the trunk rule (pin landings longer than 0.12 um, studied in
-`runs/trunk_landings_study.rst`, and R17's spacing misses, which the
-stage of commit 7c1e88a removes on R16's first round); and the
-shared-write goal, which three attempts have missed (best 1.109,
-`runs/s03_*`). R16 is the head's stage, but its make began at the
-repair stage from R15's routed build and its own checks had not ended,
-and no run has yet signed the block off.
+the rule check's trunk landings below M6 longer than 0.12 um, which
+three methods have missed (studied in `runs/trunk_landings_study.rst`,
+R18 3,667, R19b 1,872 before repair after routing); and the shared-write goal, which three attempts have
+missed (best 1.109, `runs/s03_*`). No run has signed the block off.
 
 There is one level, so flat timing across levels does not apply.
 
 ## Known weaknesses
 
 - The repair stage's route changes kept nets besides those it repaired:
-  459 in R17's first round and 10 in its second, because the router's
+  491 in R18's first round and 5 in its second, because the router's
   repair passes tear up every net in a window that still has a
   violation. The changed nets are listed by the stage.
+- The detailed route after the trunk session changed 290 of the 316
+  trunks in R19b, which raised the long landings from 643 after the
+  trunk session to 1,872.
 - The repair stage's first round judges changed nets on global routes.
-  In R16 and R17 that left 11 slew misses on one tracker net after the
+  In R16, R17 and R18 that left 11 slew misses on one tracker net after the
   route, which only the second round mended. A miss left after the
   second round would reach the sign-off, as the stage makes no third
   round.
-- The kept-trunk rule of the repair route covers every routing layer
-  because the router crashed writing back wires with a rule on M2 to M7
-  only; the crash itself was not traced.
+- The detailed router crashed writing back its wires (signal 11 in
+  `dbWireEncoder::newPath`) twice where nets that already carried wires
+  had a rule on M2 to M7 only: kept trunks in the repair route (R16's
+  first try) and routed trunks under the signal route (R19). Both rules
+  now cover every routing layer; the crash itself was not traced.
 - The fanout limit of 32 built a chain of five BUFx2 on the coh_dat
   receive buffer's read pointer in R11 (-20 ps on global routes there).
 - Copying each clock gate into every leaf cluster made 711 gates out of
@@ -217,5 +211,8 @@ flow to GDS took about three and a half hours on 6 to 8 threads in R09,
 half of it in detailed routing; in R15, on an otherwise idle machine,
 the flow from synthesis to the routed database took 1 h 11 min on 12
 threads (detailed routing 44 min), the repair stage's round 15 min, and
-the whole `signoff run` about 20 minutes on 12. R17's two-round repair
-stage took 50 min on 7 threads beside other runs.
+the whole `signoff run` about 20 minutes on 12. R18's whole `make
+signoff` took 3 h 23 min on 12 threads beside other runs: 1 h 34 min to
+the routed database, 52 min for the two-round repair stage and 30 min
+for the sign-off. The trunk session of the routing stage at the head
+took 11 min on 12 threads in R19.
