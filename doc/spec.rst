@@ -711,7 +711,12 @@ cell pins, and M2 to M5 are blocked in a 0.5 um band around each pin's
 window while the trunks are routed, so that a landing cannot leave its
 window. A pin without a free stack site in reach gets a window out to
 the nearest free one. The bands are then removed, and the signal nets
-are routed around the finished trunks.
+are routed around the finished trunks, which the router holds fixed: for
+that route each trunk is a special net whose special wires repeat its
+own wire, and its own wire is set aside and put back unchanged after it.
+The repair stage after routing holds every net that keeps its wire in
+the same way while it routes the nets that the repair changed, and
+frees only the nets near a violation that the held route leaves.
 
 The project's rule check reads the routed database and reports block
 shapes on reserved tracks, listed cells without padding, trunk nets off
