@@ -196,8 +196,12 @@ puts "eco route: [llength $kept_trunks] kept trunk wires routed with double spac
 # neighbour fixed, the first round on R18's repaired database stood at
 # 12 violations from the seventh pass to the eleventh (R22a). Where the
 # held route leaves violations, the router holds the whole database but
-# the nets near them: the nets with a shape within ECO_RELEASE_MARGIN um
-# of a violation are left free. The router reads the design once in a
+# the nets that a violation names and those with a shape within
+# ECO_RELEASE_MARGIN um of one. With a margin of 1.0 um that freed 1,222
+# nets around R18's 12 violations, and the route changed 557 kept nets
+# (R22e), more than the stock route's 491; its first pass found 263
+# violations where the held route had left 12 (the cause was not
+# traced). The margin is now 0. The router reads the design once in a
 # session, so that route is a session of its own (ECO_RELEASE names the
 # held route's report in the results folder). The summary counts the
 # kept nets that either route changed.
@@ -268,6 +272,21 @@ proc drc_count {report} {
   close $file
   return $count
 }
+proc drc_nets {report} {
+  set file [open $report r]
+  set names [dict create]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      foreach source $sources {
+        if {[string match net:* $source]} {
+          dict set names [string range $source 4 end] 1
+        }
+      }
+    }
+  }
+  close $file
+  return [dict keys $names]
+}
 proc drc_boxes {report margin} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set file [open $report r]
@@ -303,17 +322,28 @@ if {$release eq ""} {
   }
 } else {
   set margin $::env(ECO_RELEASE_MARGIN)
-  set boxes [drc_boxes [file join $::env(RESULTS_DIR) $release] $margin]
+  set report [file join $::env(RESULTS_DIR) $release]
+  set boxes [drc_boxes $report $margin]
   if {![llength $boxes]} {
     error "eco route: no violation in $release"
   }
+  set named [dict create]
+  foreach name [drc_nets $report] {
+    dict set named $name 1
+  }
   set every {}
+  set free_named {}
   foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[dict exists $named [$net getName]]} {
+      lappend free_named $net
+    } else {
       lappend every $net
     }
   }
-  set free [hold_wires $every $boxes [trunk_hold_grow]]
+  set free [concat $free_named [hold_wires $every $boxes [trunk_hold_grow]]]
   set split_free 0
   foreach net $free {
     if {$net in $split_nets} {
@@ -321,8 +351,9 @@ if {$release eq ""} {
       incr split_free
     }
   }
-  puts "eco route $round: [llength $boxes] violations of the held route, [llength $free] nets within $margin um of one left free,\
-    $split_free of them ending on a pin at a gcell line and routed again"
+  puts "eco route $round: [llength $boxes] violations of the held route, [llength $free_named] nets named in them and\
+    [expr {[llength $free] - [llength $free_named]}] more within $margin um of one left free, $split_free of them ending on a pin\
+    at a gcell line and routed again"
   file delete $drc_report
   detailed_route {*}$route_args -no_pin_access
   release_wires

@@ -220,8 +220,8 @@ ECO_SHIFT_SDC := $(CURDIR)/constraints/io_home_agent_shift.sdc
 # $(call eco_round,N,INPUT,SPEF): the functional mode with scan_en free,
 # then hold in the shift mode, then routing of the changed nets only with
 # every kept net held, and fill (5_3_fillcell.odb); where that route
-# leaves violations, a route with only the nets near them free
-ECO_RELEASE_MARGIN ?= 1.0
+# leaves violations, a route with only the nets that they name free
+ECO_RELEASE_MARGIN ?= 0.0
 ECO_HELD_END_ITER ?= 10
 define eco_round
 	$(call eco_step,eco_repair.tcl,5_3_eco$(1)_func,$(2),5_3_eco$(1)_func.odb,func,$(ECO_FUNC_SDC),$(3))

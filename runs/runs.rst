@@ -107,6 +107,19 @@ R19    e10f8c5   32     routed       stopped   n/a      n/a         85        0 
                                      (12)                                     (crash)
 R19b   e10f8c5   32     routed       n/a       n/a      n/a         85        0        82,271    53.5
        (12)
+R20    191857d   32     global       +14.1     0.0      +0.8        85        n/a      82,271    53.5
+                        route,
+                        repaired
+R20    191857d   32     routed       n/a       n/a      n/a         85        0        82,271    53.5
+R20    191857d   32     repair,      +8.9      n/a      +3.9        n/a       0        82,391    n/a
+                        round 1      (13)
+R20    191857d   32     rerouted,    +8.9      0.0      +3.2 (13)   85        0        82,391    53.6
+                        GDS          (13)
+R21d   daf52ab   32     routed       n/a       n/a      n/a         85        0        82,271    53.5
+       (14)
+R22f   (14)      32     repair,      n/a       n/a      n/a         n/a       0        n/a       n/a
+                        round 1
+                        route
 =====  ========  =====  ===========  ========  =======  ==========  ========  =======  ========  =====
 
 (1) R07's worst path ran from ``presetn`` through the reset bypass to
@@ -177,9 +190,25 @@ again with the trunk rule on every routing layer; it stops at the
 routed database, whose rule check found 1,872 long trunk landings
 (``runs/r18_r19_closing_runs.rst``).
 
+(13) R20 is ``make signoff`` from a clean clone of commit 191857d with
+an empty build folder, on 12 threads, equal to R19 up to the routed
+database, which it wrote with the trunk rule on every routing layer. Its
+repair stage needed one round; the repair row is the stage's own check
+as in (10), and the rerouted row is from the whole ``signoff run``
+(``runs/r20_r22_held_routes.rst``).
+
+(14) R21d and R22f are trials of held routes on kept databases: R21d
+(commit daf52ab's routing stage) routed R19's database after the trunk
+session with the trunks held (0 violations, 643 long landings, every
+trunk unchanged); R22f (the head's repair route) routed R18's repaired
+database of the first round with every kept net held and then only the
+nets that the 12 remaining violations named free (0 violations, 35 of
+78,332 kept nets changed against R18's 491)
+(``runs/r20_r22_held_routes.rst``).
+
 The records R01 (trial synthesis), R02 to R05 (placement), R07 (first
 clock tree), R08 (first route and sign-off), R09 (second route), R10
 (repair after routing), R11 (full run with the closure fixes), R12,
 R13 and R15 (release runs), R16 and R17 (repair in two rounds), R18
-and R19 (closing runs), S01 to S03 (shared-write attempts) and the trunk
+and R19 (closing runs), R20 to R22 (closing run and held routes), S01 to S03 (shared-write attempts) and the trunk
 landing study give causes and fixes.

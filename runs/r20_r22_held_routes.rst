@@ -1,0 +1,221 @@
+..
+   ===========================================================================
+   r20_r22_held_routes.rst      R20 closing run, held trunks and held nets
+   ===========================================================================
+
+=============================================
+R20 closing run and routes with held wires
+=============================================
+
+R20 is ``make signoff CORES=12 FLOW_CORES=12 SIGNOFF_FLAGS=--record``
+from a clean clone of commit 191857d with an empty build folder: the
+first whole make with the trunk session in the routing stage and the
+trunk rule on every routing layer. R21 and R22 are trials of holding
+routed wires fixed while the router runs, on databases kept from R19
+and R18: R21 the signal route after the trunk session, R22 the route of
+the repair stage after routing. The trials led to commit daf52ab, whose
+own ``make signoff`` is R23 (section 4).
+
+1 R20
+=====
+
+R20 started at 05:25 and ran beside the trials below, on a machine with
+15 cores.
+
+1.1 Stages
+----------
+
+Synthesis, floorplan, placement, the clock tree and global routing
+repeat R18 and R19. The trunk session repeats R19's (2,507 trunk cell
+pins, 128 without a free stack site in reach; violations after each
+pass 3,399, 82, 43, 16, 15, 15, 5, 5, 5, all against the bands). The
+signal route repeats R19's passes, and with the trunk rule on every
+routing layer it wrote its wires back without the crash that stopped
+R19:
+
+::
+
+    violations after each pass: 38678 5939 4200 568 156 61 33 32 32 0
+    detailed_route: 59 min 22 s on 12 threads, peak 16.2 GB
+
+The repair stage needed one round. Its check on extracted wires found
+no miss in either mode, so no second round ran:
+
+::
+
+    eco func: 115 cells added, resized or moved
+    eco func: wires of 108 changed nets removed
+    eco shift: 5 cells added, resized or moved
+    eco route: 28 nets with 56 wire ends on a pin at a gcell line routed again
+    eco route: 261 nets to route, 78335 nets keep their wires
+    violations after each pass: 1818 156 98 10 10 0
+    eco route round1: 399 of 78335 kept nets changed by the router's repair passes
+    eco check: func   setup     8.9 ps  hold     3.9 ps  slew    0  capacitance    0  misses: none
+    eco check: shift  setup   793.2 ps  hold     3.9 ps  slew    0  capacitance    0  misses: none
+
+1.2 Sign-off and own checks
+---------------------------
+
+The sign-off (``runs/r20_signoff.txt``) ended SIGNOFF OPEN, not signed
+off, with 25 checks passed and the same three open as in R18: power and
+IR drop, which stop on the locked register-file power (``tool:`` rows),
+and the shared-write goal. Its figures, recorded in ``runs/signoff.csv``:
+setup +8.9 ps at SS, hold +3.2 ps, wire length 716,383 um (R18 +19.3 ps,
++1.7 ps, 720,345 um).
+
+=================================  ==========================  ==========
+own check                          R20                         R18
+=================================  ==========================  ==========
+rule check, long trunk landings    1,873 (959.4 um, 221 nets)  3,667
+rule check, every other item       pass                        pass
+core skew, SS and FF               45.5 and 31.7 ps            47.1, 33.4
+port registers from the mean       23.2 and 14.4 ps            23.8, 14.8
+SLVT share                         7.62% of 77,273             7.64%
+utilization, outline               pass (50.50%)               pass
+scan flush                         9,804 flops, 1,322 cycles   pass
+four-state reset                   pass                        pass
+=================================  ==========================  ==========
+
+Every own check failed on its bad input again. The final summary counts
+82,391 standard cells with 4,131 hold buffers (R18 82,396 and 4,129),
+and the flow's grid analysis reads 2.78% on VDD and 2.18% on VSS. The
+views were written and read back: models at SS, TT and FF with clock to
+output 496.4, 335.0 and 240.5 ps (``mem_wdata_valid``), the netlist's
+functional setup at SS +8.9 ps as in the sign-off.
+
+The long landings, 1,873 on the final database, are within one wire of
+R19b's 1,872 before repair after routing; the trunk session cut R18's
+3,667 by half, and the signal route that changed the trunks took the
+rest of its gain away (section 2).
+
+2 R21: the signal route with the trunks held
+============================================
+
+R19b found 290 of the 316 trunks changed by the signal route after the
+trunk session. R21 holds them fixed: each routed trunk becomes a special
+net, whose special wires the router reads as fixed shapes and never
+routes, with special wires that repeat its own wire shape for shape
+(``flow/wire_hold.tcl``). Each trial routed the signals of R19's
+database after the trunk session (``5_1_grt.odb`` of commit e10f8c5)
+again, with the trunk rule extended to every routing layer first, as
+R19b did.
+
+================  ==========================================================
+trial             result
+================  ==========================================================
+R21a              the stage's check for global routes crashed before the
+                  router started (signal 11 in
+                  ``grt::GlobalRouter::mergeSegments``): a special net with
+                  route guides. The held trunks' guides are now set aside
+                  and restored.
+R21b              first passes 34,222, 7,885, 6,469; the router ended its
+                  passes after 35 min on 8 threads and crashed writing back
+                  its access points (signal 11 in
+                  ``odb::dbITerm::setAccessPoint`` from
+                  ``drt::io::Writer::updateDbAccessPoints``). The route now
+                  reads the access points of the trunk session's own access
+                  step back (``-no_pin_access``), and each held net's wire
+                  is detached from it and attached again afterwards.
+R21c              34,222, 7,885, 6,469, 346, 34, 6, 6, 0 in 43 min on 6
+                  threads (peak 14.9 GB); the 316 trunks came back with
+                  their own wires. Rule check: 643 long landings
+                  (198.0 um), but 1,517 of 14,247 trunk shapes within
+                  double spacing of another shape on M6 and M7: the router
+                  kept the signals at the layer's own spacing from the
+                  special nets, whatever their rule.
+R21d              the held trunk shapes on M6 and M7, via landings
+                  included, widened by one spacing on every side (0.032
+                  um): 34,928, 8,506, 6,884, 506, 65, 15, 14, 14, 0 in
+                  40 min on 8 threads (peak 15.3 GB).
+================  ==========================================================
+
+Rule check on R21d's routed database (before repair after routing):
+
+::
+
+          pin landings: 7269 trunk wires below M6, 496.475 um, within 0.12 um of a tree or clock gate pin
+    MISS  trunk wires off M6 and M7: 643, 198.028 um, on 191 nets
+    PASS  trunk wires off tracks of index 1 modulo 4: 0 of 4909
+    PASS  trunk shapes within double spacing of a reserved track taken as occupied: 0 of 14247
+    PASS  trunk shapes within double spacing of other shapes: 0 of 14247
+    check_rules: FAIL, 1 of 23 items missed
+
+A digest of each trunk's wire before and after the signal route is the
+same for all 316 trunks, so the route kept the trunk session's result
+exactly: the 643 long landings are the trunk session's own (trunk
+landing study, section 8). Every other item passes.
+
+3 R22: the repair route with the kept nets held
+===============================================
+
+R18's repair stage routed 292 changed nets and changed 491 kept nets in
+its first round, because the router's repair passes tear up every net
+in a window that still holds a violation. R22 holds every kept net fixed
+while the changed nets route, on R18's database before its first
+round's route (``5_3_eco_shift.odb`` of commit cf9c759). The 29 nets
+that end on a pin at a gcell line keep their wires too, as a held net is
+never split, so 263 nets route.
+
+================  ==========================================================
+trial             result
+================  ==========================================================
+R22a              78,332 kept nets held, the router's own access pass, 4
+                  threads: 1,403, 274, 151, 40, 29, 29, 29, ... 12, 11
+                  violations; stopped by hand in its twelfth pass (peak
+                  20.5 GB). With every neighbour fixed, the last shorts at
+                  the new nets' pins stay.
+R22b              access points from a session of their own, the held route
+                  stopped after ten passes: 1,407, 274, 151, 40, 29, 29, 13,
+                  13, 12, 12, 12; written back without a crash, but every
+                  one of the 78,332 held nets came back without its wire.
+                  The wire is now detached while the net is held.
+R22c              as R22b with the wires detached: the same passes, and the
+                  held nets came back with their own wires; the session then
+                  stopped on a script error, because the script was edited
+                  while the session was reading it, which the rerun R22d
+                  did not repeat.
+R22d              one pass only, to check the stage's end: 339 violations
+                  left, 0 of 78,332 kept nets changed, no antenna violation.
+R22e              commit daf52ab's stage: the held route with the trunk
+                  shapes widened (1,427, 339, 205, 53, 33, 33, 13, 13, 12,
+                  12, 12; 12 min on 6 threads, peak 23.0 GB), then a
+                  session that held every net but the 1,222 with a shape
+                  within 1.0 um of one of the 12 violations (263, 250, 250,
+                  6, 4, 4, 1, 1, 0; 14 min, peak 14.0 GB). 0 violations,
+                  but 557 of 78,332 kept nets changed, more than R18's 491.
+================  ==========================================================
+
+The twelve violations that the held route leaves are shorts on M2 and
+M3 between a new net and a held one at a cell pin, each naming its two
+nets. In R22e the second session's first pass found 263 violations
+where the held route had left 12; the cause was not traced. The freed
+nets were too many: the second session now frees only the nets that a
+violation names, with a margin of 0 (``ECO_RELEASE_MARGIN``), which
+R22f tried on R22e's held route:
+
+::
+
+    eco route round1: 12 violations of the held route, 24 nets named in them and 30 more within 0.0 um of one left free
+    violations after each pass: 22 22 22 2 1 1 6 0
+    eco route round1: 0 violations left after the route near them
+    eco route round1: 263 nets routed, 35 of 78332 kept nets changed
+
+The second session took 6 min on 6 threads (peak 10.3 GB) and found no
+antenna violation. Of R18's 491 kept nets changed by the stock route,
+the held route and its second session change 35, all among the 54
+nets left free; three of them are clock nets
+(``clknet_feed_17``, ``clknet_leaf_799_clk``, ``clknet_2_2_0_clk``).
+The stage still changes more than the nets it repaired, but only where
+the held route left a violation.
+
+3.1 Not run or not checked
+--------------------------
+
+- R21 and R22 are trials on kept databases, not runs of the make: R21d
+  stops at the routed database, and R22 is the first round's route only.
+  Timing on the held routes' wires was not measured; R22's database went
+  to no extraction, check or sign-off.
+- Whether the clock nets that R22f changed keep their landings and
+  their double spacing was not checked.
+- The second route's first passes found more violations than the held
+  route left (22 against 12 in R22f); why was not traced.

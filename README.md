@@ -11,7 +11,7 @@ is one flat hard block in ASAP7 at 850 MHz with twelve SRAM macros.
 
 ![routed block: macros, pin groups, clock trunks](runs/route.png)
 
-The picture is drawn from the routed database of run R18 (`make
+The picture is drawn from the routed database of run R20 (`make
 picture`): the eight directory RAMs along the south edge, the write-data
 pair and the strobe register file in the north-east, the payload
 register file beside the tracker in the centre, the pin groups by
@@ -38,19 +38,27 @@ and one item of the manufacturability rule check: 3,667 trunk wires
 below M6 beyond the 0.12 um landing allowance. Every other own check
 passes on R18.
 
-The head of the project (commit e10f8c5 and after) routes the clock
-trunks alone between global and detailed routing, with their landings
-below M6 held to the pins by bands on M2 to M5, and the signals after
-them. Run R19, `make signoff` from a clean clone of e10f8c5 with an
-empty build folder, routed the trunks and then the signals to no
-violation, but the router crashed writing the signal route back, so
-the make stopped before the repair stage. The trunk rule now covers
-every routing layer, which cured the same crash in the repair stage
-before. Routed again that way from R19's trunk database (R19b), the
-block reached no router violation, and the rule check found 1,872
-long landings (959 um) against R18's 3,667, with every other item
-passing. The repair stage, sign-off and views have not run on it
-(`runs/r18_r19_closing_runs.rst`).
+The latest whole run is R20 (`runs/r20_r22_held_routes.rst`): `make
+signoff CORES=12 FLOW_CORES=12 SIGNOFF_FLAGS=--record` from a clean clone
+of commit 191857d with an empty build folder, the first whole make with
+the clock trunks routed alone between global and detailed routing. It
+ran without a stop and ended SIGNOFF OPEN with the same 25 checks passed
+and the same three open as R18 (`runs/r20_signoff.txt`): setup +8.9 ps
+at SS, hold +3.2 ps at FF in both modes. Its rule check found 1,873
+long trunk landings (959 um) against R18's 3,667, with every other item
+passing, and every other own check passes. The targets table below is
+written from R20.
+
+The head (commit daf52ab and after) holds routed wires fixed while the
+router runs: the trunks during the signal route, and every net that
+keeps its wire during the repair stage's route. On R19's database after
+the trunk session, the signal route with the trunks held (R21d) ended at
+0 violations with all 316 trunks unchanged, 643 long landings and no
+trunk within double spacing of another shape. On R18's repaired
+database, the held repair route and a second route over the nets that
+its 12 remaining violations named (R22f) ended at 0 violations with 35
+kept nets changed, against 491 in R18's stock route. No whole `make
+signoff` at the head has run to its end.
 
 ## RTL freeze
 
@@ -73,34 +81,34 @@ Changes after the freeze:
 
 Each figure names its run. Bench figures are from `make test` on commit
 d90e4be (out folder test_r12, the same figures as at 1d03808), and the
-sign-off of R18 repeated them; flow figures are from run R18, `make
-signoff` from a clean clone of commit cf9c759 with an empty build folder
-(`runs/runs.rst`, `runs/r18_r19_closing_runs.rst`).
+sign-off of R20 repeated them; flow figures are from run R20, `make
+signoff` from a clean clone of commit 191857d with an empty build folder
+(`runs/runs.rst`, `runs/r20_r22_held_routes.rst`).
 
 | target                                   | specification           | measured                        | run        | status  |
 |------------------------------------------|-------------------------|---------------------------------|------------|---------|
-| core clock, setup at SS                  | 1.176 ns (850 MHz)      | +19.3 ps                        | R18        | met     |
-| hold, functional mode, SS, TT and FF     | 10 ps uncertainty       | met at every corner, worst +1.7 ps at FF | R18 | met  |
-| hold and removal, shift mode             | met                     | met at every corner, worst hold +1.7 ps at FF | R18 | met |
+| core clock, setup at SS                  | 1.176 ns (850 MHz)      | +8.9 ps                         | R20        | met     |
+| hold, functional mode, SS, TT and FF     | 10 ps uncertainty       | met at every corner, worst +3.2 ps at FF | R20 | met  |
+| hold and removal, shift mode             | met                     | met at every corner, worst hold +3.2 ps at FF | R20 | met |
 | sustained writes, no sharers             | 2.0 cycles a line       | 2.000                           | bench      | met     |
 | write latency, AW to mem_req_valid       | at most 8 cycles        | 6                               | bench      | met     |
 | shared writes, interval x entries / trip | at most 1.10            | 8.472 x 32 / 240 = 1.130 (three attempts, best 1.109, not in the RTL) | bench | open |
 | coverage, lines and branches             | at least 90%            | 99.9% and 99.5%                 | make test  | met     |
 | mutants                                  | 26 of 30, 14 of 20      | 30 of 30, 20 of 20              | make test  | met     |
-| RTL comparison of the routed netlist     | pass                    | 7 of 7 items                    | R18        | met     |
-| placed standard cells                    | measured (specification, section 9) | 82,396 with 4,129 hold buffers | R18 | reported |
+| RTL comparison of the routed netlist     | pass                    | 7 of 7 items                    | R20        | met     |
+| placed standard cells                    | measured (specification, section 9) | 82,391 with 4,131 hold buffers | R20 | reported |
 | TRACKER_ENTRIES                          | 32 to 48, nearest 50k   | 32                              | R01        | chosen  |
-| outline                                  | 2:1, 37,900 to 38,100 um2 | 275.94 x 137.97 um, 38,071 um2, 53.6% placed | R18 | met |
-| SLVT share                               | at most 28%             | 7.64% of 77,278 cells           | R18        | met     |
-| core skew                                | at most 80 ps           | 47.1 ps SS, 33.4 ps FF          | R18        | met     |
-| port registers from the mean             | within 58.8 ps          | 23.8 ps SS, 14.8 ps FF          | R18        | met     |
-| slew and capacitance                     | 320 ps, Liberty limits  | no pin over at SS, TT or FF     | R18        | met     |
-| port buffers                             | every port              | every port                      | R18        | met     |
-| scan chains                              | 16, flushed             | 16 chains, 9,804 flops flush on the routed netlist | R18 | met |
-| manufacturability rule check             | zero                    | 3,667 trunk wires below M6 beyond the 0.12 um landing allowance; off-track, reserved-track and spacing parts 0 | R18 | open |
-| routing, DRC, LVS                        | no violation            | 0 router violations, sign-off DRC, LVS and routing pass | R18 | met |
-| static IR drop                           | at most 3% a rail       | sign-off cannot run (tool); flow analysis VDD 2.79%, VSS 2.22% | R18 | open |
-| power, sustained workload, TT            | reported                | sign-off cannot run (tool)      | R18        | open    |
+| outline                                  | 2:1, 37,900 to 38,100 um2 | 275.94 x 137.97 um, 38,071 um2, 53.6% placed | R20 | met |
+| SLVT share                               | at most 28%             | 7.62% of 77,273 cells           | R20        | met     |
+| core skew                                | at most 80 ps           | 45.5 ps SS, 31.7 ps FF          | R20        | met     |
+| port registers from the mean             | within 58.8 ps          | 23.2 ps SS, 14.4 ps FF          | R20        | met     |
+| slew and capacitance                     | 320 ps, Liberty limits  | no pin over at SS, TT or FF     | R20        | met     |
+| port buffers                             | every port              | every port                      | R20        | met     |
+| scan chains                              | 16, flushed             | 16 chains, 9,804 flops flush on the routed netlist | R20 | met |
+| manufacturability rule check             | zero                    | 1,873 trunk wires below M6 beyond the 0.12 um landing allowance; off-track, reserved-track and spacing parts 0 | R20 | open |
+| routing, DRC, LVS                        | no violation            | 0 router violations, sign-off DRC, LVS and routing pass | R20 | met |
+| static IR drop                           | at most 3% a rail       | sign-off cannot run (tool); flow analysis VDD 2.78%, VSS 2.18% | R20 | open |
+| power, sustained workload, TT            | reported                | sign-off cannot run (tool)      | R20        | open    |
 
 ## Closed and open
 
@@ -116,35 +124,51 @@ chains, clock gates as leaf drivers, the feed-net split, scan-port
 buffers and shift-mode hold in the tree stage, trunks held to M6 and M7,
 repair on global routes, the repair stage after routing in two rounds
 on extracted wires, the hand-off views (`make views`, run again on R15,
-R17 and R18) and the integration notes (`doc/integration.rst`, R18's
-figures). On R18 the sign-off passes lock, design, bench, coverage, mutants, gate-level
+R17, R18 and R20) and the integration notes (`doc/integration.rst`, R18's
+figures, release 1.1). On R20, as on R18, the sign-off passes lock, design, bench, coverage, mutants, gate-level
 simulation, size, equivalence, the RTL comparison, structure,
 crossings, placement, macros, grid, routing, DRC, LVS, corners,
 parasitics, slack and electrical (every item), clocks, constraints and
 exceptions. The project's own checks each failed once on a bad input
 (`make own-checks-bad`, `make report-bad-inputs`), and the repair
 stage's check reported the misses of the unrepaired routed block; on
-R18 the skew, SLVT, utilization, scan flush and four-state checks pass,
+R20 the skew, SLVT, utilization, scan flush and four-state checks pass,
 and the rule check passes every item but the landings.
 
 Open, with figures in `signoff/pending`: power and IR drop (the
 sign-off cannot run them with the locked macro power, `tool:` rows);
 the rule check's trunk landings below M6 longer than 0.12 um, which
-three methods have missed (studied in `runs/trunk_landings_study.rst`,
-R18 3,667, R19b 1,872 before repair after routing); and the shared-write goal, which three attempts have
-missed (best 1.109, `runs/s03_*`). No run has signed the block off.
+four methods have missed (`runs/trunk_landings_study.rst`,
+`runs/r20_r22_held_routes.rst`: R18 3,667, R20 1,873, the held signal
+route R21d 643 before repair after routing); and the shared-write goal,
+which three attempts have missed (best 1.109, `runs/s03_*`). No run has
+signed the block off.
 
 There is one level, so flat timing across levels does not apply.
 
 ## Known weaknesses
 
-- The repair stage's route changes kept nets besides those it repaired:
-  491 in R18's first round and 5 in its second, because the router's
-  repair passes tear up every net in a window that still has a
-  violation. The changed nets are listed by the stage.
-- The detailed route after the trunk session changed 290 of the 316
-  trunks in R19b, which raised the long landings from 643 after the
-  trunk session to 1,872.
+- Up to R20 the repair stage's route changed kept nets besides those it
+  repaired (491 in R18's first round and 5 in its second, 399 in R20's
+  one round), because the router's repair passes tear up every net in a
+  window that still has a violation. The head holds every kept net
+  fixed; where the held route leaves violations (12 on R18's database),
+  a second route frees only the nets that they name and those touching
+  them, and counts the kept nets it changes (R22f: 35 against R18's
+  491, three of them clock nets). No whole make has run that stage at
+  the head yet.
+- Up to R20 the detailed route after the trunk session changed the
+  trunks (290 of 316 in R19b), which raised the long landings from 643
+  after the trunk session to 1,872. The head holds them fixed (R21d: all
+  316 unchanged); no whole make has run it yet.
+- A held net is a special net for the router while it routes. The
+  router then keeps other nets only at the layer's spacing from it, so
+  the held trunks' shapes on M6 and M7 are widened by one spacing to keep
+  their double spacing. A route with held nets reads access points
+  computed in an earlier session, because the router's own access pass
+  with held nets crashed its write-back (R21b); an antenna repair inside
+  the routing stage would route its diodes with the router's own access
+  pass, which no run has tried with held nets.
 - The repair stage's first round judges changed nets on global routes.
   In R16, R17 and R18 that left 11 slew misses on one tracker net after the
   route, which only the second round mended. A miss left after the
