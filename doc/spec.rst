@@ -715,8 +715,9 @@ are routed around the finished trunks, which the router holds fixed: for
 that route each trunk is a special net whose special wires repeat its
 own wire, and its own wire is set aside and put back unchanged after it.
 The repair stage after routing holds every net that keeps its wire in
-the same way while it routes the nets that the repair changed, and
-frees only the nets near a violation that the held route leaves.
+the same way while it routes the nets that the repair changed; where
+the held route leaves violations, a second route frees only the nets
+that they name and those touching them.
 
 The project's rule check reads the routed database and reports block
 shapes on reserved tracks, listed cells without padding, trunk nets off

@@ -208,6 +208,12 @@ nets left free; three of them are clock nets
 The stage still changes more than the nets it repaired, but only where
 the held route left a violation.
 
+R22g tried the second session with only the 12 repaired nets that the
+violations name left free and every kept net held: it stood at 12 and
+then 11 violations for eight passes and was stopped by hand. At those
+pins a kept net has to move for the repaired one to land, so the stage
+keeps the kept nets that the violations name free.
+
 3.1 Not run or not checked
 --------------------------
 

@@ -141,8 +141,10 @@ the rule check's trunk landings below M6 longer than 0.12 um, which
 four methods have missed (`runs/trunk_landings_study.rst`,
 `runs/r20_r22_held_routes.rst`: R18 3,667, R20 1,873, the held signal
 route R21d 643 before repair after routing); and the shared-write goal,
-which three attempts have missed (best 1.109, `runs/s03_*`). No run has
-signed the block off.
+which three attempts have missed (best 1.109, `runs/s03_*`); and the
+repair stage's kept nets, which change beside the repaired ones where
+the held route leaves a violation (best 35, R22f). No run has signed
+the block off.
 
 There is one level, so flat timing across levels does not apply.
 
