@@ -285,9 +285,14 @@ proc hole_blockages {holes x_min y_min x_max y_max} {
   return [dict keys $rects]
 }
 
-# Only a band around each hole is blocked, which a landing cannot cross.
-# Blocking M2 to M5 over the whole block took the router's first pass
-# from 25 to 98 minutes on 2 threads.
+# Only a band around each hole is blocked on M2 to M4, which a landing
+# cannot cross. Blocking M2 to M5 over the whole block took the router's
+# first pass from 25 to 98 minutes on 2 threads. M5 is blocked over the
+# whole block but the holes: with bands there, 118 of the 650 long
+# landings were M5 jogs between M6 tracks outside every band (trunk
+# landing study, section 8), and with M5 blocked the trunk route on R20's
+# access database left 556 long landings against 643 (R24, 40 min on 3
+# threads).
 set band [to_dbu 0.5]
 set hole_bins [dict create]
 foreach hole $holes {
@@ -300,7 +305,17 @@ foreach layer_name {M2 M3 M4 M5} {
   set layer [$tech findLayer $layer_name]
   set grow [expr {$reach + [$layer getSpacing [to_dbu 1.0] [to_dbu 1.0]]}]
   set rects [dict create]
-  foreach hole $holes {
+  if {$layer_name eq "M5"} {
+    set grown {}
+    foreach hole $holes {
+      lassign $hole x0 y0 x1 y1
+      lappend grown [list [expr {$x0 - $grow}] [expr {$y0 - $grow}] [expr {$x1 + $grow}] [expr {$y1 + $grow}]]
+    }
+    foreach rect [hole_blockages [lsort -unique $grown] [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {
+      dict set rects $rect 1
+    }
+  }
+  foreach hole [expr {$layer_name eq "M5" ? {} : $holes}] {
     lassign $hole x0 y0 x1 y1
     set rx0 [expr {max([$die xMin], $x0 - $grow - $band)}]
     set ry0 [expr {max([$die yMin], $y0 - $grow - $band)}]
@@ -328,7 +343,7 @@ foreach layer_name {M2 M3 M4 M5} {
   foreach rect [dict keys $rects] {
     lappend blockages [odb::dbObstruction_create $block $layer {*}$rect]
   }
-  puts "trunks: $layer_name banded by [dict size $rects] rectangles around [llength $holes] holes"
+  puts "trunks: $layer_name blocked by [dict size $rects] rectangles around [llength $holes] holes"
 }
 
 # ----------------------------------------------------------------------------

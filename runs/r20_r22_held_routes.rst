@@ -145,6 +145,31 @@ same for all 316 trunks, so the route kept the trunk session's result
 exactly: the 643 long landings are the trunk session's own (trunk
 landing study, section 8). Every other item passes.
 
+2.1 R24: M5 blocked for the trunk route
+---------------------------------------
+
+With the trunks held, the long landings are the trunk session's own.
+Of the 650 that the study counted after the trunk session (section 8),
+118 were M5 jogs between M6 tracks outside every band. R24 reran the
+trunk session's route on R20's access database (``5_1_2_trunk_access.odb``)
+with M5 blocked over the whole block except around the pin windows, and
+M2 to M4 banded as before, on 3 threads:
+
+::
+
+    trunks: M5 banded by 5377 rectangles around 2507 holes
+    violations after each pass: 3324 140 37 21 21 5 5 5
+    trunks: 5 violations against the bands, 0 others left to the signal route
+    route: 39 min 50 s on 3 threads (R20's trunk route: 10 min on 12)
+
+    MISS  trunk wires off M6 and M7: 556, 166.280 um, on 178 nets
+    PASS  trunk shapes within double spacing of other shapes: 0 of 14444
+
+The rule check ran on the trunks alone (the signals unrouted), as in the
+study. The long landings fell from 643 (198.0 um) to 556 (166.3 um).
+The head's trunk session blocks M5 that way; no signal route or make
+has run on it yet.
+
 3 R22: the repair route with the kept nets held
 ===============================================
 

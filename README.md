@@ -57,8 +57,10 @@ the trunk session, the signal route with the trunks held (R21d) ended at
 trunk within double spacing of another shape. On R18's repaired
 database, the held repair route and a second route over the nets that
 its 12 remaining violations named (R22f) ended at 0 violations with 35
-kept nets changed, against 491 in R18's stock route. No whole `make
-signoff` at the head has run to its end.
+kept nets changed, against 491 in R18's stock route. The head's trunk
+session also blocks M5 outside the pin windows, which cut the trunk
+session's long landings from 643 to 556 (R24). No whole `make signoff`
+at the head has run to its end.
 
 ## RTL freeze
 
@@ -138,9 +140,10 @@ and the rule check passes every item but the landings.
 Open, with figures in `signoff/pending`: power and IR drop (the
 sign-off cannot run them with the locked macro power, `tool:` rows);
 the rule check's trunk landings below M6 longer than 0.12 um, which
-four methods have missed (`runs/trunk_landings_study.rst`,
+five methods have missed (`runs/trunk_landings_study.rst`,
 `runs/r20_r22_held_routes.rst`: R18 3,667, R20 1,873, the held signal
-route R21d 643 before repair after routing); and the shared-write goal,
+route R21d 643 before repair after routing, M5 blocked for the trunk
+route R24 556 on the trunks alone); and the shared-write goal,
 which three attempts have missed (best 1.109, `runs/s03_*`); and the
 repair stage's kept nets, which change beside the repaired ones where
 the held route leaves a violation (best 35, R22f). No run has signed
