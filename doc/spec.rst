@@ -707,17 +707,13 @@ breaks the rule.
 
 The trunks are routed alone, after global routing and before the signal
 nets. Below M6 each trunk keeps route guides only within 0.108 um of its
-cell pins, and M2 to M5 are blocked in a 0.5 um band around each pin's
-window while the trunks are routed, so that a landing cannot leave its
-window. A pin without a free stack site in reach gets a window out to
-the nearest free one. The bands are then removed, and the signal nets
-are routed around the finished trunks, which the router holds fixed: for
-that route each trunk is a special net whose special wires repeat its
-own wire, and its own wire is set aside and put back unchanged after it.
-The repair stage after routing holds every net that keeps its wire in
-the same way while it routes the nets that the repair changed; where
-the held route leaves violations, a second route frees only the nets
-that they name and those touching them.
+cell pins, and M2 to M4 are blocked in a 0.5 um band around each pin's
+window and M5 everywhere but around the windows while the trunks are
+routed, so that a landing cannot leave its window. A pin without a free
+stack site in reach gets a window out to the nearest free one. The
+blockages are then removed, and the signal nets are routed around the
+finished trunks. The router may still change a trunk where a violation
+remains near it.
 
 The project's rule check reads the routed database and reports block
 shapes on reserved tracks, listed cells without padding, trunk nets off

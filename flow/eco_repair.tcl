@@ -248,16 +248,6 @@ global_route -end_incremental -allow_congestion -congestion_report_file $::env(R
 # Result
 # ----------------------------------------------------------------------------
 
-# Access points for the route that follows, which holds every kept net
-# fixed and reads them back with -no_pin_access (eco_route.tcl): with
-# nets held, the router's own access pass left its write-back to crash
-# in the routing stage (signal 11 in dbITerm::setAccessPoint, R21b). The
-# router reads the design once in a session, so the pass runs here,
-# before any net is held.
-if {$mode eq "shift"} {
-  pin_access
-}
-
 puts "eco $mode: after, changed nets on global routes"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

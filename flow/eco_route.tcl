@@ -22,10 +22,9 @@ source [file dirname [info script]]/route_rule.tcl
 # but none of its access points, and the router stops with DRT-1231
 # (R12's repair stage, twice: tracker.entry_fields[2].id_field[4] SE and
 # memory.hold_data[1][24] SE, both split at a gcell line on the SE strip).
-# R12's routed database holds 29 such nets (58 wire ends). Held fixed
-# (below), a kept net is never split. Such a net that the route near the
-# held route's violations leaves free is routed again, on its
-# global-route guides.
+# R12's routed database holds 29 such nets (58 wire ends). Such a net
+# keeps its global-route guides, so it is routed again with the changed
+# nets.
 
 # M2 shapes of a cell's pin, in block coordinates
 proc m2_pin_shapes {inst mterm} {
@@ -146,8 +145,9 @@ foreach net $split_nets {
   if {![llength [$net getGuides]]} {
     error "eco route: [$net getName] ends on a pin at a gcell line and has no guides"
   }
+  odb::dbWire_destroy [$net getWire]
 }
-puts "eco route: [llength $split_nets] nets with $split_ends wire ends on a pin at a gcell line"
+puts "eco route: [llength $split_nets] nets with $split_ends wire ends on a pin at a gcell line routed again"
 
 # Kept trunk wires carry a rule of their own while the router runs,
 # double spacing on M6 and M7 only. Their pin landings below M6 were
@@ -183,181 +183,40 @@ puts "eco route: [llength $kept_trunks] kept trunk wires routed with double spac
 
 # Only the nets that the repair changed are routed. A net whose wire the
 # repair removed has the guides that the incremental global route gave
-# it; every other net keeps its wire and its guides. The router's repair
-# passes tear up and route again the nets in a window where violations
-# remain, kept nets too (R18: 491 kept nets changed in the first round, 5
-# in the second). Every kept net is therefore held fixed while the
-# changed nets route (wire_hold.tcl). (R13's trial of commit 5f2f473
-# diverged with kept nets that had no guides; R10's 2.26 million
-# violations with every guide kept came with extraction in the same
-# session rewriting every wire; it now has a session of its own.)
-#
-# The held route stops after ECO_HELD_END_ITER passes: with every
-# neighbour fixed, the first round on R18's repaired database stood at
-# 12 violations from the seventh pass to the eleventh (R22a). Where the
-# held route leaves violations, the router holds the whole database but
-# the nets that a violation names and those with a shape within
-# ECO_RELEASE_MARGIN um of one. With a margin of 1.0 um that freed 1,222
-# nets around R18's 12 violations, and the route changed 557 kept nets
-# (R22e), more than the stock route's 491; its first pass found 263
-# violations where the held route had left 12 (the cause was not
-# traced). The margin is now 0. The router reads the design once in a
-# session, so that route is a session of its own (ECO_RELEASE names the
-# held route's report in the results folder). The summary counts the
-# kept nets that either route changed.
-source [file dirname [info script]]/wire_hold.tcl
-set round $::env(ECO_MODE)
-set release [expr {[info exists ::env(ECO_RELEASE)] ? $::env(ECO_RELEASE) : ""}]
-set routed_file $::env(RESULTS_DIR)/eco_${round}_routed_nets.txt
-set changed_file $::env(REPORTS_DIR)/eco_${round}_changed_nets.txt
-set left_file $::env(RESULTS_DIR)/eco_${round}_left.rpt
-
-proc read_names {path} {
-  set file [open $path r]
-  set names [split [string trim [read $file]] \n]
-  close $file
-  return $names
-}
-
-set routed_names {}
-set routed_set [dict create]
-if {$release ne ""} {
-  set routed_names [read_names $routed_file]
-  foreach name $routed_names {
-    dict set routed_set $name 1
-  }
-}
-set kept_nets {}
-set to_route {}
+# it; every other net keeps its wire and its guides. The router's first
+# passes route only the nets without wires; its later passes tear up and
+# route again the nets in a window where violations remain, kept nets
+# too. In R13's trial of commit 5f2f473 the kept nets had no guides: the
+# route stood at 16 violations from the sixth to the sixteenth pass and
+# then diverged (809 at the 33rd pass, 2,547 at the 41st), the likely
+# cause being kept nets torn up with no guides to route them back in.
+# With the guides kept, the same database ended at 0 violations in its
+# seventh pass, and the summary below counts the kept nets that the
+# router changed (R10's 2.26 million violations with every guide kept
+# came with extraction in the same session rewriting every wire; it now
+# has a session of its own).
+set kept 0
+set routed 0
 set kept_paths [dict create]
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
     continue
   }
-  if {[$net getWire] eq "NULL"} {
-    if {[llength [$net getGuides]]} {
-      lappend to_route [$net getName]
-    }
-  } elseif {![dict exists $routed_set [$net getName]]} {
+  if {[$net getWire] ne "NULL"} {
     dict set kept_paths [$net getName] [wire_path $net]
-    lappend kept_nets $net
+    incr kept
+  } elseif {[llength [$net getGuides]]} {
+    incr routed
   }
 }
-set kept [llength $kept_nets]
-if {$release eq ""} {
-  set routed [llength $to_route]
-  set routed_names $to_route
-  set fh [open $routed_file w]
-  puts $fh [join $routed_names \n]
-  close $fh
-  puts "eco route: $routed nets to route, $kept nets keep their wires"
-} else {
-  set routed [llength $routed_names]
-  if {[llength $to_route]} {
-    error "eco route: [llength $to_route] nets without a wire after the held route"
-  }
-}
+puts "eco route: $routed nets to route, $kept nets keep their wires"
 
-set drc_report $::env(REPORTS_DIR)/5_eco_${round}[expr {$release eq "" ? "" : "_release"}]_drc.rpt
-set route_args [list -output_drc $drc_report \
+set round $::env(ECO_MODE)
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_${round}_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/eco_${round}_maze.log -verbose 1]
-
-# Violations in a router report, and their boxes grown by a margin
-proc drc_count {report} {
-  if {![file exists $report]} {
-    error "eco route: the router wrote no report $report"
-  }
-  set file [open $report r]
-  set count [regexp -all -line {^violation type:} [read $file]]
-  close $file
-  return $count
-}
-proc drc_nets {report} {
-  set file [open $report r]
-  set names [dict create]
-  foreach line [split [read $file] \n] {
-    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
-      foreach source $sources {
-        if {[string match net:* $source]} {
-          dict set names [string range $source 4 end] 1
-        }
-      }
-    }
-  }
-  close $file
-  return [dict keys $names]
-}
-proc drc_boxes {report margin} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set file [open $report r]
-  set boxes {}
-  foreach line [split [read $file] \n] {
-    if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
-      lappend boxes [list [expr {round(($x0 - $margin) * $dbu)}] [expr {round(($y0 - $margin) * $dbu)}] \
-        [expr {round(($x1 + $margin) * $dbu)}] [expr {round(($y1 + $margin) * $dbu)}]]
-    } elseif {[string match "*bbox*" $line]} {
-      error "eco route: unread line in $report: $line"
-    }
-  }
-  close $file
-  return $boxes
-}
-
-if {$release eq ""} {
-  # With nothing changed, every wire stands as routed.
-  if {$routed} {
-    file delete $drc_report
-    hold_wires $kept_nets {} [trunk_hold_grow]
-    detailed_route {*}$route_args -no_pin_access -droute_end_iter $::env(ECO_HELD_END_ITER)
-    release_wires
-    set left [drc_count $drc_report]
-  } else {
-    set left 0
-  }
-  puts "eco route $round: $left violations left with the kept nets held"
-  if {$left} {
-    file copy -force $drc_report $left_file
-  } else {
-    close [open $left_file w]
-  }
-} else {
-  set margin $::env(ECO_RELEASE_MARGIN)
-  set report [file join $::env(RESULTS_DIR) $release]
-  set boxes [drc_boxes $report $margin]
-  if {![llength $boxes]} {
-    error "eco route: no violation in $release"
-  }
-  set named [dict create]
-  foreach name [drc_nets $report] {
-    dict set named $name 1
-  }
-  set every {}
-  set free_named {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    if {[dict exists $named [$net getName]]} {
-      lappend free_named $net
-    } else {
-      lappend every $net
-    }
-  }
-  set free [concat $free_named [hold_wires $every $boxes [trunk_hold_grow]]]
-  set split_free 0
-  foreach net $free {
-    if {$net in $split_nets} {
-      odb::dbWire_destroy [$net getWire]
-      incr split_free
-    }
-  }
-  puts "eco route $round: [llength $boxes] violations of the held route, [llength $free_named] nets named in them and\
-    [expr {[llength $free] - [llength $free_named]}] more within $margin um of one left free, $split_free of them ending on a pin\
-    at a gcell line and routed again"
-  file delete $drc_report
-  detailed_route {*}$route_args -no_pin_access
-  release_wires
-  puts "eco route $round: [drc_count $drc_report] violations left after the route near them"
+# With nothing changed, every wire stands as routed.
+if {$routed} {
+  detailed_route {*}$route_args
 }
 
 # ----------------------------------------------------------------------------
@@ -372,21 +231,17 @@ while {[check_antennas] && $antenna_rounds < 3} {
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_${round}_antennas.log
 
-# Kept nets that the router or the antenna repair changed, in this
-# session and, for the route near the violations, in the held route
+# Kept nets that the router's repair passes or the antenna repair changed
 set changed {}
-if {$release ne ""} {
-  set changed [read_names $changed_file]
-}
 dict for {name path} $kept_paths {
-  if {[wire_path [$block findNet $name]] ne $path && $name ni $changed} {
+  if {[wire_path [$block findNet $name]] ne $path} {
     lappend changed $name
   }
 }
-set fh [open $changed_file w]
+set fh [open $::env(REPORTS_DIR)/eco_${round}_changed_nets.txt w]
 puts $fh [join $changed \n]
 close $fh
-puts "eco route $round: $routed nets routed, [llength $changed] of $kept kept nets changed (reports/eco_${round}_changed_nets.txt)"
+puts "eco route $round: [llength $changed] of $kept kept nets changed by the router's repair passes (reports/eco_${round}_changed_nets.txt)"
 
 foreach entry $kept_trunks {
   lassign $entry net rule

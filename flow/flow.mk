@@ -73,9 +73,9 @@ CTS_INPUTS = $(FLOW_STAMPS)/legal.sha flow/backend.mk flow/clock_tree.tcl \
   constraints/io_home_agent.sdc constraints/io_home_agent_shift.sdc
 
 ROUTE_INPUTS = $(FLOW_STAMPS)/cts.sha flow/route_layers.tcl flow/route_repair.tcl flow/route_rule.tcl \
-  flow/trunk_guides.tcl flow/route_trunks.tcl flow/route_signals.tcl flow/wire_hold.tcl
+  flow/trunk_guides.tcl flow/route_trunks.tcl
 
-ECO_INPUTS = $(FLOW_STAMPS)/route.sha flow/eco_extract.tcl flow/eco_repair.tcl flow/eco_route.tcl flow/eco_check.tcl flow/wire_hold.tcl \
+ECO_INPUTS = $(FLOW_STAMPS)/route.sha flow/eco_extract.tcl flow/eco_repair.tcl flow/eco_route.tcl flow/eco_check.tcl \
   flow/extract_rc.tcl \
   flow/port_buffers.tcl \
   constraints/io_home_agent.sdc constraints/io_home_agent_shift.sdc
@@ -205,7 +205,7 @@ $(FLOW_BUILD)/5_2_route.odb: $(FLOW_STAMPS)/route.sha
 	cp $(FLOW_BUILD)/5_1_grt.odb $(FLOW_BUILD)/5_1_1_grt_global.odb
 	$(call trunk_step,access,5_1_1_grt_global.odb,5_1_2_trunk_access.odb)
 	$(call trunk_step,route,5_1_2_trunk_access.odb,5_1_grt.odb)
-	$(ORFS_BACKEND) PRE_DETAIL_ROUTE_TCL=$(CURDIR)/flow/route_signals.tcl do-5_2_route
+	$(ORFS_BACKEND) PRE_DETAIL_ROUTE_TCL=$(CURDIR)/flow/route_rule.tcl do-5_2_route
 
 # $(call eco_step,SCRIPT,LOG,INPUT,OUTPUT,MODE,SDC[,SPEF]): one session on
 # the routed database
@@ -218,20 +218,12 @@ ECO_FUNC_SDC  := $(CURDIR)/constraints/io_home_agent.sdc
 ECO_SHIFT_SDC := $(CURDIR)/constraints/io_home_agent_shift.sdc
 
 # $(call eco_round,N,INPUT,SPEF): the functional mode with scan_en free,
-# then hold in the shift mode, then routing of the changed nets only with
-# every kept net held, and fill (5_3_fillcell.odb); where that route
-# leaves violations, a route with only the nets that they name free
-ECO_RELEASE_MARGIN ?= 0.0
-ECO_HELD_END_ITER ?= 10
+# then hold in the shift mode, then routing of the changed nets only and
+# fill (5_3_fillcell.odb)
 define eco_round
 	$(call eco_step,eco_repair.tcl,5_3_eco$(1)_func,$(2),5_3_eco$(1)_func.odb,func,$(ECO_FUNC_SDC),$(3))
 	$(call eco_step,eco_repair.tcl,5_3_eco$(1)_shift,5_3_eco$(1)_func.odb,5_3_eco$(1)_shift.odb,shift,$(ECO_SHIFT_SDC),$(3))
-	ECO_HELD_END_ITER=$(ECO_HELD_END_ITER) \
-	  $(call eco_step,eco_route.tcl,5_3_eco$(1)_route,5_3_eco$(1)_shift.odb,,round$(or $(1),1),)
-	if [ -s $(FLOW_BUILD)/eco_round$(or $(1),1)_left.rpt ]; then \
-	  ECO_RELEASE=eco_round$(or $(1),1)_left.rpt ECO_RELEASE_MARGIN=$(ECO_RELEASE_MARGIN) \
-	  $(call eco_step,eco_route.tcl,5_3_eco$(1)_release,5_3_fillcell.odb,,round$(or $(1),1),); \
-	fi
+	$(call eco_step,eco_route.tcl,5_3_eco$(1)_route,5_3_eco$(1)_shift.odb,,round$(or $(1),1),)
 endef
 
 # $(call eco_checks,N): extraction of 5_3_fillcell.odb and each mode's

@@ -14,7 +14,9 @@ trunk rule on every routing layer. R21 and R22 are trials of holding
 routed wires fixed while the router runs, on databases kept from R19
 and R18: R21 the signal route after the trunk session, R22 the route of
 the repair stage after routing. The trials led to commit daf52ab, whose
-own ``make signoff`` is R23 (section 4).
+own ``make signoff`` is R23 (section 4). R23's sign-off failed on
+routing and DRC against the held wires, and the flow went back to R20's
+routes, keeping only R24's change to the trunk session (section 5).
 
 1 R20
 =====
@@ -250,3 +252,66 @@ keeps the kept nets that the violations name free.
   their double spacing was not checked.
 - The second route's first passes found more violations than the held
   route left (22 against 12 in R22f); why was not traced.
+
+4 R23: make signoff with the held routes
+========================================
+
+R23 is ``make signoff CORES=12 FLOW_CORES=12 SIGNOFF_FLAGS=--record``
+from a clean clone of commit daf52ab with an empty build folder,
+started at 08:22 beside R20's last steps and the trials. Up to global
+routing and through the trunk session it repeats R20. The signal route
+with the trunks held repeats R21d's passes (34,928 ... 14, 14, 0) and
+took 25 min 40 s on 12 threads, against R20's 59 min. The repair stage
+needed one round: the held route left 15 violations, its second session
+(daf52ab's margin of 1.0 um, 1,354 nets free) ended at 0 and changed 556
+kept nets, and the stage's check read setup +29.1 ps and hold +4.2 ps
+with no miss.
+
+The sign-off then failed on routing and DRC, which R20 passed:
+
+::
+
+    FAIL  drc          3 of 5 items passed
+            fail rule/M4.S.2: 70 of 'Min. horizontal spacing between M4 : 40nm'
+            fail rule/M5.S.2: 8 of 'Min. vertical spacing between M5 : 40nm'
+    FAIL  routing      5 of 19 items passed
+            fail rules/Corner_Spacing/M4: 140 (e.g. _001112_ and clknet_3_3_0_clk)
+            fail rules/Lef58EolKeepOut/M4: 342 (e.g. _001757_ and clknet_7_125__leaf_clk)
+            fail rules/Lef58SpacingEndOfLine/M4: 89
+            and the same rules on M2, M3, M5 and M6 in smaller numbers
+
+The pairs name a trunk (``clknet_3_3_0_clk``, ``clknet_feed_23``), a
+leaf clock net or a kept signal beside a net that the held routes
+routed (``net21389`` and the other repair nets). The likely cause, not
+traced rule by rule, is that the router checks a special net's shapes
+against fewer rules than a routed net's, so its new wires broke
+end-of-line, corner and some spacing rules against the held shapes,
+which only the sign-off's checks saw. The rule check of the project, which holds trunks to double
+spacing on M6 and M7 only, does not look at those rules. The trials R21
+and R22 had stopped at the router's own count, which was 0.
+
+R23 was left to run its own checks and views; they are not recorded
+here.
+
+5 Where the flow stands
+=======================
+
+The held routes are taken out of the flow again: the routing stage
+routes the signals after the trunk session as R20 did, and the repair
+stage routes the changed nets with the kept nets free, as R18 and R20
+did. Holding nets as special nets would need every rule that the router
+checks against routed nets to hold against the held shapes, which this
+router does not do. R24's change stays: the trunk session blocks M5 over
+the whole block but around the pin windows. Its 556 long landings were
+counted on the trunks alone, and the signal route that follows can
+change trunks again, as it did in R19b and R20; no make has run it yet.
+
+5.1 Not run or not checked
+--------------------------
+
+- No ``make signoff`` has run at the head (trunk session with M5
+  blocked, the stock signal and repair routes).
+- R23's own checks and views were not recorded, and its sign-off report
+  is quoted here only for the failed checks.
+- Whether a final pass of the stock router with every net free would
+  mend the held routes' violations was not tried.

@@ -62,8 +62,8 @@ R12    e7b5b56   32     clock tree   -12.5     -0.25    -15.3       n/a       n/
 R12    e7b5b56   32     global       +14.1     0.0      +0.8        85        n/a      82,271    53.5
                         route,
                         repaired
-R12    e7b5b56   32     repair       stopped   n/a      n/a         n/a       DRT-1231 n/a       n/a
-                        after        (7)
+R12    e7b5b56   32     repair       stopped   n/a      n/a         n/a       DRT-     n/a       n/a
+                        after        (7)                                      1231
                         routing
 R12    e7b5b56   32     routed,      -7.2 (7)  -0.05    -3.8 (7)    85        0        82,271    53.5
                         GDS
@@ -72,7 +72,7 @@ R13    5a7f438   32     global       +14.1     0.0      +0.8        85        n/
                         repaired
 R13    5a7f438   32     routed       n/a       n/a      n/a         85        0        82,271    53.5
 R13    5a7f438   32     repair       +13.4     n/a      +5.0 (8)    n/a       878      82,384    n/a
-                        after        (8)                                      (stopped)
+                        after        (8)                                      (stop)
                         routing
 R15    67ce187   32     global       +14.1     0.0      +0.8        85        n/a      82,271    53.5
                         route,
@@ -120,6 +120,12 @@ R21d   daf52ab   32     routed       n/a       n/a      n/a         85        0 
 R22f   (14)      32     repair,      n/a       n/a      n/a         n/a       0        n/a       n/a
                         round 1
                         route
+R23    daf52ab   32     routed       n/a       n/a      n/a         85        0        82,271    53.5
+R23    daf52ab   32     repair,      +29.1     n/a      +4.2        n/a       0        n/a       n/a
+                        round 1      (15)
+R23    daf52ab   32     rerouted,    sign-off  n/a      n/a         85        0 (15)   n/a       n/a
+                        GDS          failed
+                                     (15)
 =====  ========  =====  ===========  ========  =======  ==========  ========  =======  ========  =====
 
 (1) R07's worst path ran from ``presetn`` through the reset bypass to
@@ -200,15 +206,25 @@ as in (10), and the rerouted row is from the whole ``signoff run``
 (14) R21d and R22f are trials of held routes on kept databases: R21d
 (commit daf52ab's routing stage) routed R19's database after the trunk
 session with the trunks held (0 violations, 643 long landings, every
-trunk unchanged); R22f (the head's repair route) routed R18's repaired
+trunk unchanged); R22f (commit fab9fdf's repair route) routed R18's repaired
 database of the first round with every kept net held and then only the
 nets that the 12 remaining violations named free (0 violations, 35 of
 78,332 kept nets changed against R18's 491)
-(``runs/r20_r22_held_routes.rst``).
+(``runs/r20_r22_held_routes.rst``). Neither went to a sign-off; R23,
+the whole make with the held routes, failed the sign-off's routing and
+DRC checks against the held wires.
+
+(15) R23 is ``make signoff`` from a clean clone of commit daf52ab with
+an empty build folder, on 12 threads, with the trunks held through the
+signal route and the kept nets through the repair route. The router
+counted 0 violations at both, but the sign-off failed its routing check
+(end-of-line, corner and spacing rules on M2 to M6) and its DRC (M4 and
+M5 spacing) between new wires and held ones; the held routes left the
+flow (``runs/r20_r22_held_routes.rst``, sections 4 and 5).
 
 The records R01 (trial synthesis), R02 to R05 (placement), R07 (first
 clock tree), R08 (first route and sign-off), R09 (second route), R10
 (repair after routing), R11 (full run with the closure fixes), R12,
 R13 and R15 (release runs), R16 and R17 (repair in two rounds), R18
-and R19 (closing runs), R20 to R22 (closing run and held routes), S01 to S03 (shared-write attempts) and the trunk
+and R19 (closing runs), R20 to R24 (closing run and held routes), S01 to S03 (shared-write attempts) and the trunk
 landing study give causes and fixes.

@@ -49,18 +49,19 @@ long trunk landings (959 um) against R18's 3,667, with every other item
 passing, and every other own check passes. The targets table below is
 written from R20.
 
-The head (commit daf52ab and after) holds routed wires fixed while the
-router runs: the trunks during the signal route, and every net that
-keeps its wire during the repair stage's route. On R19's database after
-the trunk session, the signal route with the trunks held (R21d) ended at
-0 violations with all 316 trunks unchanged, 643 long landings and no
-trunk within double spacing of another shape. On R18's repaired
-database, the held repair route and a second route over the nets that
-its 12 remaining violations named (R22f) ended at 0 violations with 35
-kept nets changed, against 491 in R18's stock route. The head's trunk
-session also blocks M5 outside the pin windows, which cut the trunk
-session's long landings from 643 to 556 (R24). No whole `make signoff`
-at the head has run to its end.
+Commits daf52ab to 1028d42 held routed wires fixed while the router
+ran: the trunks during the signal route and every kept net during the
+repair stage's route. The router counted no violation in either, with
+all 316 trunks unchanged and 643 long landings (R21d on R19's database)
+and 35 kept nets changed in the repair route against R18's 491 (R22f).
+But the whole make at daf52ab, R23, failed the sign-off's routing check
+(end-of-line, corner and spacing rules) and its DRC, between new wires
+and held ones, both of which R20 passes. The held routes are out of the
+flow again (`runs/r20_r22_held_routes.rst`, sections 4 and 5). The
+head keeps one change from that work: the trunk session blocks M5 over
+the whole block but around the pin windows, which cut its long landings
+from 643 to 556 on the trunks alone (R24). No `make signoff` has run at
+the head.
 
 ## RTL freeze
 
@@ -142,38 +143,32 @@ sign-off cannot run them with the locked macro power, `tool:` rows);
 the rule check's trunk landings below M6 longer than 0.12 um, which
 five methods have missed (`runs/trunk_landings_study.rst`,
 `runs/r20_r22_held_routes.rst`: R18 3,667, R20 1,873, the held signal
-route R21d 643 before repair after routing, M5 blocked for the trunk
-route R24 556 on the trunks alone); and the shared-write goal,
-which three attempts have missed (best 1.109, `runs/s03_*`); and the
-repair stage's kept nets, which change beside the repaired ones where
-the held route leaves a violation (best 35, R22f). No run has signed
-the block off.
+route R21d 643 before repair after routing but failing the sign-off in
+R23, M5 blocked for the trunk route R24 556 on the trunks alone); the
+shared-write goal, which three attempts have missed (best 1.109,
+`runs/s03_*`); and the repair stage's kept nets, which its route changes
+beside the repaired ones (R20 399; held routes 35 in R22f, but failing
+the sign-off in R23). No run has signed the block off.
 
 There is one level, so flat timing across levels does not apply.
 
 ## Known weaknesses
 
-- Up to R20 the repair stage's route changed kept nets besides those it
-  repaired (491 in R18's first round and 5 in its second, 399 in R20's
-  one round), because the router's repair passes tear up every net in a
-  window that still has a violation. The head holds every kept net
-  fixed; where the held route leaves violations (12 on R18's database),
-  a second route frees only the nets that they name and those touching
-  them, and counts the kept nets it changes (R22f: 35 against R18's
-  491, three of them clock nets). No whole make has run that stage at
-  the head yet.
-- Up to R20 the detailed route after the trunk session changed the
-  trunks (290 of 316 in R19b), which raised the long landings from 643
-  after the trunk session to 1,872. The head holds them fixed (R21d: all
-  316 unchanged); no whole make has run it yet.
-- A held net is a special net for the router while it routes. The
-  router then keeps other nets only at the layer's spacing from it, so
-  the held trunks' shapes on M6 and M7 are widened by one spacing to keep
-  their double spacing. A route with held nets reads access points
-  computed in an earlier session, because the router's own access pass
-  with held nets crashed its write-back (R21b); an antenna repair inside
-  the routing stage would route its diodes with the router's own access
-  pass, which no run has tried with held nets.
+- The repair stage's route changes kept nets besides those it repaired
+  (491 in R18's first round and 5 in its second, 399 in R20's one
+  round), because the router's repair passes tear up every net in a
+  window that still has a violation. Holding the kept nets fixed as
+  special nets (R22) brought that to 35 but let new wires break
+  end-of-line, corner and spacing rules against the held ones (R23), so
+  the stage routes as before.
+- The signal route after the trunk session changes trunks (290 of 316
+  in R19b), which raised the long landings from 643 after the trunk
+  session to 1,872 (R19b) and 1,873 (R20). Holding the trunks (R21d)
+  kept all of them but failed the sign-off in the same way (R23).
+- The head's trunk session, with M5 blocked outside the pin windows
+  (R24), has run on the trunks alone; no signal route or whole make has
+  run after it, and its trunk route took 40 min on 3 threads against
+  10 min on 12 with M5 banded.
 - The repair stage's first round judges changed nets on global routes.
   In R16, R17 and R18 that left 11 slew misses on one tracker net after the
   route, which only the second round mended. A miss left after the
