@@ -290,8 +290,17 @@ which only the sign-off's checks saw. The rule check of the project, which holds
 spacing on M6 and M7 only, does not look at those rules. The trials R21
 and R22 had stopped at the router's own count, which was 0.
 
-R23 was left to run its own checks and views; they are not recorded
-here.
+The sign-off's verdict:
+
+::
+
+    SIGNOFF FAIL io_home_agent (not signed off): 23 passed; failed: routing, drc; open: power, ir, goals
+
+Its rule check found 688 long trunk landings (221.1 um on 191 nets) on
+the final database, with every other item passing: the repair stage's
+second session, which freed 1,354 nets, changed some of the 643 that the
+held signal route had kept. R23's other own checks and views ran after
+this was written and are not recorded here.
 
 5 Where the flow stands
 =======================
@@ -311,7 +320,13 @@ change trunks again, as it did in R19b and R20; no make has run it yet.
 
 - No ``make signoff`` has run at the head (trunk session with M5
   blocked, the stock signal and repair routes).
-- R23's own checks and views were not recorded, and its sign-off report
-  is quoted here only for the failed checks.
-- Whether a final pass of the stock router with every net free would
-  mend the held routes' violations was not tried.
+- R23's own checks other than the rule check and its views were not
+  recorded, and its sign-off report is quoted here only for the verdict
+  and the failed checks.
+- A pass of the stock router with every net free over R23's held
+  signal route (R25, before repair after routing, on 8 threads), meant
+  to mend the violations against the held trunks, counted 4,102
+  violations at 90% of its first pass and stopped on DRT-1231 after
+  9 min: kept wires that end on a pin at a gcell line, the cause that
+  the repair stage routes such nets again for. It was not taken
+  further.

@@ -226,5 +226,5 @@ The records R01 (trial synthesis), R02 to R05 (placement), R07 (first
 clock tree), R08 (first route and sign-off), R09 (second route), R10
 (repair after routing), R11 (full run with the closure fixes), R12,
 R13 and R15 (release runs), R16 and R17 (repair in two rounds), R18
-and R19 (closing runs), R20 to R24 (closing run and held routes), S01 to S03 (shared-write attempts) and the trunk
+and R19 (closing runs), R20 to R25 (closing run and held routes), S01 to S03 (shared-write attempts) and the trunk
 landing study give causes and fixes.
