@@ -54,7 +54,8 @@ ran: the trunks during the signal route and every kept net during the
 repair stage's route. The router counted no violation in either, with
 all 316 trunks unchanged and 643 long landings (R21d on R19's database)
 and 35 kept nets changed in the repair route against R18's 491 (R22f).
-But the whole make at daf52ab, R23, failed the sign-off's routing check
+But the whole make at daf52ab, R23, ended SIGNOFF FAIL (23 passed): it
+failed the sign-off's routing check
 (end-of-line, corner and spacing rules) and its DRC, between new wires
 and held ones, both of which R20 passes. The held routes are out of the
 flow again (`runs/r20_r22_held_routes.rst`, sections 4 and 5). The
