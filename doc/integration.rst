@@ -17,33 +17,38 @@ the APB slave, clocks, resets and test ports leave the south edge. The
 chip sees the block through the views of section 10 and routes over it
 only on the reserved M6 and M7 tracks of section 3.
 
-Every measured figure in this document comes from run R18 unless it is
-marked as R12's or R10's. R18 is the release run of release 1.1, ``make
-signoff`` from a clean clone with an empty build folder, and the views
-and the sign-off were made from its final database. Its database up to
-detailed routing is the same as R12's (every stage summary and the
-detailed router's violation counts are equal), and its repair stage
-after routing changed cells and nets only. The outline, pins, power
-grid, reserved tracks and scan chains of sections 1 to 3 and 9 were
-measured on R12 and not again on R18.
+Every measured figure in this document comes from run R26 unless it is
+marked as R12's or R10's. R26 is the release run of release 1.2 (commit
+6db2e8d), ``make signoff`` from a clean clone with an empty build
+folder, and the views and the sign-off were made from its final
+database. R26 measured the die, the core, the number of reserved tracks
+and the scan chain lengths again and found them unchanged. The pin
+positions, supply straps, track centres and chain clocks of sections 1
+to 3 and 8 were measured on R12 and not again on R26.
 
-The sign-off of R18 ended SIGNOFF OPEN and the block is not signed off.
-Its power and IR drop checks could not run, because the sign-off stops
-on the locked macro power of the register files. The open items of R18
-that reach the chip are listed below.
+The sign-off of R26 ended SIGNOFF OPEN with 25 checks passed, and the
+block is not signed off. Its power and IR drop checks could not run,
+because the sign-off stops on the locked macro power of the register
+files. Its goals check is also open, because the bench's shared-write
+interval ratio is 1.1296 against at most 1.10. That is a throughput
+figure of the design and changes none of the views. The sign-off was
+then run in release mode on the same build and ended SIGNOFF FAIL with
+26 checks passed. It failed power and IR drop on the same stop and
+goals on the same ratio, with the same setup and hold slack. The open
+items of R26 that reach the chip are listed below.
 
 =========================  ===================  ===================================
-item                       limit                R18
+item                       limit                R26
 =========================  ===================  ===================================
-clock trunks below M6      landings only        3,667 wires (1,482 um) beyond
+clock trunks below M6      landings only        1,852 wires (951.6 um) beyond
                                                 the landing allowance
 static IR drop             3% a rail            not run by the sign-off (flow
-                                                analysis 2.79% VDD, 2.22% VSS)
+                                                analysis 2.78% VDD, 2.18% VSS)
 power                      reported             not run by the sign-off
 =========================  ===================  ===================================
 
 Setup, hold in both modes, slew and capacitance pass at SS, TT and FF:
-setup +19.3 ps at SS, hold +1.7 ps at FF. Release 1.0 (R12) missed
+setup +8.6 ps at SS, hold +3.2 ps at FF. Release 1.0 (R12) missed
 setup by 7.2 ps and shift-mode hold by 3.8 ps, because its repair stage
 after routing had stopped.
 
@@ -53,16 +58,17 @@ after routing had stopped.
 The outline is a rectangle with its long edge north, fixed by the
 specification, section 10.1. The block is placed in its own orientation
 only (R0, north edge up), so the LEF states no symmetry. Its origin is
-the lower left corner of the die. The outline of R12 is given below.
+the lower left corner of the die. The outline of R26 is given below,
+with the track grid as measured on R12.
 
 ==================  =======================  =====================
-item                R12 (um)                 note
+item                R26 (um)                 note
 ==================  =======================  =====================
 die                 275.940 x 137.970        38,071.4 um2
 core                1.080 to 274.860 (x),    inset 1.08 um (four
                     1.080 to 136.890 (y)     rows) on every side
 M6 and M7 tracks    first at 0.016,          track grid of the
-                    pitch 0.064              block
+                    pitch 0.064              block (R12)
 ==================  =======================  =====================
 
 The block must be placed so that its M6 and M7 tracks fall on the chip's
@@ -167,13 +173,13 @@ R12 are y = 0.080 + 0.256 k on M6 and x = 0.080 + 0.256 k on M7. Block
 signals use the other tracks that are not reserved, and the power grid's
 stacks land on tracks of index 0 and 2.
 
-In R18 none of the 2,987 trunk wires on M6 and M7 lies off these tracks,
-and no trunk shape comes within double spacing of a reserved track. The
-block's rule check still fails on 3,667 trunk wires (1,482 um on 223 of
-the 224 trunk nets) that run below M6 beyond the landing allowance of
-0.12 um around a tree cell's pin. They lie under the LEF's obstructions
-and do not change what the chip sees, but they break the block's own
-routing rule and are an open item.
+In R26 none of the 4,172 trunk wires on M6 and M7 lies off these tracks,
+and none of the 12,210 trunk shapes comes within double spacing of a
+reserved track. The block's rule check still fails on 1,852 trunk wires
+(951.6 um on 218 of the 224 trunk nets) that run below M6 beyond the
+landing allowance of 0.12 um around a tree cell's pin. They lie under
+the LEF's obstructions and do not change what the chip sees, but they
+break the block's own routing rule and are an open item.
 
 The other layers are closed to the chip. The table gives what the LEF
 states on each.
@@ -207,14 +213,14 @@ TT      0.70        25 C         power, IR drop, reference
 FF      0.77        0 C          hold
 ======  ==========  ===========  =========================
 
-The power of R18 on the sustained workload has not been measured. The
+The power of R26 on the sustained workload has not been measured. The
 sign-off's power check stops on the locked macro power of the register
 files (0.0 mW added to each), so it did not run. The last sign-off
 figure is R10's, on the earlier outline and grid: 85.5 mW at TT, of
 which 63.6 mW is in the macros. That sign-off took each macro at its
 typical Liberty power plus the 2.5 mW of the specification, section 11,
 which gave 4.9 mW for a RAM and 7.2 mW for a register file, so the macro
-share is an estimate. The flow's grid analysis of R18 (section 4.3)
+share is an estimate. The flow's grid analysis of R26 (section 4.3)
 loads the grid with 106 mW, computed at SS without a workload activity,
 which is not comparable with the R10 figure.
 
@@ -230,8 +236,8 @@ pad at points 4 um apart along them. The points are generated from the
 strap pitch of the power grid (scripts/bump_sources.py). In R10 the
 array had ten columns and three rows at y = 19.25, 69.25 and 119.25 um,
 which gave 100 feed points on VDD and 125 on VSS. No feed points were
-generated for R12 or R18, because their sign-off IR analysis did not
-run.
+generated for R12, R18 or R26, because their sign-off IR analysis did
+not run.
 
 4.3 IR drop
 -----------
@@ -243,23 +249,23 @@ redistribution layer and package adds to it and must be budgeted by the
 chip.
 
 The sign-off's IR analysis, which uses the feed of section 4.2, did not
-run on R18, for the reason given in section 4.1. In its place the flow's
+run on R26, for the reason given in section 4.1. In its place the flow's
 own grid analysis in the final report ran at SS (0.63 V), where 3% is
 18.9 mV. It takes every M9 strap as a source along its length and so
 leaves out the drop along the straps between the bumps, which the feed
 of section 4.2 includes. Its figures are therefore lower than a
 sign-off analysis would give and bound only the drop in the grid below
-M9. The figures of R18 are given below.
+M9. The figures of R26 are given below.
 
 =====  ========  =======  ======================================
 rail   drop (%)  (mV)     analysis
 =====  ========  =======  ======================================
-VDD    2.79      17.6     flow, SS, every M9 strap a source
-VSS    2.22      14.0     flow, SS, every M9 strap a source
+VDD    2.78      17.5     flow, SS, every M9 strap a source
+VSS    2.18      13.7     flow, SS, every M9 strap a source
 =====  ========  =======  ======================================
 
 The worst place is not reported by that analysis. The limit of this
-section has not been checked on R18 with the sign-off's feed.
+section has not been checked on R26 with the sign-off's feed.
 
 5 Clocks
 ========
@@ -268,7 +274,7 @@ Both clocks enter on the south edge, and neither is generated inside
 the block. They are asynchronous to each other. The insertion delays
 below run from the clock pin to the clock pins of the port registers,
 which are the registers and macros that an input reaches or an output
-leaves. They were measured by ``make views`` on R18's extracted
+leaves. They were measured by ``make views`` on R26's extracted
 parasitics with each corner's Liberty alone, without the sign-off's OCV
 derates and without a driving cell on the clock pins.
 
@@ -276,12 +282,12 @@ derates and without a driving cell on the clock pins.
 clock      port    corner  registers  min     mean    max     period
                                       (ps)    (ps)    (ps)    (ns)
 =========  ======  ======  =========  ======  ======  ======  ======
-core_clk   clk     SS      3,313      202.4   213.3   241.6   1.176
-core_clk   clk     TT      3,313      153.2   162.9   183.4   1.176
-core_clk   clk     FF      3,313      125.2   134.2   150.8   1.176
-apb_clk    pclk    SS      56         63.6    65.9    68.5    10
-apb_clk    pclk    TT      56         47.5    49.7    52.1    10
-apb_clk    pclk    FF      56         38.6    40.9    43.6    10
+core_clk   clk     SS      3,313      203.3   214.6   242.3   1.176
+core_clk   clk     TT      3,313      154.2   163.9   184.0   1.176
+core_clk   clk     FF      3,313      126.3   135.2   151.4   1.176
+apb_clk    pclk    SS      56         63.7    65.7    68.0    10
+apb_clk    pclk    TT      56         47.5    49.5    51.8    10
+apb_clk    pclk    FF      56         38.6    40.7    43.3    10
 =========  ======  ======  =========  ======  ======  ======  ======
 
 The port budgets of section 6 count from the mean clock arrival at the
@@ -290,10 +296,10 @@ partner's clock edge to its registers at the block's mean arrival, the
 chip's delay to the ``clk`` pin plus the mean above. Any offset between
 the two counts against the partner's external delay for setup and
 against the minimum external delay of 0 ps for hold. Inside the block
-the core skew is at most 80 ps (47.1 ps at SS and 33.4 ps at FF in
-R18), and the port registers lie within 5% of the period (58.8 ps) of
-their mean (23.8 ps at SS and 14.8 ps at FF in R18). The block's skew
-check runs at SS and FF only, so R18 has no TT figure for either.
+the core skew is at most 80 ps (45.8 ps at SS and 31.9 ps at FF in
+R26), and the port registers lie within 5% of the period (58.8 ps) of
+their mean (23.3 ps at SS and 14.5 ps at FF in R26). The block's skew
+check runs at SS and FF only, so R26 has no TT figure for either.
 
 6 Port budgets
 ==============
@@ -385,7 +391,8 @@ chain      clock      flops     input               output
 =========  =========  ========  ==================  =====================
 
 The 16 chains hold 9,804 flops. A flush of all 16 chains through the
-routed netlist of R18 passed, taking 1,322 shift cycles.
+routed netlist of R26 passed, taking 1,322 shift cycles, and traced the
+chain lengths given above.
 
 9 Macros
 ========
@@ -447,12 +454,13 @@ nominal latency, and the data arcs lie close to the nominal delays. On
 R10 at SS the model gave about 654 ps from ``clk`` to
 ``coh_dat_rx_credit`` at 5 fF, where the block's own path took 641 ps
 nominal and 673 ps with the sign-off's derates. This comparison was not
-repeated on R12 or R18. The chip therefore applies its own OCV derates to the
-models' arcs. The models list VDD and VSS as plain input pins.
+repeated on R12, R18 or R26. The chip therefore applies its own OCV
+derates to the models' arcs. The models list VDD and VSS as plain input
+pins.
 The SDCs source the sign-off's procedures for the mean clock arrival
 (/opt/signoff/sdc.tcl), which must be present where they are read.
 
-The read-back of R18's views gave the figures below, with the
+The read-back of R26's views gave the figures below, with the
 functional constraints for the netlist and the models' own zero-delay
 constraints for the models. The worst clock-to-output arc of every
 model ends at ``mem_wdata_valid``.
@@ -462,16 +470,16 @@ corner  model, clock to  model, input     netlist, setup   netlist,
         output (ps)      setup slack      (ps)             hold (ps)
                          (ps)
 ======  ===============  ===============  ===============  ===========
-SS      500.4            679.3            19.3             19.1
-TT      338.7            775.0            189.6            8.6
-FF      244.1            818.0            246.3            1.7
+SS      496.1            690.9            8.6              19.8
+TT      334.6            785.0            191.5            9.4
+FF      240.2            827.0            247.6            3.2
 ======  ===============  ===============  ===============  ===========
 
-The six netlist figures agree with the sign-off of R18 in mode ``func``
+The six netlist figures agree with the sign-off of R26 in mode ``func``
 to within 0.5 ps. In mode ``shift`` at SS, OpenSTA leaves 1,683
-endpoints of R18 unconstrained under the shift constraints, all of them
-scan inputs of flops, as in R12. The views' worst shift-mode hold at SS
-is 10.3 ps, where the sign-off reads 10.7 ps. The views are read back in
+endpoints of R26 unconstrained under the shift constraints, all of them
+scan inputs of flops, as in R12 and R18. The views' worst shift-mode
+hold at SS is 10.2 ps, as in the sign-off. The views are read back in
 mode ``shift`` at SS only, so TT and FF were not checked with them in
 that mode.
 
@@ -491,9 +499,9 @@ The read-back checks the following.
   a load, and each SDC reads with both clocks (mode ``func`` at SS, TT
   and FF, mode ``shift`` at SS).
 
-On R18 the LEF linked with 2,369 of 2,369 ports on a pin. The GDS held
+On R26 the LEF linked with 2,369 of 2,369 ports on a pin. The GDS held
 no drawn shape outside the obstructions and pins on any layer, and no
 obstruction or drawn shape on the 539 reserved M6 tracks or the 1,078
-reserved M7 tracks. The supply netlist placed all 416,884 supply pins of
-its 208,442 instances on VDD or VSS, and the SPEF left no loaded driver
+reserved M7 tracks. The supply netlist placed all 416,856 supply pins of
+its 208,428 instances on VDD or VSS, and the SPEF left no loaded driver
 without parasitics.

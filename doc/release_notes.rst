@@ -1,18 +1,104 @@
 ..
    ===========================================================================
-   release_notes.rst           io_home_agent releases 1.0 and 1.1
+   release_notes.rst           io_home_agent releases 1.0 to 1.2
    ===========================================================================
 
 =================================
 io_home_agent release notes
 =================================
 
-1 Release 1.1
+1 Release 1.2
+=============
+
+Release 1.2 of the io_home_agent is the design and flow of commit
+6db2e8d. It is **not signed off**: the release run's sign-off ended
+SIGNOFF OPEN, the release bars fail on the open items of section 1.2,
+and those items remain open.
+
+The release run (R26, ``runs/r26_closing_run.rst``) was ``make
+signoff`` from a clean clone of 6db2e8d with an empty build folder, on
+12 threads. It ran from synthesis through routing, the repair stage
+after routing in one round, fill and GDS, the sign-off, the own checks
+and the views without a stop, in 3 h 01 min:
+
+- ``signoff run --record`` (the make's sign-off): SIGNOFF OPEN, 25
+  checks passed, with power, IR drop and the shared-write goal open
+  under their pending rows (``runs/r26_signoff.txt``).
+- ``signoff run --release`` on the same build: SIGNOFF FAIL, 26 checks
+  passed (the record check among them, 20 of 20 items), with the
+  shared-write goal failed and power and IR stopped on the locked macro
+  power (``runs/r26_signoff.txt``, second part).
+
+Against release 1.1 (R18) the routing stage routes the clock trunks
+alone before the signal nets, with guide windows at their pins and M5
+blocked outside them, and the trunk rule holds on every routing layer.
+The long trunk landings went from 3,667 to 1,852, the repair stage
+after routing needed one round instead of two and changed 361 kept
+nets (R18 491 and 5 in its two rounds), and setup at SS went from +19.3 to +8.6 ps, with
+hold at FF from +1.7 to +3.2 ps.
+
+1.1 Checks passed
+-----------------
+
+The sign-off of R26 passes the checks listed below.
+
+========================  =====================================================
+check                     what passed
+========================  =====================================================
+lock, design              locked limits unchanged, design description
+bench, coverage,          16 of 16 bench items, 99.9% of lines and 99.5% of
+mutants                   branches, every drawn mutant caught
+gatesim, equiv, rtl       gate-level simulation, equivalence of synthesis, RTL
+                          comparison of the routed netlist (7 of 7)
+structure, crossings      netlist structure, clock-domain crossings
+placement, macros, grid   placement, macro views, power grid connection
+routing, drc, lvs         routing, the kit's rules, layout against netlist
+corners, parasitics       corner set, extraction
+slack, electrical         setup +8.6 ps at SS, hold +3.2 ps at FF in both
+                          modes, no slew, capacitance or fanout miss
+========================  =====================================================
+
+The checks of clocks, constraints (sdc, constrained) and exceptions pass
+as well. Of the project's own checks, the skew (45.8 ps at SS, 31.9 ps
+at FF), SLVT share (7.62%), utilization, scan flush and four-state reset
+checks pass, and the rule check misses one item.
+
+1.2 Open items
+--------------
+
+Each open item is listed below with its best figure and its cause.
+
+=======================  ==========================  =====================================
+item                     best figure (run)           cause
+=======================  ==========================  =====================================
+power, IR drop           not run by the sign-off;    the sign-off refuses the locked macro
+                         flow analysis 2.78% VDD,    power of 0.0 mW for the register files
+                         2.18% VSS (R26)
+trunk landings (rule     1,852 wires below M6        the signal and repair routes move trunk
+check)                   beyond 0.12 um (R26)        wires near their pins after the trunk
+                                                     session, which leaves 556 (R24)
+shared-write goal        1.109 (S03 patch; the RTL   the cycles of an entry's life outside
+                         gives 1.130)                the round trip are port registers, a
+                                                     timing fix and the pipeline
+kept nets in the repair  361 of 78,316 (R26)         the router's repair passes tear up
+route                                                every net in a window that still has
+                                                     a violation
+=======================  ==========================  =====================================
+
+1.3 Views delivered
+-------------------
+
+``make views`` built the views of section 3.3 from R26's final database,
+one timing view a session and corner, and read each back with the tool
+that will use it. The integration notes (``doc/integration.rst``) give
+R26's clock and model figures.
+
+2 Release 1.1
 =============
 
 Release 1.1 of the io_home_agent is the design and flow of commit
 cf9c759. It is **not signed off**: the release run's sign-off ended
-SIGNOFF OPEN, the release bars fail on the open items of section 1.2, and
+SIGNOFF OPEN, the release bars fail on the open items of section 2.2, and
 those items remain open.
 
 The release run (R18, ``runs/r18_r19_closing_runs.rst``) was ``make
@@ -35,7 +121,7 @@ shift-mode hold from -3.8 ps to +1.7 ps at FF and the slew misses from
 through. The routed database up to detailed routing is the same as
 R12's.
 
-1.1 Checks passed
+2.1 Checks passed
 -----------------
 
 The sign-off of R18 passes the checks listed below.
@@ -61,7 +147,7 @@ as well. Of the project's own checks, the skew (47.1 ps at SS, 33.4 ps
 at FF), SLVT share (7.64%), utilization, scan flush and four-state reset
 checks pass, and the rule check misses one item.
 
-1.2 Open items
+2.2 Open items
 --------------
 
 Each open item is listed below with its best figure and its cause.
@@ -75,20 +161,20 @@ power, IR drop           not run by the sign-off;    the sign-off refuses the lo
 trunk landings (rule     3,667 wires below M6        the router's choice of track and access
 check)                   beyond 0.12 um (R18)        point, which guides only steer; the
                                                      trunk session after the release
-                                                     commit is recorded in section 1.4
+                                                     commit is recorded in section 2.4
 shared-write goal        1.109 (S03 patch; the RTL   the cycles of an entry's life outside
                          gives 1.130)                the round trip are port registers, a
                                                      timing fix and the pipeline
 =======================  ==========================  =====================================
 
-1.3 Views delivered
+2.3 Views delivered
 -------------------
 
-``make views`` built the views of section 2.3 from R18's final database
+``make views`` built the views of section 3.3 from R18's final database
 and read each back with the tool that will use it. The integration notes
 (``doc/integration.rst``) give R18's clock and model figures.
 
-1.4 Runs after release 1.1
+2.4 Runs after release 1.1
 --------------------------
 
 The head of the project routes the trunks alone before the signals
@@ -99,15 +185,16 @@ crashed writing the signal route back (``runs/r18_r19_closing_runs.rst``).
 The rule that caused it is fixed in the trunk session. Routed again
 that way (R19b), the block reached no router violation, with 1,872 long
 trunk landings against R18's 3,667. The repair stage after routing and
-the sign-off have not run on it.
-No release has been cut from the head.
+the sign-off have not run on it. Release 1.2 (section 1) was cut
+from commit 6db2e8d, after the held routes of R21 to R23 had been tried
+and taken out again (``runs/r20_r22_held_routes.rst``).
 
-2 Release 1.0
+3 Release 1.0
 =============
 
 Release 1.0 of the io_home_agent is the design and flow of commit
 e7b5b56. It is **not signed off**: the release run's sign-off ended
-SIGNOFF FAIL, and the items of section 2.2 are open.
+SIGNOFF FAIL, and the items of section 3.2 are open.
 
 The release run (R12, ``runs/r12_release_run.rst``) was ``make signoff``
 from a clean clone of e7b5b56 with an empty build folder, on 12
@@ -131,7 +218,7 @@ A later run of ``make signoff`` from a clean clone of commit 5a7f438
 past R12's router error, but was stopped in the repair stage's route
 before any sign-off, so release 1.0 stays at e7b5b56 with R12's results.
 
-2.1 Checks passed
+3.1 Checks passed
 -----------------
 
 The sign-off of R12 passes the checks listed below.
@@ -154,7 +241,7 @@ The checks of clocks, constraints (sdc, constrained) and exceptions pass
 as well, and at the release run the record check passes with every
 figure within the record.
 
-2.2 Open items
+3.2 Open items
 --------------
 
 Each open item is listed below with its best figure and its cause.
@@ -182,7 +269,7 @@ shared-write goal        1.109 (S03 patch; the RTL   the cycles of an entry's li
                                                      timing fix and the pipeline
 =======================  ==========================  =====================================
 
-2.3 Views delivered
+3.3 Views delivered
 -------------------
 
 ``make views`` builds the views below from the final database and reads
@@ -206,7 +293,7 @@ The integration notes (``doc/integration.rst``) give the pins, tracks,
 supplies, clocks, resets and scan chains of the block with R12's
 figures.
 
-2.4 Runs after release 1.0
+3.4 Runs after release 1.0
 --------------------------
 
 The runs below, between releases 1.0 and 1.1, changed the repair stage

@@ -497,15 +497,27 @@ by 10%), which is room for about five buffers near the macro's pin edge.
 
 The 32 clock gates of the RTL (one for each tracker entry's fields)
 stand in the routed block as one copy for each leaf cluster that holds
-registers of the gate, 732 copies in run R10 with 19 to 30 copies a
-gate and 1 to 11 registers a copy. A copy takes the place of the leaf
-buffer, so its registers see the same insertion delay as their
-neighbours, which a single gate per enable cannot give across 53
-registers spread over the tracker. The cost is the enable net, which
-fans out to the copies: 31 to 49 loads in R10, where the worst enable
-slack was -14.1 ps at SS (entry 4) and every other enable had at least
--3.8 ps. Table 8.1 lists the hold buffers of R10 by the class of path
-they serve and the stage that placed them (``make hold-report``).
+registers of the gate. A copy takes the place of the leaf buffer, so
+its registers see the same insertion delay as their neighbours, which a
+single gate per enable cannot give across 53 registers spread over the
+tracker. The cost is the enable net, which fans out to the copies. The
+table below gives the figures of runs R10 and R26 (``make
+clock-gate-report``, on R26 with the sign-off's SS parasitics).
+
+=================================  ====================  ====================
+figure                             R10                   R26
+=================================  ====================  ====================
+copies of the 32 gates             732                   711
+copies a gate                      19 to 30              16 to 29
+registers a copy                   1 to 11               1 to 11
+enable net loads                   31 to 49              28 to 47
+worst enable setup slack at SS     -14.1 ps (entry 4)    +8.6 ps (entry 17)
+=================================  ====================  ====================
+
+In R26 the enable of entry 17 (45 loads) is the block's worst setup
+path, and the next enables have +16.1 and +37.0 ps. Table 8.1 lists the
+hold buffers of R10 by the class of path they serve and the stage that
+placed them (``make hold-report``), and Table 8.2 those of R26.
 
 Table 8.1 Hold buffers of run R10
 
@@ -537,6 +549,23 @@ paths are also repaired in the tree stage, in a session of their own
 after the functional repair, together with the buffers on the scan
 ports, so that routing already carries them.
 
+Table 8.2 Hold buffers of run R26
+
+=================================  =====  =====  =====  ============  =============  ==============
+class                              all    tree   route  repair, func  repair, shift  worst at FF
+=================================  =====  =====  =====  ============  =============  ==============
+ports (input start or output end)  2,231  2,199  23     4             5              +8.2 ps
+SRAM inputs                        998    972    7      19            0              +5.1 ps
+scan Q to SI                       548    477    27     44            0              +3.4 ps
+functional register to register    361    345    0      16            0              +9.6 ps
+=================================  =====  =====  =====  ============  =============  ==============
+
+Against R10 the hold buffers fell from 5,891 to 4,138. Most of the
+saving is on the scan hops (1,607 to 548) and in the repair after
+routing, which placed 88 in R26 against 1,545 in R10. Every one of the
+524 scan hops timed in R26 still joins registers on different leaf
+drivers, and 205 of them would miss hold without their buffers.
+
 9 Sizing
 ========
 
@@ -544,7 +573,7 @@ TRACKER_ENTRIES is set at trial synthesis to the value from 32 to 48
 whose placed count comes nearest 50,000 standard cells. Even at 32, the
 smallest value, the block places about 80,000, so TRACKER_ENTRIES is 32.
 The plan's size estimate is replaced by the contributions measured on
-the routed database of run R12 (``make size-report``, ``make
+the routed database of run R26 (``make size-report``, ``make
 hold-report``), listed below. The planned size is corrected to that
 figure, and the design is neither padded nor cut to reach another.
 
@@ -557,17 +586,17 @@ tie cells                                  583
 tap cells                                  5,118
 port buffers                               1,813
 clock tree and clock-gate copies           2,865
-repair buffers (slew, fanout, setup)       6,125
-hold buffers on port paths                 2,222
-hold buffers on SRAM inputs                979
-hold buffers on scan paths                 504
-hold buffers, register to register         345
-placed total                               82,271
+repair buffers (slew, fanout, setup)       6,163
+hold buffers on port paths                 2,231
+hold buffers on SRAM inputs                998
+hold buffers on scan paths                 548
+hold buffers, register to register         361
+placed total                               82,397
 =========================================  ===========
 
-R12 ran without the repair stage after routing, which stopped on a
-router error. In R10 that stage added 1,545 hold buffers, most of them
-on scan paths, with a 10 ps margin where it now keeps 5 ps.
+The routed database ahead of the repair stage held 82,271 cells in
+R26 (6,125 repair and 4,050 hold buffers), as in R12. The repair stage
+after routing added the other 126.
 
 The conflict tracker is the only unit that grows much with the entry
 count, at about 250 cells an entry (12,000 at 48), so each entry removed
@@ -712,8 +741,10 @@ window and M5 everywhere but around the windows while the trunks are
 routed, so that a landing cannot leave its window. A pin without a free
 stack site in reach gets a window out to the nearest free one. The
 blockages are then removed, and the signal nets are routed around the
-finished trunks. The router may still change a trunk where a violation
-remains near it.
+finished trunks. The signal route and the repair route still move
+trunk wires near their pins, so the rule is not met. Run R24 counted
+556 long landings after the trunk route alone, and the final database
+of run R26 holds 1,852.
 
 The project's rule check reads the routed database and reports block
 shapes on reserved tracks, listed cells without padding, trunk nets off

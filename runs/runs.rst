@@ -126,6 +126,14 @@ R23    daf52ab   32     repair,      +29.1     n/a      +4.2        n/a       0 
 R23    daf52ab   32     rerouted,    sign-off  n/a      n/a         85        0 (15)   n/a       n/a
                         GDS          failed
                                      (15)
+R26    6db2e8d   32     global       +14.1     0.0      +0.8        85        n/a      82,271    53.5
+       (16)             route,
+                        repaired
+R26    6db2e8d   32     routed       n/a       n/a      n/a         85        0        82,271    53.5
+R26    6db2e8d   32     repair,      +8.6      n/a      +4.4        n/a       0        82,397    n/a
+                        round 1
+R26    6db2e8d   32     rerouted,    +8.6      0.0      +3.2        85        0        82,397    53.6
+                        GDS
 =====  ========  =====  ===========  ========  =======  ==========  ========  =======  ========  =====
 
 (1) R07's worst path ran from ``presetn`` through the reset bypass to
@@ -222,9 +230,16 @@ counted 0 violations at both, but the sign-off failed its routing check
 M5 spacing) between new wires and held ones; the held routes left the
 flow (``runs/r20_r22_held_routes.rst``, sections 4 and 5).
 
+(16) R26 is ``make signoff`` from a clean clone of commit 6db2e8d with
+an empty build folder, on 12 threads, equal to R20 up to global
+routing. Its trunk session blocked M5 outside the pin windows (R24),
+and its repair stage needed one round. The rerouted row is from the
+whole ``signoff run``. The final database has 1,852 long trunk
+landings (``runs/r26_closing_run.rst``).
+
 The records R01 (trial synthesis), R02 to R05 (placement), R07 (first
 clock tree), R08 (first route and sign-off), R09 (second route), R10
 (repair after routing), R11 (full run with the closure fixes), R12,
 R13 and R15 (release runs), R16 and R17 (repair in two rounds), R18
-and R19 (closing runs), R20 to R25 (closing run and held routes), S01 to S03 (shared-write attempts) and the trunk
+and R19 (closing runs), R20 to R25 (closing run and held routes), R26 (closing run), S01 to S03 (shared-write attempts) and the trunk
 landing study give causes and fixes.

@@ -11,58 +11,46 @@ is one flat hard block in ASAP7 at 850 MHz with twelve SRAM macros.
 
 ![routed block: macros, pin groups, clock trunks](runs/route.png)
 
-The picture is drawn from the routed database of run R20 (`make
+The picture is drawn from the routed database of run R26 (`make
 picture`): the eight directory RAMs along the south edge, the write-data
 pair and the strobe register file in the north-east, the payload
 register file beside the tracker in the centre, the pin groups by
 interface along the north and south edges, and the clock trunks on M6
 and M7 in red.
 
-**Status: not signed off.** Release 1.1 (`doc/release_notes.rst`) is
-commit cf9c759, and its release run is R18
-(`runs/r18_r19_closing_runs.rst`): `make signoff CORES=12 FLOW_CORES=12
-SIGNOFF_FLAGS=--record` from a clean clone of cf9c759 with an empty
-build folder, which ran from synthesis through routing, the repair
-stage after routing in two rounds, GDS, the sign-off, the own checks and
-the views without a stop, followed by `signoff run --release` on its
-build. The make's sign-off (`runs/r18_signoff.txt`, recorded in
-`runs/signoff.csv`) ended SIGNOFF OPEN, not signed off, with 25 checks
-passed: setup +19.3 ps at SS, hold +1.7 ps at FF in both modes, no slew
-or capacitance miss. The release run's `signoff run --release` ended
-SIGNOFF FAIL with 26 checks passed, failing on power, IR drop and the
-shared-write goal, as it must while they are open. Open are
-power and IR drop, which the sign-off cannot run with the locked
-register-file power (`tool:` rows, flow analysis 2.79% VDD and 2.22%
-VSS), the shared-write goal (three attempts, best 1.109 against 1.10)
-and one item of the manufacturability rule check: 3,667 trunk wires
-below M6 beyond the 0.12 um landing allowance. Every other own check
-passes on R18.
+**Status: not signed off.** The closing run is R26
+(`runs/r26_closing_run.rst`): `make signoff CORES=12 FLOW_CORES=12
+SIGNOFF_FLAGS=--record` from a clean clone of commit 6db2e8d with an
+empty build folder, which ran from synthesis through routing, the repair
+stage after routing, GDS, the sign-off, the own checks and the views
+without a stop in 3 h 01 min. Its sign-off (`runs/r26_signoff.txt`,
+recorded in `runs/signoff.csv`) ended SIGNOFF OPEN, not signed off,
+with 25 checks passed: setup +8.6 ps at SS, hold +3.2 ps at FF in both
+modes, no slew or capacitance miss, and routing, DRC and LVS clean.
+Open are power and IR drop, which the sign-off cannot run with the
+locked register-file power (`tool:` rows, flow analysis 2.78% VDD and
+2.18% VSS), and the shared-write goal (three attempts, best 1.109
+against 1.10). Of the own checks, the rule check misses one item, 1,852
+trunk wires below M6 beyond the 0.12 um landing allowance, and every
+other own check passes. The repair stage after routing changed 361 kept
+nets besides the ones it repaired. The targets table, the run table and
+`signoff/pending` are written from R26.
 
-The latest whole run is R20 (`runs/r20_r22_held_routes.rst`): `make
-signoff CORES=12 FLOW_CORES=12 SIGNOFF_FLAGS=--record` from a clean clone
-of commit 191857d with an empty build folder, the first whole make with
-the clock trunks routed alone between global and detailed routing. It
-ran without a stop and ended SIGNOFF OPEN with the same 25 checks passed
-and the same three open as R18 (`runs/r20_signoff.txt`): setup +8.9 ps
-at SS, hold +3.2 ps at FF in both modes. Its rule check found 1,873
-long trunk landings (959 um) against R18's 3,667, with every other item
-passing, and every other own check passes. The targets table below is
-written from R20.
+Release 1.2 (`doc/release_notes.rst`) is commit 6db2e8d, with R26 as
+its release run. `signoff run --release` on R26's build, with its own
+output folder, ended SIGNOFF FAIL with 26 checks passed (the record
+check 20 of 20), failing on power, IR drop and the shared-write goal, as
+it must while they are open. Release 1.1 (commit cf9c759, release run
+R18) had 3,667 long trunk landings and setup +19.3 ps.
 
 Commits daf52ab to 1028d42 held routed wires fixed while the router
-ran: the trunks during the signal route and every kept net during the
-repair stage's route. The router counted no violation in either, with
-all 316 trunks unchanged and 643 long landings (R21d on R19's database)
-and 35 kept nets changed in the repair route against R18's 491 (R22f).
-But the whole make at daf52ab, R23, ended SIGNOFF FAIL (23 passed): it
-failed the sign-off's routing check
-(end-of-line, corner and spacing rules) and its DRC, between new wires
-and held ones, both of which R20 passes. The held routes are out of the
-flow again (`runs/r20_r22_held_routes.rst`, sections 4 and 5). The
-head keeps one change from that work: the trunk session blocks M5 over
-the whole block but around the pin windows, which cut its long landings
-from 643 to 556 on the trunks alone (R24). No `make signoff` has run at
-the head.
+ran (R21 to R23). The router then counted no violation, but the whole
+make R23 failed the sign-off's routing and DRC checks between new wires
+and held ones, so the held routes left the flow again
+(`runs/r20_r22_held_routes.rst`). The trunk session keeps M5 blocked
+outside the pin windows (R24, 556 long landings on the trunks alone),
+but the signal and repair routes move trunk wires near their pins
+again, which left 1,852 on R26's final database.
 
 ## RTL freeze
 
@@ -85,34 +73,34 @@ Changes after the freeze:
 
 Each figure names its run. Bench figures are from `make test` on commit
 d90e4be (out folder test_r12, the same figures as at 1d03808), and the
-sign-off of R20 repeated them; flow figures are from run R20, `make
-signoff` from a clean clone of commit 191857d with an empty build folder
-(`runs/runs.rst`, `runs/r20_r22_held_routes.rst`).
+sign-off of R26 repeated them; flow figures are from run R26, `make
+signoff` from a clean clone of commit 6db2e8d with an empty build folder
+(`runs/runs.rst`, `runs/r26_closing_run.rst`).
 
 | target                                   | specification           | measured                        | run        | status  |
 |------------------------------------------|-------------------------|---------------------------------|------------|---------|
-| core clock, setup at SS                  | 1.176 ns (850 MHz)      | +8.9 ps                         | R20        | met     |
-| hold, functional mode, SS, TT and FF     | 10 ps uncertainty       | met at every corner, worst +3.2 ps at FF | R20 | met  |
-| hold and removal, shift mode             | met                     | met at every corner, worst hold +3.2 ps at FF | R20 | met |
+| core clock, setup at SS                  | 1.176 ns (850 MHz)      | +8.6 ps                         | R26        | met     |
+| hold, functional mode, SS, TT and FF     | 10 ps uncertainty       | met at every corner, worst +3.2 ps at FF | R26 | met  |
+| hold and removal, shift mode             | met                     | met at every corner, worst hold +3.2 ps at FF | R26 | met |
 | sustained writes, no sharers             | 2.0 cycles a line       | 2.000                           | bench      | met     |
 | write latency, AW to mem_req_valid       | at most 8 cycles        | 6                               | bench      | met     |
 | shared writes, interval x entries / trip | at most 1.10            | 8.472 x 32 / 240 = 1.130 (three attempts, best 1.109, not in the RTL) | bench | open |
 | coverage, lines and branches             | at least 90%            | 99.9% and 99.5%                 | make test  | met     |
 | mutants                                  | 26 of 30, 14 of 20      | 30 of 30, 20 of 20              | make test  | met     |
-| RTL comparison of the routed netlist     | pass                    | 7 of 7 items                    | R20        | met     |
-| placed standard cells                    | measured (specification, section 9) | 82,391 with 4,131 hold buffers | R20 | reported |
+| RTL comparison of the routed netlist     | pass                    | 7 of 7 items                    | R26        | met     |
+| placed standard cells                    | measured (specification, section 9) | 82,397 with 4,138 hold buffers | R26 | reported |
 | TRACKER_ENTRIES                          | 32 to 48, nearest 50k   | 32                              | R01        | chosen  |
-| outline                                  | 2:1, 37,900 to 38,100 um2 | 275.94 x 137.97 um, 38,071 um2, 53.6% placed | R20 | met |
-| SLVT share                               | at most 28%             | 7.62% of 77,273 cells           | R20        | met     |
-| core skew                                | at most 80 ps           | 45.5 ps SS, 31.7 ps FF          | R20        | met     |
-| port registers from the mean             | within 58.8 ps          | 23.2 ps SS, 14.4 ps FF          | R20        | met     |
-| slew and capacitance                     | 320 ps, Liberty limits  | no pin over at SS, TT or FF     | R20        | met     |
-| port buffers                             | every port              | every port                      | R20        | met     |
-| scan chains                              | 16, flushed             | 16 chains, 9,804 flops flush on the routed netlist | R20 | met |
-| manufacturability rule check             | zero                    | 1,873 trunk wires below M6 beyond the 0.12 um landing allowance; off-track, reserved-track and spacing parts 0 | R20 | open |
-| routing, DRC, LVS                        | no violation            | 0 router violations, sign-off DRC, LVS and routing pass | R20 | met |
-| static IR drop                           | at most 3% a rail       | sign-off cannot run (tool); flow analysis VDD 2.78%, VSS 2.18% | R20 | open |
-| power, sustained workload, TT            | reported                | sign-off cannot run (tool)      | R20        | open    |
+| outline                                  | 2:1, 37,900 to 38,100 um2 | 275.94 x 137.97 um, 38,071 um2, 53.6% placed | R26 | met |
+| SLVT share                               | at most 28%             | 7.62% of 77,279 cells           | R26        | met     |
+| core skew                                | at most 80 ps           | 45.8 ps SS, 31.9 ps FF          | R26        | met     |
+| port registers from the mean             | within 58.8 ps          | 23.3 ps SS, 14.5 ps FF          | R26        | met     |
+| slew and capacitance                     | 320 ps, Liberty limits  | no pin over at SS, TT or FF     | R26        | met     |
+| port buffers                             | every port              | every port                      | R26        | met     |
+| scan chains                              | 16, flushed             | 16 chains, 9,804 flops flush on the routed netlist | R26 | met |
+| manufacturability rule check             | zero                    | 1,852 trunk wires below M6 beyond the 0.12 um landing allowance; off-track, reserved-track and spacing parts 0 | R26 | open |
+| routing, DRC, LVS                        | no violation            | 0 router violations, sign-off DRC, LVS and routing pass | R26 | met |
+| static IR drop                           | at most 3% a rail       | sign-off cannot run (tool); flow analysis VDD 2.78%, VSS 2.18% | R26 | open |
+| power, sustained workload, TT            | reported                | sign-off cannot run (tool)      | R26        | open    |
 
 ## Closed and open
 
@@ -128,27 +116,29 @@ chains, clock gates as leaf drivers, the feed-net split, scan-port
 buffers and shift-mode hold in the tree stage, trunks held to M6 and M7,
 repair on global routes, the repair stage after routing in two rounds
 on extracted wires, the hand-off views (`make views`, run again on R15,
-R17, R18 and R20) and the integration notes (`doc/integration.rst`, R18's
-figures, release 1.1). On R20, as on R18, the sign-off passes lock, design, bench, coverage, mutants, gate-level
+R17, R18, R20 and R26) and the integration notes (`doc/integration.rst`,
+R26's figures, release 1.2). On R26, as on R18 and R20, the sign-off passes lock,
+design, bench, coverage, mutants, gate-level
 simulation, size, equivalence, the RTL comparison, structure,
 crossings, placement, macros, grid, routing, DRC, LVS, corners,
 parasitics, slack and electrical (every item), clocks, constraints and
 exceptions. The project's own checks each failed once on a bad input
 (`make own-checks-bad`, `make report-bad-inputs`), and the repair
 stage's check reported the misses of the unrepaired routed block; on
-R20 the skew, SLVT, utilization, scan flush and four-state checks pass,
+R26 the skew, SLVT, utilization, scan flush and four-state checks pass,
 and the rule check passes every item but the landings.
 
 Open, with figures in `signoff/pending`: power and IR drop (the
 sign-off cannot run them with the locked macro power, `tool:` rows);
 the rule check's trunk landings below M6 longer than 0.12 um, which
 five methods have missed (`runs/trunk_landings_study.rst`,
-`runs/r20_r22_held_routes.rst`: R18 3,667, R20 1,873, the held signal
-route R21d 643 before repair after routing but failing the sign-off in
-R23, M5 blocked for the trunk route R24 556 on the trunks alone); the
+`runs/r20_r22_held_routes.rst`, `runs/r26_closing_run.rst`: R18 3,667,
+R20 1,873, the held signal route R21d 643 before repair after routing
+but failing the sign-off in R23, M5 blocked for the trunk route R24 556
+on the trunks alone and R26 1,852 on the final block); the
 shared-write goal, which three attempts have missed (best 1.109,
 `runs/s03_*`); and the repair stage's kept nets, which its route changes
-beside the repaired ones (R20 399; held routes 35 in R22f, but failing
+beside the repaired ones (R26 361; held routes 35 in R22f, but failing
 the sign-off in R23). No run has signed the block off.
 
 There is one level, so flat timing across levels does not apply.
@@ -156,8 +146,8 @@ There is one level, so flat timing across levels does not apply.
 ## Known weaknesses
 
 - The repair stage's route changes kept nets besides those it repaired
-  (491 in R18's first round and 5 in its second, 399 in R20's one
-  round), because the router's repair passes tear up every net in a
+  (491 in R18's first round and 5 in its second, 399 in R20's and 361
+  in R26's one round), because the router's repair passes tear up every net in a
   window that still has a violation. Holding the kept nets fixed as
   special nets (R22) brought that to 35 but let new wires break
   end-of-line, corner and spacing rules against the held ones (R23), so
@@ -165,11 +155,9 @@ There is one level, so flat timing across levels does not apply.
 - The signal route after the trunk session changes trunks (290 of 316
   in R19b), which raised the long landings from 643 after the trunk
   session to 1,872 (R19b) and 1,873 (R20). Holding the trunks (R21d)
-  kept all of them but failed the sign-off in the same way (R23).
-- The head's trunk session, with M5 blocked outside the pin windows
-  (R24), has run on the trunks alone; no signal route or whole make has
-  run after it, and its trunk route took 40 min on 3 threads against
-  10 min on 12 with M5 banded.
+  kept all of them but failed the sign-off in the same way (R23). With
+  M5 blocked outside the pin windows the trunk session leaves 556 (R24),
+  and the final block of R26 still has 1,852.
 - The repair stage's first round judges changed nets on global routes.
   In R16, R17 and R18 that left 11 slew misses on one tracker net after the
   route, which only the second round mended. A miss left after the
@@ -183,7 +171,8 @@ There is one level, so flat timing across levels does not apply.
 - The fanout limit of 32 built a chain of five BUFx2 on the coh_dat
   receive buffer's read pointer in R11 (-20 ps on global routes there).
 - Copying each clock gate into every leaf cluster made 711 gates out of
-  32 in R12 (specification, section 8).
+  32 in R12 and R26 (specification, section 8). In R26 the enable of
+  entry 17, with 45 loads, is the worst setup path (+8.6 ps).
 - The port test of the repair stage took a port that drives a hold delay
   cell for a bare port and buffered 102 of them in R12's repair stage.
   It now accepts a buffer or a hold cell (R13 buffered none).
@@ -239,5 +228,8 @@ threads (detailed routing 44 min), the repair stage's round 15 min, and
 the whole `signoff run` about 20 minutes on 12. R18's whole `make
 signoff` took 3 h 23 min on 12 threads beside other runs: 1 h 34 min to
 the routed database, 52 min for the two-round repair stage and 30 min
-for the sign-off. The trunk session of the routing stage at the head
-took 11 min on 12 threads in R19.
+for the sign-off. R26's, at the head's flow on an otherwise idle
+machine, took 3 h 01 min on 12 threads: 1 h 52 min to the routed
+database (trunk route 9.5 min, signal route 45 min), 22 min for the
+one-round repair stage, 22 min for the sign-off and 20 min for the own
+checks and the views.
