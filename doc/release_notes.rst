@@ -71,9 +71,9 @@ Each open item is listed below with its best figure and its cause.
 =======================  ==========================  =====================================
 item                     best figure (run)           cause
 =======================  ==========================  =====================================
-power, IR drop           not run by the sign-off;    the sign-off refuses the locked macro
-                         flow analysis 2.78% VDD,    power of 0.0 mW for the register files
-                         2.18% VSS (R26)
+power, IR drop           not run by the sign-off;    the limits then gave each register
+                         flow analysis 2.78% VDD,    file 0.0 mW, and the sign-off takes
+                         2.18% VSS (R26)             only additions above zero
 trunk landings (rule     1,852 wires below M6        the signal and repair routes move trunk
 check)                   beyond 0.12 um (R26)        wires near their pins after the trunk
                                                      session, which leaves 556 (R24)
@@ -155,9 +155,9 @@ Each open item is listed below with its best figure and its cause.
 =======================  ==========================  =====================================
 item                     best figure (run)           cause
 =======================  ==========================  =====================================
-power, IR drop           not run by the sign-off;    the sign-off refuses the locked macro
-                         flow analysis 2.79% VDD,    power of 0.0 mW for the register files
-                         2.22% VSS (R18)
+power, IR drop           not run by the sign-off;    the limits then gave each register
+                         flow analysis 2.79% VDD,    file 0.0 mW, and the sign-off takes
+                         2.22% VSS (R18)             only additions above zero
 trunk landings (rule     3,667 wires below M6        the router's choice of track and access
 check)                   beyond 0.12 um (R18)        point, which guides only steer; the
                                                      trunk session after the release
@@ -258,9 +258,9 @@ hold, shift mode         -3.8 ps at FF, 4            as for setup
                          endpoints (R12)
 slew                     17 pins over 320 ps, worst  as for setup
                          342 ps (R12)
-power, IR drop           not run by the sign-off;    the sign-off refuses the locked macro
-                         flow analysis 2.8% VDD,     power of 0.0 mW for the register files
-                         2.2% VSS (R12)
+power, IR drop           not run by the sign-off;    the limits then gave each register
+                         flow analysis 2.8% VDD,     file 0.0 mW, and the sign-off takes
+                         2.2% VSS (R12)              only additions above zero
 trunk landings (rule     3,667 wires below M6        the router's choice of track and access
 check)                   beyond 0.12 um (R12)        point, which guides only steer; trunks
                                                      routed alone still leave 1,984

@@ -897,3 +897,58 @@ write that the core already holds), a read of an RC register answered
 by a status handshake without a clear (the count is read twice), and a
 configuration request taken on its rising edge (a request held across a
 core reset is never answered).
+
+14.1 Bench figures
+------------------
+
+The workload and shared runs print the figures that the sign-off
+compares with its goals, one ``FIGURE`` line each. Every partner is
+always ready while they are measured. The interval figures count a write
+in the cycle in which the memory port accepts its request
+(``mem_req_valid`` and ``mem_req_ready`` high). The figures are listed
+below.
+
+==============================  ==============  =================================================
+figure                          run             measurement
+==============================  ==============  =================================================
+write_latency_cycles            +test=workload  worst of four full-line writes to lines without
+                                                sharers, each sent to an idle agent, from the AW
+                                                handshake to the first cycle of its memory
+                                                request (``mem_req_valid``)
+write_interval_cycles           +test=workload  600 full-line writes on one AWID to lines
+                                                without sharers, queued together, with the
+                                                cycles from write 101 to write 500 divided by
+                                                399
+shared_write_interval_cycles    +test=shared    1,024 full-line writes, one to each of four
+                                                lines of every set that two sockets share, with
+                                                the cycles across the window below divided by
+                                                the intervals it holds
+tracker_entries                 +test=shared    TRACKER_ENTRIES of the design (section 1.1)
+invalidation_round_trip_cycles  +test=shared    mean over the SnpInv of those writes, from the
+                                                cycle the snoop leaves on coh_snp tx to the
+                                                cycle its response enters on coh_rsp rx (240,
+                                                because every socket answers after 239 cycles)
+==============================  ==============  =================================================
+
+The shared figure is the steady-state rate, so it is read over a whole
+number of the stream's periods once the fill has settled. Each request
+entry carries one write per entry life and the eviction entry carries
+none, so in the steady state the stream repeats every P =
+TRACKER_ENTRIES - 1 writes, and P writes take one entry life. Counting
+writes from 0, the window starts at the first multiple of P at or after
+the middle write (512) and spans as many whole periods of P writes as
+the stream still holds. At 32 entries it runs from write 527 to write
+1,023, sixteen periods or 496 intervals. The run fails if fewer than
+1,024 writes reach memory, if the window holds fewer than two periods,
+or if the periods that start in the window differ in length, because
+the window would then not be a steady state. Its log gives the window,
+the shortest and longest period, and the figure over the earlier
+window of writes 60 to 240 for comparison with older records. The fill
+settles after about eight periods: at 32 entries each of the first
+eight bursts spreads by two cycles more than the last, and from write
+248 on every period lasts the same.
+
+The sign-off holds write_latency_cycles to at most 8 and
+write_interval_cycles to at most 2.0. The product of
+shared_write_interval_cycles and tracker_entries over
+invalidation_round_trip_cycles must be at most 1.10.

@@ -69,12 +69,13 @@ top_supply_layer = "M9"
 # each SRAM macro is taken as 2.5 mW for static IR drop. The sign-off adds
 # this figure to the power that the macro's Liberty view gives on the
 # sustained workload: 2.4 mW for each RAM, so 0.2 mW brings a RAM to 2.5 mW
-# or just above; 4.7 mW for each register file, already above 2.5 mW, so
-# nothing is added and the register files are taken at their Liberty figure
+# or just above. A register file's Liberty view gives 4.7 mW, already above
+# 2.5 mW, but the sign-off takes only additions above zero, so each register
+# file gets a small one of 0.1 mW
 [power]
 macro_mw.fakeram_256x64 = 0.2
 macro_mw.fakeram7_64x256 = 0.2
-macro_mw.fakeregfile_64x64 = 0.0
+macro_mw.fakeregfile_64x64 = 0.1
 
 # sustained 64-byte writes with no sharers, one every two cycles
 [[goal]]

@@ -743,21 +743,33 @@ module io_home_agent_tb;
   // ==========================================================================
 
   task automatic run_shared();
-    real   interval;
-    real   round_trip;
-    line_t line;
-    int    first;
-    int    second;
-    int    earlier;
+    localparam int SHARED_LINES = 4;
+    localparam int WRITES       = SHARED_LINES * SETS;
+
+    real    interval;
+    real    round_trip;
+    line_t  line;
+    int     first;
+    int     second;
+    int     earlier;
+    int     period;
+    int     periods;
+    int     window_start;
+    int     window_end;
+    longint period_cycles;
+    longint period_shortest;
+    longint period_longest;
 
     power_on();
 
-    // two sharers on one line of every set
-    for (int set = 0; set < SETS; set++) begin
-      first  = $urandom % SOCKETS;
-      second = other_socket(first);
-      update(UPDATE_ADD_SHARER, first, make_line(30'h300, set));
-      update(UPDATE_ADD_SHARER, second, make_line(30'h300, set));
+    // two sharers on four lines of every set
+    for (int round = 0; round < SHARED_LINES; round++) begin
+      for (int set = 0; set < SETS; set++) begin
+        first  = $urandom % SOCKETS;
+        second = other_socket(first);
+        update(UPDATE_ADD_SHARER, first, make_line(30'h300 + round, set));
+        update(UPDATE_ADD_SHARER, second, make_line(30'h300 + round, set));
+      end
     end
     wait_idle();
 
@@ -767,17 +779,49 @@ module io_home_agent_tb;
     write_accept_cycles.delete();
     record_write_accepts = 1;
     record_round_trips   = 1;
-    for (int set = 0; set < SETS; set++) send(full_write(8'h07, make_line(30'h300, set)));
+    for (int round = 0; round < SHARED_LINES; round++) begin
+      for (int set = 0; set < SETS; set++) send(full_write(8'h07, make_line(30'h300 + round, set)));
+    end
     wait_idle();
     record_write_accepts = 0;
     record_round_trips   = 0;
-    if (write_accept_cycles.size() < SETS) begin
-      fail($sformatf("only %0d of %0d shared writes reached memory", write_accept_cycles.size(), SETS));
-      interval = 0.0;
+
+    // Every request entry carries one write per entry life and the eviction
+    // entry none, so the stream repeats every TRACKER_ENTRIES - 1 writes
+    // once the fill has settled, which took 248 writes at 32 entries. The
+    // window is the whole periods of the second half of the stream, and a
+    // window whose periods differ in length is not a steady state.
+    period       = TRACKER_ENTRIES - 1;
+    window_start = (WRITES / 2 + period - 1) / period * period;
+    periods      = (WRITES - 1 - window_start) / period;
+    window_end   = window_start + periods * period;
+    interval     = 0.0;
+    if (write_accept_cycles.size() < WRITES) begin
+      fail($sformatf("only %0d of %0d shared writes reached memory", write_accept_cycles.size(), WRITES));
+    end
+    else if (periods < 2) begin
+      fail($sformatf("%0d shared writes hold %0d periods of %0d writes in their second half, expected at least 2",
+                     WRITES, periods, period));
     end
     else begin
-      interval = real'(write_accept_cycles[240] - write_accept_cycles[60]) / 180.0;
+      interval        = real'(write_accept_cycles[window_end] - write_accept_cycles[window_start]) /
+                        real'(periods * period);
+      period_shortest = write_accept_cycles[window_start + period] - write_accept_cycles[window_start];
+      period_longest  = period_shortest;
+      for (int i = window_start; i + period <= window_end; i++) begin
+        period_cycles = write_accept_cycles[i + period] - write_accept_cycles[i];
+        if (period_cycles < period_shortest) period_shortest = period_cycles;
+        if (period_cycles > period_longest) period_longest = period_cycles;
+      end
+      $display("shared run: window writes %0d to %0d, %0d periods of %0d writes, period %0d to %0d cycles",
+               window_start, window_end, periods, period, period_shortest, period_longest);
+      $display("shared run: earlier window writes 60 to 240, %0.3f cycles",
+               real'(write_accept_cycles[240] - write_accept_cycles[60]) / 180.0);
+      if (period_shortest != period_longest)
+        fail($sformatf("shared run not steady: periods of %0d writes last %0d to %0d cycles in the window",
+                       period, period_shortest, period_longest));
     end
+
     round_trip = round_trips > 0 ? real'(round_trip_sum) / real'(round_trips) : 0.0;
     $display("FIGURE shared_write_interval_cycles %0.3f", interval);
     $display("FIGURE tracker_entries %0d", TRACKER_ENTRIES);
