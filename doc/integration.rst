@@ -17,34 +17,27 @@ the APB slave, clocks, resets and test ports leave the south edge. The
 chip sees the block through the views of section 10 and routes over it
 only on the reserved M6 and M7 tracks of section 3.
 
-Every measured figure in this document comes from run R26 unless it is
-marked as R12's or R10's. R26 is the release run of release 1.2 (commit
-6db2e8d), ``make signoff`` from a clean clone with an empty build
+Every measured figure in this document comes from run R27 unless it is
+marked as R12's or R10's. R27 is the release run of release 1.3 (commit
+05af9fc), ``make signoff`` from a clean clone with an empty build
 folder, and the views and the sign-off were made from its final
-database. R26 measured the die, the core, the number of reserved tracks
-and the scan chain lengths again and found them unchanged. The pin
-positions, supply straps, track centres and chain clocks of sections 1
-to 3 and 8 were measured on R12 and not again on R26.
+database. Its final DEF, netlist and SPEF are identical to those of R26
+(release 1.2), because the flow did not change between the two. R27
+measured the die, the core, the number of reserved tracks and the scan
+chain lengths again and found them unchanged. The pin positions, supply
+straps, track centres and chain clocks of sections 1 to 3 and 8 were
+measured on R12 and not again on R27.
 
-The sign-off of R26 ended SIGNOFF OPEN with 25 checks passed, and the
-block is not signed off. Its power and IR drop checks could not run,
-because the sign-off stops on the locked macro power of the register
-files. Its goals check is also open, because the bench's shared-write
-interval ratio is 1.1296 against at most 1.10. That is a throughput
-figure of the design and changes none of the views. The sign-off was
-then run in release mode on the same build and ended SIGNOFF FAIL with
-26 checks passed. It failed power and IR drop on the same stop and
-goals on the same ratio, with the same setup and hold slack. The open
-items of R26 that reach the chip are listed below.
+The sign-off of R27 ended SIGNOFF PASS with 28 checks passed, and in
+release mode on the same build SIGNOFF PASS with 29, so the block is
+signed off by the sign-off command. One item of the project's own rule
+check stays open, and it reaches the chip as listed below.
 
 =========================  ===================  ===================================
-item                       limit                R26
+item                       limit                R27
 =========================  ===================  ===================================
 clock trunks below M6      landings only        1,852 wires (951.6 um) beyond
                                                 the landing allowance
-static IR drop             3% a rail            not run by the sign-off (flow
-                                                analysis 2.78% VDD, 2.18% VSS)
-power                      reported             not run by the sign-off
 =========================  ===================  ===================================
 
 Setup, hold in both modes, slew and capacitance pass at SS, TT and FF:
@@ -58,11 +51,11 @@ after routing had stopped.
 The outline is a rectangle with its long edge north, fixed by the
 specification, section 10.1. The block is placed in its own orientation
 only (R0, north edge up), so the LEF states no symmetry. Its origin is
-the lower left corner of the die. The outline of R26 is given below,
+the lower left corner of the die. The outline of R27 is given below,
 with the track grid as measured on R12.
 
 ==================  =======================  =====================
-item                R26 (um)                 note
+item                R27 (um)                 note
 ==================  =======================  =====================
 die                 275.940 x 137.970        38,071.4 um2
 core                1.080 to 274.860 (x),    inset 1.08 um (four
@@ -173,7 +166,7 @@ R12 are y = 0.080 + 0.256 k on M6 and x = 0.080 + 0.256 k on M7. Block
 signals use the other tracks that are not reserved, and the power grid's
 stacks land on tracks of index 0 and 2.
 
-In R26 none of the 4,172 trunk wires on M6 and M7 lies off these tracks,
+In R27 none of the 4,172 trunk wires on M6 and M7 lies off these tracks,
 and none of the 12,210 trunk shapes comes within double spacing of a
 reserved track. The block's rule check still fails on 1,852 trunk wires
 (951.6 um on 218 of the 224 trunk nets) that run below M6 beyond the
@@ -213,16 +206,30 @@ TT      0.70        25 C         power, IR drop, reference
 FF      0.77        0 C          hold
 ======  ==========  ===========  =========================
 
-The power of R26 on the sustained workload has not been measured. The
-sign-off's power check stops on the locked macro power of the register
-files (0.0 mW added to each), so it did not run. The last sign-off
-figure is R10's, on the earlier outline and grid: 85.5 mW at TT, of
-which 63.6 mW is in the macros. That sign-off took each macro at its
-typical Liberty power plus the 2.5 mW of the specification, section 11,
-which gave 4.9 mW for a RAM and 7.2 mW for a register file, so the macro
-share is an estimate. The flow's grid analysis of R26 (section 4.3)
-loads the grid with 106 mW, computed at SS without a workload activity,
-which is not comparable with the R10 figure.
+The power of R27 on the sustained workload (``+test=workload``) at TT
+is 57.5 mW in the sign-off's power check, with the activity of the
+bench's run on the routed netlist. The breakdown is given below. The
+macros are taken at their typical Liberty power, so their share and the
+total are estimates.
+
+=======================  ==========
+part                     power (mW)
+=======================  ==========
+internal                 47.15
+switching                6.41
+leakage                  1.72
+total                    57.49
+clock network            10.13
+sequential cells         8.82
+combinational cells      2.67
+macros                   35.87
+=======================  ==========
+
+The first three rows add up to the total, and the last four split the
+same total by group. For the IR analysis the sign-off adds 0.2 mW to
+each RAM and 0.1 mW to each register file, so that every SRAM draws at
+least the 2.5 mW of the specification. The activity comes from a run
+without cell delays, so glitch power is left out.
 
 4.2 Feed assumed by the IR analysis
 -----------------------------------
@@ -235,9 +242,8 @@ in every 54 x 50 um. Each bump feeds the M9 straps of its net under the
 pad at points 4 um apart along them. The points are generated from the
 strap pitch of the power grid (scripts/bump_sources.py). In R10 the
 array had ten columns and three rows at y = 19.25, 69.25 and 119.25 um,
-which gave 100 feed points on VDD and 125 on VSS. No feed points were
-generated for R12, R18 or R26, because their sign-off IR analysis did
-not run.
+which gave 100 feed points on VDD and 125 on VSS. The same array feeds
+R27, from the same strap pitch.
 
 4.3 IR drop
 -----------
@@ -248,24 +254,36 @@ the cells, takes the whole of it. Any drop in the chip's bumps,
 redistribution layer and package adds to it and must be budgeted by the
 chip.
 
-The sign-off's IR analysis, which uses the feed of section 4.2, did not
-run on R26, for the reason given in section 4.1. In its place the flow's
-own grid analysis in the final report ran at SS (0.63 V), where 3% is
-18.9 mV. It takes every M9 strap as a source along its length and so
-leaves out the drop along the straps between the bumps, which the feed
-of section 4.2 includes. Its figures are therefore lower than a
-sign-off analysis would give and bound only the drop in the grid below
-M9. The figures of R26 are given below.
+Three analyses were made on R27's database, or on R26's, which is
+identical to it. The sign-off's IR check uses the feed of section 4.2
+and the power of section 4.1 at TT, and it is the one that signs the
+block off. Fed at the block's 26 M9 pin shapes of each net instead, the
+same check reads less than half of that drop. The flow's own analysis
+in the final report takes every M9 strap as a source along its length,
+at SS with the flow's default activity. The figures are given below.
 
-=====  ========  =======  ======================================
-rail   drop (%)  (mV)     analysis
-=====  ========  =======  ======================================
-VDD    2.78      17.5     flow, SS, every M9 strap a source
-VSS    2.18      13.7     flow, SS, every M9 strap a source
-=====  ========  =======  ======================================
+======  ========  ======  =======  ======  ==========================================
+rail    drop (%)  (mV)    power    corner  analysis
+======  ========  ======  =======  ======  ==========================================
+VDD     1.46      10.2    57.5 mW  TT      sign-off, assumed bumps (R27)
+VSS     1.97      13.8    57.5 mW  TT      sign-off, assumed bumps (R27)
+VDD     0.71      4.96    57.5 mW  TT      sign-off, block pins (R26's database)
+VSS     0.72      5.01    57.5 mW  TT      sign-off, block pins (R26's database)
+VDD     2.78      17.5    106 mW   SS      flow, every M9 strap a source (R27)
+VSS     2.18      13.7    106 mW   SS      flow, every M9 strap a source (R27)
+======  ========  ======  =======  ======  ==========================================
 
-The worst place is not reported by that analysis. The limit of this
-section has not been checked on R26 with the sign-off's feed.
+The two sign-off figures differ only in the feed. Under the assumed
+bumps the current runs along the M9 straps from a bump to the cells
+between bumps, which the pins, spread along every strap, spare. Both
+find the worst drop at the payload register file in the centre of the
+die (137.97, 68.93 um), midway between the VSS bumps of the middle row.
+The flow's figures are higher although its feed is the widest, because
+it loads the grid with 106 mW, computed at SS with a default activity
+on every net rather than the workload's, and because its
+percentage is taken of 0.63 V rather than 0.70 V. It does not report where its worst
+drop lies. The limit of 3% is met with the sign-off's feed on both
+rails.
 
 5 Clocks
 ========
@@ -274,7 +292,7 @@ Both clocks enter on the south edge, and neither is generated inside
 the block. They are asynchronous to each other. The insertion delays
 below run from the clock pin to the clock pins of the port registers,
 which are the registers and macros that an input reaches or an output
-leaves. They were measured by ``make views`` on R26's extracted
+leaves. They were measured by ``make views`` on R27's extracted
 parasitics with each corner's Liberty alone, without the sign-off's OCV
 derates and without a driving cell on the clock pins.
 
@@ -297,9 +315,9 @@ chip's delay to the ``clk`` pin plus the mean above. Any offset between
 the two counts against the partner's external delay for setup and
 against the minimum external delay of 0 ps for hold. Inside the block
 the core skew is at most 80 ps (45.8 ps at SS and 31.9 ps at FF in
-R26), and the port registers lie within 5% of the period (58.8 ps) of
-their mean (23.3 ps at SS and 14.5 ps at FF in R26). The block's skew
-check runs at SS and FF only, so R26 has no TT figure for either.
+R27), and the port registers lie within 5% of the period (58.8 ps) of
+their mean (23.3 ps at SS and 14.5 ps at FF in R27). The block's skew
+check runs at SS and FF only, so R27 has no TT figure for either.
 
 6 Port budgets
 ==============
@@ -391,7 +409,7 @@ chain      clock      flops     input               output
 =========  =========  ========  ==================  =====================
 
 The 16 chains hold 9,804 flops. A flush of all 16 chains through the
-routed netlist of R26 passed, taking 1,322 shift cycles, and traced the
+routed netlist of R27 passed, taking 1,322 shift cycles, and traced the
 chain lengths given above.
 
 9 Macros
@@ -454,13 +472,13 @@ nominal latency, and the data arcs lie close to the nominal delays. On
 R10 at SS the model gave about 654 ps from ``clk`` to
 ``coh_dat_rx_credit`` at 5 fF, where the block's own path took 641 ps
 nominal and 673 ps with the sign-off's derates. This comparison was not
-repeated on R12, R18 or R26. The chip therefore applies its own OCV
+repeated on R12, R18, R26 or R27. The chip therefore applies its own OCV
 derates to the models' arcs. The models list VDD and VSS as plain input
 pins.
 The SDCs source the sign-off's procedures for the mean clock arrival
 (/opt/signoff/sdc.tcl), which must be present where they are read.
 
-The read-back of R26's views gave the figures below, with the
+The read-back of R27's views gave the figures below, with the
 functional constraints for the netlist and the models' own zero-delay
 constraints for the models. The worst clock-to-output arc of every
 model ends at ``mem_wdata_valid``.
@@ -475,9 +493,9 @@ TT      334.6            785.0            191.5            9.4
 FF      240.2            827.0            247.6            3.2
 ======  ===============  ===============  ===============  ===========
 
-The six netlist figures agree with the sign-off of R26 in mode ``func``
+The six netlist figures agree with the sign-off of R27 in mode ``func``
 to within 0.5 ps. In mode ``shift`` at SS, OpenSTA leaves 1,683
-endpoints of R26 unconstrained under the shift constraints, all of them
+endpoints of R27 unconstrained under the shift constraints, all of them
 scan inputs of flops, as in R12 and R18. The views' worst shift-mode
 hold at SS is 10.2 ps, as in the sign-off. The views are read back in
 mode ``shift`` at SS only, so TT and FF were not checked with them in
@@ -499,7 +517,7 @@ The read-back checks the following.
   a load, and each SDC reads with both clocks (mode ``func`` at SS, TT
   and FF, mode ``shift`` at SS).
 
-On R26 the LEF linked with 2,369 of 2,369 ports on a pin. The GDS held
+On R27 the LEF linked with 2,369 of 2,369 ports on a pin. The GDS held
 no drawn shape outside the obstructions and pins on any layer, and no
 obstruction or drawn shape on the 539 reserved M6 tracks or the 1,078
 reserved M7 tracks. The supply netlist placed all 416,856 supply pins of

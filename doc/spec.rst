@@ -697,7 +697,9 @@ rows along the macros' edges were left without a strap over up to
 The static IR drop must stay within 3% of the supply on each rail, which
 is 21 mV at 0.7 V, with each SRAM taken as 2.5 mW (3.6 mA, 30 mW for
 all twelve) and the logic at the activity of the sustained workload run.
-The strap pitches are set by the grid script to meet that limit.
+The strap pitches are set by the grid script to meet that limit. In
+run R27 the sign-off's analysis, fed under the assumed bumps of the
+integration notes (section 4.2), read 1.46% on VDD and 1.97% on VSS.
 
 12 Manufacturability rules and routing
 ======================================

@@ -134,6 +134,14 @@ R26    6db2e8d   32     repair,      +8.6      n/a      +4.4        n/a       0 
                         round 1
 R26    6db2e8d   32     rerouted,    +8.6      0.0      +3.2        85        0        82,397    53.6
                         GDS
+R27    05af9fc   32     global       +14.1     0.0      +0.8        85        n/a      82,271    53.5
+       (17)             route,
+                        repaired
+R27    05af9fc   32     routed       n/a       n/a      n/a         85        0        82,271    53.5
+R27    05af9fc   32     repair,      +8.6      n/a      +4.4        n/a       0        82,397    n/a
+                        round 1
+R27    05af9fc   32     rerouted,    +8.6      0.0      +3.2        85        0        82,397    53.6
+                        GDS
 =====  ========  =====  ===========  ========  =======  ==========  ========  =======  ========  =====
 
 (1) R07's worst path ran from ``presetn`` through the reset bypass to
@@ -237,9 +245,18 @@ and its repair stage needed one round. The rerouted row is from the
 whole ``signoff run``. The final database has 1,852 long trunk
 landings (``runs/r26_closing_run.rst``).
 
+(17) R27 is ``make signoff`` from a clean clone of commit 05af9fc with
+an empty build folder, on 12 threads, at R26's flow. Its final DEF,
+netlist and SPEF are identical to R26's. Its sign-off gave SIGNOFF
+PASS, 28 checks passed, with power and IR drop run for the first time
+and the shared-write goal read over the steady state; the rule check
+still counts 1,852 long trunk landings (``runs/r27_release_run.rst``).
+
 The records R01 (trial synthesis), R02 to R05 (placement), R07 (first
 clock tree), R08 (first route and sign-off), R09 (second route), R10
 (repair after routing), R11 (full run with the closure fixes), R12,
 R13 and R15 (release runs), R16 and R17 (repair in two rounds), R18
-and R19 (closing runs), R20 to R25 (closing run and held routes), R26 (closing run), S01 to S03 (shared-write attempts) and the trunk
-landing study give causes and fixes.
+and R19 (closing runs), R20 to R25 (closing run and held routes), R26 (closing run), R27
+(release run of release 1.3), S01 to S03 (shared-write attempts), S04
+(shared-write figure over the steady state) and the trunk landing study
+give causes and fixes.

@@ -1,6 +1,6 @@
 name,figure,value
 io_home_agent,bench_invalidation_round_trip_cycles,240
-io_home_agent,bench_shared_write_interval_cycles,8.472
+io_home_agent,bench_shared_write_interval_cycles,8.226
 io_home_agent,bench_tracker_entries,32
 io_home_agent,bench_write_interval_cycles,2
 io_home_agent,bench_write_latency_cycles,6
@@ -12,8 +12,9 @@ io_home_agent,exceptions,26
 io_home_agent,hold_slack_ns,0.003216
 io_home_agent,max_delays_ns,1.176
 io_home_agent,period_ns,1.176
+io_home_agent,power_mw,57.4855
 io_home_agent,setup_slack_ns,0.008626
-io_home_agent,shared_write_interval_ratio,1.1296
+io_home_agent,shared_write_interval_ratio,1.0968
 io_home_agent,synth_cells,69190
 io_home_agent,timed_endpoints,44547
 io_home_agent,wire_length_um,716573

@@ -1,6 +1,6 @@
 ..
    ===========================================================================
-   trunk_landings_study.rst    trunk landings below M6, R11 to R15
+   trunk_landings_study.rst    trunk landings below M6, R11 to R26
    ===========================================================================
 
 =============================
@@ -522,3 +522,47 @@ trunk rule on every routing layer) gave 1,872 long landings (958.636 um)
 on the routed block, against 3,667 in R18 and 643 after the trunk
 session alone. The signal route changed 290 of the 316 trunks
 (``runs/r18_r19_closing_runs.rst``).
+
+9 Landings routed last, after the repair stage
+==============================================
+
+The sixth method routes the long landings again at the very end, so
+that no later route can move them. It was tried on a copy of R26's
+repaired database (``5_route.odb``, the input of the final stage), on
+4 threads. The rule check on the copy read the same as on R26's final
+database: 1,852 trunk wires below M6 beyond 0.12 um (951.574 um, 218
+nets), and every other part passing.
+
+A trial script took the wires off the trunk nets that had a wire below
+M6 farther than 0.12 um from any of their cell pins (282 of the 316
+trunks, 1,954 wires by its own test, which counts more nets than the
+rule check does because it takes every cell pin of the net). Those nets
+got the trunk session's guides back (M6 and M7, plus a window of 0.108
+um at each of their 2,427 pins, and the 128 windows widened for pins
+without a free stack site). The other 34 trunks kept their wires under
+the repair route's kept-trunk rule. Blocking M5 over the whole block, as
+the trunk session does, would have covered every signal wire on M5, so
+a ring of 0.2 um around each window was blocked on M3, M4 and M5
+instead (10,789, 10,396 and 10,396 rectangles). Signal nets kept their
+wires and were free to be torn up by the router's repair passes.
+
+The detailed route did not converge, as its passes show below.
+
+=====  ==========  =======
+pass   violations  elapsed
+=====  ==========  =======
+0      262,977     15 min
+1      259,226     17 min
+=====  ==========  =======
+
+It was stopped at the start of its third pass, so no database was
+written, and the rule check and the timing check could not be run on a
+result. A count of the signal wires under the rings explains the figure:
+79,366 wires of 22,491 signal nets on M3 to M5 touch a ring, and the
+router would have to move signals off about 31,600 rings. R26's repair
+route stood at 1,625 and 165 violations after the same two passes.
+
+A variant with the window guides alone is the method of section 5,
+which left 1,984 long landings with the trunks routed on an empty
+block. A variant with the rings cut back to space that no signal uses
+was not tried. The landing count stays at R26's 1,852.
