@@ -18,9 +18,15 @@ set_clock_uncertainty -hold 10 [all_clocks]
 # Test controls
 # ----------------------------------------------------------------------------
 
-# Shift holds the scan enable high, so every scan flop takes its scan input
-# and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# Shift holds scan_en high, so every scan flop takes its scan input and
+# every clock gate is open. The constant is set on the flops' SE pins and
+# not on the port. OpenSTA drops the unconditional CLK to GCLK arc of the
+# kit's clock gate once the condition of its other arc, ENA + !ENA * SE,
+# is constant 1, and that arc has the falling edge only. A gate with SE
+# held at 1 would pass no rising edge and leave its flops unclocked. With
+# SE left free, every gate passes both edges as it does in shift, and
+# scan_en is timed to the gates.
+set_case_analysis 1 [get_pins -of_objects [all_registers -cells] -filter "lib_pin_name == SE"]
 
 # Test mode drives the resets straight from their pins.
 set_case_analysis 1 [get_ports test_mode]
@@ -62,6 +68,11 @@ set_input_delay {*}$apb_outside -max 4000 [get_ports {scan_in[15]}]
 set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[15]}]
 set_output_delay {*}$apb_outside -max 4000 [get_ports {scan_out[15]}]
 set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[15]}]
+
+# scan_en stays high through shift, and reaches only the clock gates here.
+# Every gate is on core_clk, and the enable takes the test inputs' budget.
+set_input_delay {*}$core_outside -max 4000 [get_ports scan_en]
+set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
 
 # Resets reach the registers directly in test mode.
 set_input_delay {*}$core_outside -max 4000 [get_ports rst_n]

@@ -412,6 +412,70 @@ The 16 chains hold 9,804 flops. A flush of all 16 chains through the
 routed netlist of R27 passed, taking 1,322 shift cycles, and traced the
 chain lengths given above.
 
+8.1 Shift-mode timing
+---------------------
+
+In mode ``shift`` the constraints hold ``scan_en`` at 1 on the SE pin of
+every scan flop and not on the port. ``scan_en`` also drives the SE pins
+of the 711 clock gates (ICGx2_ASAP7_75t_L), and 1,683 scan flops are
+clocked through them. The kit's Liberty gives each gate an unconditional
+arc from CLK to GCLK with both edges and a second arc, with the falling
+edge only, under the condition ``ENA + !ENA * SE``. OpenSTA, both the
+standalone ``sta`` and the timer in OpenROAD, disables the unconditional
+arc as soon as that condition is constant 1. A gate whose SE or ENA pin is
+held at 1 then passes no rising edge, so the flops behind it are never
+clocked and their scan hops are not timed. With SE unknown at the gates,
+every gate passes both edges. ``scan_en`` is then timed to the gates' SE
+pins like the other test inputs, from 0 to 4,000 ps after the mean
+arrival of ``core_clk``.
+
+A scan hop counts as timed when its SI pin has both a setup and a hold
+slack. The shift-mode figures of the R27 build are listed below for
+both versions of the constraints. OpenSTA read R27's views (netlist and
+SPEF) as the views check of section 10 does. The sign-off's timing
+checks (``signoff run --only timing``) ran on R27's database, and their
+rows for the constant on the port are those of the R27 sign-off itself.
+
+=========  ========  ======  ===============  ==========  =======  ======
+timer      scan_en   corner  unconstrained    scan hops   setup    hold
+           held at           endpoints        timed       (ps)     (ps)
+=========  ========  ======  ===============  ==========  =======  ======
+OpenSTA    port      SS      1,683            7,902       793.2    10.2
+OpenSTA    port      FF      1,683            7,902       966.7    3.2
+OpenSTA    flops     SS      0                9,804       793.2    10.3
+OpenSTA    flops     FF      0                9,804       966.7    3.2
+sign-off   port      SS      0                9,804       793.2    10.2
+sign-off   port      FF      0                9,804       966.7    3.2
+sign-off   flops     SS      0                9,804       793.2    10.2
+sign-off   flops     TT      0                9,804       904.5    9.4
+sign-off   flops     FF      0                9,804       966.7    3.2
+=========  ========  ======  ===============  ==========  =======  ======
+
+With the constant on the port, OpenSTA left 1,902 of the 9,804 hops
+untimed. Of these, 1,683 end at a flop behind a gate and are reported as
+unconstrained endpoints, and 219 start at such a flop and end at one that
+is clocked. The sign-off's timer reads the gates without that condition
+and timed every hop with either version. The worst hold of ``scan_en`` at
+a gate's SE pin is 304.7 ps at SS and 166.2 ps at FF in both timers.
+
+A chip team that times the block in mode ``shift`` must check the
+following.
+
+* ``scan_en`` is held at 1 on the scan flops' SE pins, as in the block's
+  constraints, and no constant reaches the SE or ENA pin of a clock gate.
+  A timer built on OpenSTA with the kit's Liberty otherwise loses the
+  1,683 flops behind the gates.
+* ``check_setup`` reports no unconstrained endpoint and every one of the
+  9,804 SI pins has a setup and a hold slack.
+* ``scan_en`` reaches the block's pin within the budget above, because it
+  is timed to the clock gates.
+* The chip's scan hold is met at FF, where the block's own smallest hold
+  slack in either mode is 3.2 ps.
+
+In mode ``func`` the 16 chain heads (the SI pins fed from
+``scan_in[0]`` to ``scan_in[15]``) are unconstrained endpoints, because
+the scan inputs are false paths in that mode.
+
 9 Macros
 ========
 
@@ -494,12 +558,12 @@ FF      240.2            827.0            247.6            3.2
 ======  ===============  ===============  ===============  ===========
 
 The six netlist figures agree with the sign-off of R27 in mode ``func``
-to within 0.5 ps. In mode ``shift`` at SS, OpenSTA leaves 1,683
-endpoints of R27 unconstrained under the shift constraints, all of them
-scan inputs of flops, as in R12 and R18. The views' worst shift-mode
-hold at SS is 10.2 ps, as in the sign-off. The views are read back in
-mode ``shift`` at SS only, so TT and FF were not checked with them in
-that mode.
+to within 0.5 ps. In mode ``shift`` the views of R27, read with the
+present shift constraints, leave no endpoint unconstrained and time all
+9,804 scan hops at SS and FF (section 8.1). The worst shift-mode hold is
+10.3 ps at SS and 3.2 ps at FF, against 10.2 ps and 3.2 ps in the
+sign-off. The views are read back in mode ``shift`` at SS and FF only,
+so TT was not checked with them in that mode.
 
 The read-back checks the following.
 
@@ -515,7 +579,13 @@ The read-back checks the following.
   reported, and the clock-to-output delay falls from SS to TT to FF.
 * The netlist links in OpenSTA, the SPEF annotates every driver that has
   a load, and each SDC reads with both clocks (mode ``func`` at SS, TT
-  and FF, mode ``shift`` at SS).
+  and FF, mode ``shift`` at SS and FF).
+* ``check_setup`` reports nothing but unconstrained endpoints, and each
+  of them, like each SI pin without a setup and a hold slack, has only
+  inputs in its fan-in from which the constraints time no path at all
+  (an input with a delay and a false path from it). In mode ``func``
+  these are the 16 chain heads behind ``scan_in``, and each is listed by
+  name in the log. Any other endpoint fails the check.
 
 On R27 the LEF linked with 2,369 of 2,369 ports on a pin. The GDS held
 no drawn shape outside the obstructions and pins on any layer, and no

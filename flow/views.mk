@@ -65,6 +65,7 @@ $(call views_step,check_func_ss,$(call views_sta,func,ss))
 $(call views_step,check_func_tt,$(call views_sta,func,tt))
 $(call views_step,check_func_ff,$(call views_sta,func,ff))
 $(call views_step,check_shift_ss,$(call views_sta,shift,ss))
+$(call views_step,check_shift_ff,$(call views_sta,shift,ff))
 @echo "views: every view in $(VIEWS_DIR) was written and read back"
 endef
 
@@ -128,9 +129,10 @@ endef
 views_replace = rm $(VIEWS_DIR)/$(1) && $(2) $(VIEWS_HOME)/$(1) > $(VIEWS_DIR)/$(1)
 
 .PHONY: views-check-bad views-case-obstruction views-case-pin views-case-model \
-  views-case-spef views-case-supply
+  views-case-spef views-case-supply views-case-shift-port views-case-shift-delay
 
-views-check-bad: views-case-obstruction views-case-pin views-case-model views-case-spef views-case-supply
+views-check-bad: views-case-obstruction views-case-pin views-case-model views-case-spef views-case-supply \
+  views-case-shift-port views-case-shift-delay
 	@echo "views-check-bad: every read-back failed on its bad input"
 
 # An obstruction over the first two reserved M7 tracks and over the
@@ -166,6 +168,21 @@ views-case-spef:
 	$(call views_case,spef,$(call views_sta,func,ss),\
 	  $(call views_replace,$(VIEWS_DESIGN).spef,awk '/^\*D_NET/ && !cut { skip = 1 } !skip; skip && /^\*END/ { skip = 0; cut = 1 }'),\
 	  [1-9][0-9]* loaded drivers without full parasitics)
+
+# The shift constraints with scan_en held at its port, so that the flops
+# behind the clock gates have no clock
+views-case-shift-port: VIEWS_DIR = $(VIEWS_CASES)/shift_port
+views-case-shift-port:
+	$(call views_case,shift_port,$(call views_sta,shift,ss),\
+	  $(call views_replace,$(VIEWS_DESIGN)_shift.sdc,sed -f tests/cases/views_shift_port_case.sed),\
+	  FAIL shift ss: unexplained unconstrained endpoints: [1-9][0-9]*)
+
+# The shift constraints without the input delay of scan_in[15]
+views-case-shift-delay: VIEWS_DIR = $(VIEWS_CASES)/shift_delay
+views-case-shift-delay:
+	$(call views_case,shift_delay,$(call views_sta,shift,ss),\
+	  $(call views_replace,$(VIEWS_DESIGN)_shift.sdc,sed -f tests/cases/views_shift_no_input_delay.sed),\
+	  FAIL shift ss: unexplained unconstrained endpoints: 1$(comma) first \{apb_prdata\[7\])
 
 # One cell's VSS pin tied to VDD in the supply netlist
 views-case-supply: VIEWS_DIR = $(VIEWS_CASES)/supply

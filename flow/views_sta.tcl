@@ -79,6 +79,10 @@ if {[llength [all_clocks]] != 2} {
   error "views: [llength [all_clocks]] clocks in $::env(VIEWS_SDC)"
 }
 
+# ----------------------------------------------------------------------------
+# Unconstrained endpoints
+# ----------------------------------------------------------------------------
+
 sta::redirect_string_begin
 check_setup -verbose
 set setup_report [string trim [sta::redirect_string_end]]
@@ -90,4 +94,117 @@ puts [format "views: SDC %s: setup %.1f ps (TNS %.1f), hold %.1f ps (TNS %.1f), 
   $setup_lines]
 if {$setup_lines} {
   puts $setup_report
+}
+
+# Every line is a warning or a name under one. Only unconstrained
+# endpoints can be explained below, so any other warning is a failure.
+set failures {}
+set unconstrained {}
+set section ""
+foreach line [split $setup_report "\n"] {
+  if {[regexp {^Warning: There (?:is|are) (\d+) unconstrained endpoints?\.$} $line -> count]} {
+    set section unconstrained
+    set expected $count
+  } elseif {[regexp {^Warning: } $line]} {
+    set section other
+    lappend failures "check_setup: [string range $line 9 end]"
+  } elseif {$section eq "unconstrained" && [regexp {^\s+(\S.*)$} $line -> name]} {
+    lappend unconstrained $name
+  } elseif {$section eq "other" && [regexp {^\s+\S} $line]} {
+    continue
+  } else {
+    error "views: unparsed check_setup line '$line'"
+  }
+}
+if {[info exists expected] && $expected != [llength $unconstrained]} {
+  error "views: check_setup announced $expected unconstrained endpoints and named [llength $unconstrained]"
+}
+
+# An endpoint is explained only when every start of its fan-in is an
+# input from which the constraints time no path at all, constrained or
+# not: an input with a delay and set_false_path -from, as the scan inputs
+# in mode func. An input without a delay still has unconstrained paths.
+# Each input is searched once, and only when an endpoint needs it. The
+# clocks of mode func have no common period, which each search would
+# warn of again.
+set cut_inputs {}
+proc cut_input {name} {
+  if {![dict exists $::cut_inputs $name]} {
+    set port [get_ports -quiet $name]
+    suppress_msg 1010
+    dict set ::cut_inputs $name [expr {[llength $port] && [get_property $port direction] eq "input"
+      && ![llength [find_timing_paths -from $port -unconstrained -path_delay min_max]]}]
+    unsuppress_msg 1010
+  }
+  return [dict get $::cut_inputs $name]
+}
+
+set explained {}
+set unexplained {}
+foreach name $unconstrained {
+  set pin [get_pins -quiet $name]
+  set starts {}
+  if {[llength $pin]} {
+    set starts [get_full_name [get_fanin -to $pin -startpoints_only -flat]]
+  }
+  set cut [expr {[llength $starts] > 0}]
+  foreach start $starts {
+    if {![cut_input $start]} {
+      set cut 0
+      break
+    }
+  }
+  if {$cut} {
+    dict set explained $name [join $starts ,]
+  } else {
+    lappend unexplained $name
+  }
+}
+puts "views: SDC $label: unconstrained endpoints: [llength $unconstrained],\
+  of which [dict size $explained] behind inputs that the constraints cut"
+dict for {name starts} $explained {
+  puts "views:   $name from $starts"
+}
+if {[llength $unexplained]} {
+  lappend failures "unexplained unconstrained endpoints: [llength $unexplained], first [lrange $unexplained 0 9]"
+}
+
+# ----------------------------------------------------------------------------
+# Scan hops
+# ----------------------------------------------------------------------------
+
+# A hop into a scan input is timed when it has both a setup and a hold
+# slack, which needs a clocked launch and a clocked capture.
+proc finite {value} {
+  expr {[string is double -strict $value] && abs($value) < 1e20}
+}
+
+set scan_inputs [get_pins -of_objects [all_registers -cells] -filter "lib_pin_name == SI"]
+if {![llength $scan_inputs]} {
+  error "views: no scan flops in $design.v"
+}
+set timed 0
+set cut 0
+set untimed {}
+foreach pin $scan_inputs {
+  set name [get_full_name $pin]
+  if {[finite [get_property $pin slack_max]] && [finite [get_property $pin slack_min]]} {
+    incr timed
+  } elseif {[dict exists $explained $name]} {
+    incr cut
+  } else {
+    lappend untimed $name
+  }
+}
+puts "views: SDC $label: scan hops timed: $timed of [llength $scan_inputs],\
+  and $cut behind inputs that the constraints cut"
+if {[llength $untimed]} {
+  lappend failures "untimed scan hops: [llength $untimed], first [lrange $untimed 0 9]"
+}
+
+foreach failure $failures {
+  puts "views: FAIL $label: $failure"
+}
+if {[llength $failures]} {
+  error "views: the $::env(VIEWS_MODE) constraints leave paths untimed"
 }
