@@ -142,6 +142,18 @@ R27    05af9fc   32     repair,      +8.6      n/a      +4.4        n/a       0 
                         round 1
 R27    05af9fc   32     rerouted,    +8.6      0.0      +3.2        85        0        82,397    53.6
                         GDS
+R28    (18)      32     clock tree,  -12.2     -0.23    -15.3       n/a       n/a      82,155    53.5
+                        stack sites
+R28    (18)      32     global       +32.5     0.0      -1.1        51        n/a      82,277    53.5
+                        route,
+                        repaired
+R28    (18)      32     trunks       n/a       n/a      n/a         51        692      82,277    53.5
+                        alone
+R29c   (19)      32     signal       n/a       n/a      n/a         85        2        82,271    53.5
+                        route,
+                        trunks held
+R29c   (19)      32     fill, GDS    n/a       n/a      n/a         85        0 (19)   82,271    53.5
+                        (no repair)
 =====  ========  =====  ===========  ========  =======  ==========  ========  =======  ========  =====
 
 (1) R07's worst path ran from ``presetn`` through the reset bypass to
@@ -252,11 +264,35 @@ PASS, 28 checks passed, with power and IR drop run for the first time
 and the shared-write goal read over the steady state; the rule check
 still counts 1,852 long trunk landings (``runs/r27_release_run.rst``).
 
+(18) R28 is the seventh trunk landing method on copies of R27's
+databases, with the trial scripts of ``runs/`` at R27's flow (commit
+d9fdcad): the tree cells moved onto planned via stacks on R27's
+tree-stage database, then global routing and the trunk session with
+the routes confined to holes at the pins, on 6 threads. The tree-stage
+row is the stage summary on the placement estimate. The trunk row's DRC
+is the router's count after its last pass, 643 of them against the
+blockages, and the trunks alone have 94 long landings
+(``runs/trunk_landings_study.rst``, section 10).
+
+(19) R29 is the seventh method's step 3 on a copy of R27's trunk
+database (``5_1_grt.odb``, trunks routed by the flow's trunk session),
+with the trial scripts of ``runs/`` on 8 threads: the trunks held fixed
+as special nets through the signal route, with keep-out obstructions
+around every trunk shape. R29a and R29b differ in the obstructions'
+size and R29c also holds the router's patches on the trunk wires. The
+routed row's DRC is the router's count after its last pass (2, both
+against a keep-out). The GDS row's 0 is the sign-off's routing and DRC
+checks (``signoff run --only routing,drc`` with two seeds) on R29c's
+database after fill, with no repair stage; every trunk kept its wires
+and the rule check reads 556 long landings, as on its input
+(``runs/trunk_landings_study.rst``, section 10.3).
+
 The records R01 (trial synthesis), R02 to R05 (placement), R07 (first
 clock tree), R08 (first route and sign-off), R09 (second route), R10
 (repair after routing), R11 (full run with the closure fixes), R12,
 R13 and R15 (release runs), R16 and R17 (repair in two rounds), R18
 and R19 (closing runs), R20 to R25 (closing run and held routes), R26 (closing run), R27
-(release run of release 1.3), S01 to S03 (shared-write attempts), S04
+(release run of release 1.3), R28 and R29 (seventh trunk landing
+method, in the trunk landing study), S01 to S03 (shared-write attempts), S04
 (shared-write figure over the steady state) and the trunk landing study
 give causes and fixes.

@@ -1,6 +1,6 @@
 ..
    ===========================================================================
-   trunk_landings_study.rst    trunk landings below M6, R11 to R26
+   trunk_landings_study.rst    trunk landings below M6, R11 to R29
    ===========================================================================
 
 =============================
@@ -566,3 +566,265 @@ A variant with the window guides alone is the method of section 5,
 which left 1,984 long landings with the trunks routed on an empty
 block. A variant with the rings cut back to space that no signal uses
 was not tried. The landing count stays at R26's 1,852.
+
+10 Stack sites by placement, openings and held trunks (seventh method)
+======================================================================
+
+The seventh method takes on the three causes that sections 7 to 9 and
+runs R19b to R26 give for the long landings: the trunk session's own
+long landings, the signal and repair routes that move trunk wires near
+their pins again, and the rules that held trunks leave unchecked. It
+has three steps, each judged on copies of R27's databases before it may
+enter the flow: the tree cells placed so that every trunk pin has a
+planned via stack (10.1), the trunk session drawing below M6 only in
+openings at those stacks (10.2), and the trunks held through the signal
+route with keep-out obstructions around them (10.3). Step 2 did not
+reach zero on the trunks alone, so the method did not enter the flow,
+and the flow stays as R27 ran it. The trial scripts are kept with this
+record: ``runs/trunk_stack_sites.tcl`` (shared site and stack queries),
+``runs/trunk_sites_step.tcl`` (step 1), ``runs/trunk_openings_route.tcl``
+(step 2, the trunk session of the flow with the openings) and
+``runs/trunk_wire_hold.tcl`` with ``runs/trunk_signal_route.tcl``
+(step 3).
+
+10.1 Stack sites by placement
+-----------------------------
+
+A stack site is an index-1 M6 track clear of supply at double spacing
+and an M5 column clear of the straps, as in section 6. The planned
+stack runs from the pin's M2 access and an M3 column over the pin, by
+an M4 jog, to the M5 column and up to the M6 track, with the pads of the
+kit's default vias (VIA12 to VIA56). A site is taken only if every pad
+ends within the reach of 0.12 um less the extra end spacing that the
+router may keep inside an opening (0.013 um on M2 and M3, 0.024 um on
+M4 and M5), if the pads grown by that end spacing touch no other pin's,
+and if the stack's M6 wire out to the nearest index-1 M7 track on either
+side (0.128 um and the via pad) stays at double spacing from the M6
+wire of any other net's stack on the same track. A cell whose trunk
+pins do not all have such a stack is moved by whole rows (up to 6) and
+sites (up to 40), nearest first, onto a free place where they do. The
+tree cells are then set FIRM, the other cells are legalized around them,
+and the plans are written for the trunk session.
+
+The step ran on a copy of R27's tree-stage database (``4_cts.odb``) on 4
+threads in 1.5 minutes:
+
+::
+
+    sites: 2193 trunk cells, 2507 trunk pins, 128 without a free site in reach, 375 cells without a stack at every trunk pin
+    sites: 375 trunk cells moved, largest move 1.620 um, 0 left without a stack at every trunk pin
+    sites: 2507 of 2507 trunk pins with a planned stack
+
+The legalization moved other cells by 408.7 um in all and at most
+1.7 um, and changed no tree cell. The stage summary on the estimate of
+the placement gave the figures below against R27's own database.
+
+====================================  ==========  ==========
+figure at the tree stage              R27         step 1
+====================================  ==========  ==========
+trunk pins without a stack            128         0
+core_clk skew (report_clock_skew)     136.4 ps    136.0 ps
+apb_clk skew (report_clock_skew)      45.5 ps     45.6 ps
+worst setup slack                     -12.5 ps    -12.2 ps
+worst hold slack                      -15.3 ps    -15.3 ps
+====================================  ==========  ==========
+
+Earlier versions of the step show what the separation costs. Without
+the M6 separation and with the pads held to the full reach, 144 cells
+moved at most 0.432 um. In R27's whole flow after the tree stage only 2
+tree cells were moved by later placements and none was resized, so
+setting them FIRM removes little freedom.
+
+10.2 Openings at the stacks
+---------------------------
+
+Global routing and the trunk session's access points then ran on the
+moved database (6 threads, 13 and 1 minutes; setup +32.5 ps and hold
+-1.1 ps after the repair on global routes, overflow 51, against R27's
++14.1 ps, +0.8 ps and 85 on 12 threads). The openings were first tried
+on the cut-down block of section 7 (40 trunk nets, 213 pins, 4 threads,
+3 to 5 minutes a run), then on the whole block. Table 10.1 lists the
+trials with the router's violations after the first and the last pass
+and the rule check's trunk items. The first three ran on the placement
+of an earlier version of step 1 (144 cells moved, no M6 separation), the
+rows marked (*) and those after them on the final one.
+
+Table 10.1 Trials of the openings
+
+===================================  ======  ============  =============  =========  =========
+openings below M6                    passes  violations    long landings  off-track  reserved
+                                             first, last                             track
+===================================  ======  ============  =============  =========  =========
+stack pads grown by the spacing      4       7,667, 6,511  15, 14.9 um    7          21
+same, blockages at the wire width    4       7,667, 6,511  same           same       same
+pads from the router's access point  4       8,751, 7,585  not checked    n/a        n/a
+pads from the access point, grown    4       6,469, 5,705  not checked    n/a        n/a
+by the largest end spacing (*)
+pin box plus reach plus spacing (*)  4       423, 41       40, 10.4 um    1          3
+same, cut apart at the pin boxes     4       558, 153      32, 4.5 um     0          0
+same, cut apart at the planned pads  4       555, 111      17, 2.8 um     0          0
+same, 11 passes                      11      555, 66       7, 0.8 um      2          6
+whole block, cut apart at the pads   9       5,725, 692    94, 14.8 um    7          21
+===================================  ======  ============  =============  =========  =========
+
+Openings of the planned pads alone failed on the router's choices. At
+``clkbuf_leaf_943_clk/A`` the router put its M3 column one track east of
+the planned one, and at several clock gates it drew M4 jogs of up to
+0.49 um through the blockages, which left 710 to 1,940 shorts and
+thousands of spacing violations against them on 213 pins. Setting the blockages' design-rule width to the wire width changed
+no count. The router keeps a wire only the layer's spacing away from a
+blockage, so a hole of the pin box grown by the reach and that spacing
+(0.018 um on M2 and M3, 0.024 um on M4 and M5, against the 0.072 um of
+the flow's trunk session) bounds a wire that keeps it within the reach.
+Where two holes met, a strip of the layer's width was left blocked
+midway between the two pins' planned pads on that layer.
+
+On the whole block (6 threads, 38 minutes, 9.6 GB) that version gave:
+
+::
+
+    trunks: 2507 trunk cell pins with a planned stack, 0 without
+    trunks: M4 holes cut apart at 585 places
+    violations after each pass: 5725 1780 1457 918 780 744 751 708 692 (the last at pass 8)
+    trunks: 643 violations against the bands, 49 others left to the signal route
+          pin landings: 7768 trunk wires below M6, 419.119 um, within 0.12 um of a tree or clock gate pin
+    MISS  trunk wires off M6 and M7: 94, 14.827 um, on 40 nets
+    MISS  trunk wires off tracks of index 1 modulo 4: 7 of 5560
+    MISS  trunk shapes within double spacing of a reserved track taken as occupied: 21 of 16298
+    PASS  trunk shapes within double spacing of other shapes: 0 of 16298
+
+The long landings on the trunks alone fell to 94 (14.8 um), against 556
+in R24 and 643 (198.0 um) in section 8, both from the flow's trunk
+session with the bands. They are not zero, the off-track and reserved-track
+parts fail, and 49 violations are not against a blockage, so step 2
+misses its test. The violations left are spacing (557), shorts (110)
+and end-of-line rules (19) at the openings' edges, where the router
+could not finish a landing inside its hole and drew against or through
+the blockage. The ten nets that the check lists have their longest
+wires on M5 and M4, at most 0.783 um long. The cut-down block's count
+still fell with more passes (17 after 4, 7 after 11), so the whole block
+with the full schedule of 64 passes might end lower, but it stood at 692
+to 744 violations from pass 5 to pass 8. A check that the violations
+vanish with the blockages removed was not run, since the count was
+already not zero.
+
+10.3 Held trunks with keep-outs
+-------------------------------
+
+Step 3 was tried beside steps 1 and 2, on a copy of R27's own trunk
+database (``5_1_grt.odb``, the trunks routed by the flow's trunk
+session with its 556 long landings), so that it judges the hold and not
+the landings. The trunks are held through the signal route as R21d held
+them (``runs/trunk_wire_hold.tcl``, from commit daf52ab), and every
+metal box of a held trunk, via pads included, gets an obstruction for
+the other nets out to the largest spacing that the technology LEF asks
+on its layer, read by query (``runs/trunk_signal_route.tcl``). Table
+10.2 gives the amounts. The router keeps at least the layer's spacing
+from an obstruction as well, so each obstruction is the shape grown by
+the amount less that spacing.
+
+Table 10.2 Keep-outs around the held trunks
+
+=====  ==========  ======================================  =========  ============
+layer  keep-out    rule that sets it                       grown by   obstructions
+       (um)                                                (um)       (R29c)
+=====  ==========  ======================================  =========  ============
+M2     0.031       end-to-end spacing, end-of-line         0.013      5,711
+                   keep-out
+M3     0.031       end-to-end spacing, end-of-line         0.013      8,015
+                   keep-out
+M4     0.048       end-of-line keep-out                    0.024      8,553
+M5     0.048       end-of-line keep-out                    0.024      8,497
+M6     0.064       trunk rule (double spacing)             0.032      9,680
+M7     0.064       trunk rule (double spacing)             0.032      5,848
+=====  ==========  ======================================  =========  ============
+
+The other values read were the minimum spacing (0.018 um on M2 and M3,
+0.024 um on M4 and M5), the end-of-line spacing, and the corner spacing
+(0.020 and 0.040 um), which ODB's Tcl interface does not give and which
+was read from the layer's LEF58 property. The access points of the
+signal route come from a session of their own with the keep-outs in
+place. With the trunks held as special nets there, ``pin_access``
+crashed writing back (signal 11 in ``dbITerm::setAccessPoint``, as in
+R21b), so that session keeps the trunks as ordinary routed nets under
+the keep-outs. It left no signal pin without an access point. Table
+10.3 lists the three signal routes (8 threads, up to 64 passes).
+
+Table 10.3 Signal routes with the trunks held
+
+======  ==================================  ==================================  ========
+run     obstructions                        violations after each pass          time
+======  ==================================  ==================================  ========
+R27     none (the flow, 12 threads)         38,661, 5,939, 4,119 ... 2, 7, 0    50 min
+R29a    grown by the whole keep-out         43,205, 9,794, 8,430 ... 9 from     stopped
+                                            pass 9, 21 and 10 at pass 14 to 17  at 44 min
+R29b    grown by the keep-out less the      41,541, 11,225, 9,271 ... 2 from    46 min
+        spacing                             pass 11 to pass 50
+R29c    R29b with the router's patches on   42,259, 11,054, 9,423 ... 2 from    52.5 min
+        the trunk wires held as well        pass 13 to pass 48
+======  ==================================  ==================================  ========
+
+R29a's last violations lay on M2 at clock-gate enable pins, whose pads
+stand legally 0.031 um from the CLK pin's trunk wire, inside an
+obstruction grown by the whole amount. In R29b and R29c the two left are
+one signal (``net11516``) at a NAND2 input against the keep-out of the
+trunk ``clknet_7_125__leaf_clk``, 0.018 um from the trunk's M2, which
+the kit allows. All 316 trunks came back with their wires unchanged in
+both, and the rule check read the input's figures: 556 long landings
+(166.280 um on 178 nets), and no trunk shape within double spacing of
+another shape (0 of 14,444).
+
+Each database then went through fill, the final report and GDS in a
+build folder of its own, without the repair stage, and through
+``signoff run --only routing,drc`` with its own output folder, with the
+default draw and ``--seed 2`` (79 of 392 windows each):
+
+======  ==========================================  ================
+run     routing                                     DRC
+======  ==========================================  ================
+R23     342 end-of-line keep-out, 140 corner, 89    M4.S.2 70,
+        end-of-line spacing on M4, more on M2 to    M5.S.2 8
+        M6 (the flow of commit daf52ab)
+R29b    3 end-of-line keep-out on M2, both draws    pass, both draws
+R29c    pass, 6 of 6 items, both draws              pass, both draws
+======  ==========================================  ================
+
+R29b's three markers lay between a signal's patch and an M2 patch of
+the trunk ``clknet_7_75__leaf_clk`` from the trunk session, which the
+hold of commit daf52ab did not copy: the path iterator of ODB skips
+patches, so neither the held shapes nor the keep-outs had it. R29c reads
+the patches from the wire's opcodes (5,894 on 300 of the 316 trunks).
+
+The hold with keep-outs therefore keeps every trunk through the signal
+route and passes the sign-off's routing and DRC checks, which R23's hold
+did not. It misses the step's test in one point, the router's count of
+2 against a keep-out, and the repair stage with held trunks and the
+rerouting of a trunk named by a violation were not built or run.
+
+10.4 Where the method stands
+----------------------------
+
+Step 2 left 94 long landings on the trunks alone with violations that
+were not against a blockage, so by its own test the method did not
+enter the flow, and release 1.3 stays the current release. The three
+steps were judged on separate inputs and never chained: steps 1 and 2 on
+R27's tree-stage database, step 3 on R27's trunk database. From the
+figures, steps 1 to 3 together would end the signal route at about the
+94 long landings of step 2, since the hold changes no trunk, but not at
+zero, and the repair stage after routing would have to keep the trunks
+too. What limits the method is the router in step 2: confined to holes
+at the pins, it cannot finish every landing inside them (557 spacing
+violations and 110 shorts against the blockages after 9 passes on the
+whole block) and draws against or through the blockage where it fails.
+
+Not run or not checked:
+
+- Step 2's full schedule of 64 passes on the whole block, and a check
+  that its violations vanish once the blockages are removed.
+- The timing of any routed database of this section, the repair stage
+  after routing and every sign-off check but routing and DRC.
+- The three steps chained on one database.
+- Moves of the tree cells judged by the sign-off's skew check: only the
+  tree stage's ``report_clock_skew`` on the placement estimate was read.
+- Global routing of step 1's database ran on 6 threads, not the flow's
+  12, so its figures do not compare exactly with R27's.

@@ -32,7 +32,7 @@ workload, static IR drop 1.46% on VDD and 1.97% on VSS, and every goal
 met, the shared-write ratio at 1.097. The block is signed off by the
 sign-off command. The work is not complete, because the project's rule
 check still reports 1,852 trunk wires below M6 beyond the 0.12 um
-landing allowance, where the specification asks for zero (six methods
+landing allowance, where the specification asks for zero (seven methods
 recorded, `signoff/pending`). Every other own check passes. The targets
 table, the run table and `signoff/pending` are written from R27.
 
@@ -47,6 +47,21 @@ are the locked limits, which now give each register file 0.1 mW for
 the IR analysis so that power and IR drop run at sign-off, and the
 bench's shared-write figure, which is now read over whole periods of
 the steady state (specification, section 14.1, `runs/s04_*`).
+
+The head of the repository differs from release 1.3 in the shift-mode
+constraints only. `scan_en` is now held at 1 on the scan flops' SE pins
+instead of its port, because OpenSTA with the kit's clock-gate Liberty
+passes no rising edge through a gate whose SE pin is constant 1 and
+left 1,902 of the 9,804 scan hops untimed in R27's hand-off views. The
+sign-off's timing checks on R27's database pass with the new
+constraints, with the same slacks, and the views' read-back now times
+every scan hop and fails on any endpoint that the constraints do not
+explain (integration notes, section 8.1). Its sessions were run on a
+copy of R27's views, not by a whole `make views`. The tree stage's shift-mode
+hold repair reads these constraints, and on R27's tree-stage database
+it inserted 55 hold buffers with them where R27 inserted 118, so a
+rebuild at the head gives a different database from R27's. No `make
+signoff` has run at the head yet.
 
 ## RTL freeze
 
@@ -128,14 +143,21 @@ skew, SLVT, utilization, scan flush and four-state checks pass, and the
 rule check passes every item but the landings.
 
 Open, with its figure in `signoff/pending`: the rule check's trunk
-landings below M6 longer than 0.12 um, which six methods have missed
+landings below M6 longer than 0.12 um, which seven methods have missed
 (`runs/trunk_landings_study.rst`, `runs/r20_r22_held_routes.rst`,
 `runs/r26_closing_run.rst`: R18 3,667, R20 1,873, the held signal route
 R21d 643 before repair after routing but failing the sign-off in R23, M5
 blocked for the trunk route R24 556 on the trunks alone and R26 and R27
-1,852 on the final block, and the landings routed again after the
-repair stage, which did not converge). Until it reports zero the
-deliverable is not complete, although the sign-off command passes.
+1,852 on the final block, the landings routed again after the repair
+stage, which did not converge, and the tree cells placed on planned via
+stacks with the trunk route confined to holes at the pins, R28 94 on
+the trunks alone, short of the zero that its test asks before the
+signal route). The same study's hold of the trunks through the signal
+route with keep-out obstructions (R29c) kept every trunk and passed the
+sign-off's routing and DRC checks, which R23's hold failed, but it was
+not chained with the other steps or run through the repair stage. Until it reports zero the deliverable is not complete,
+although the sign-off command passes. The new shift-mode constraints
+have not yet been through a whole `make signoff`.
 
 There is one level, so flat timing across levels does not apply.
 
@@ -163,7 +185,10 @@ There is one level, so flat timing across levels does not apply.
   session to 1,872 (R19b) and 1,873 (R20). Holding the trunks (R21d)
   kept all of them but failed the sign-off in the same way (R23). With
   M5 blocked outside the pin windows the trunk session leaves 556 (R24),
-  and the final block of R26 and R27 still has 1,852.
+  and the final block of R26 and R27 still has 1,852. With every tree
+  cell on a planned via stack and the trunk route confined to holes at
+  the pins it leaves 94 (R28), with violations against the blockages
+  that the router cannot clear.
 - The repair stage's first round judges changed nets on global routes.
   In R16, R17 and R18 that left 11 slew misses on one tracker net after the
   route, which only the second round mended. A miss left after the
