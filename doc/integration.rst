@@ -593,3 +593,14 @@ obstruction or drawn shape on the 539 reserved M6 tracks or the 1,078
 reserved M7 tracks. The supply netlist placed all 416,856 supply pins of
 its 208,428 instances on VDD or VSS, and the SPEF left no loaded driver
 without parasitics.
+
+With the present shift constraints, ``make views`` on a copy of R27's
+routed database (commit d905561 and after) wrote every view and read
+each back, and ``make views-check-bad`` then saw each of its seven
+read-backs fail on its bad input: an obstruction over reserved M7 tracks
+and a north M5 pin, the abstract without its ``clk`` pin, the slow model
+delivered as the fast one, the SPEF without its first net, a VSS pin
+tied to VDD in the supply netlist, ``scan_en`` held at its port in mode
+``shift``, and ``scan_in[15]`` without an input delay. The obstruction
+case had placed its M5 rectangle above the die's north edge, where it
+covered no pin, so before this run it caught the reserved tracks only.

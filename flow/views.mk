@@ -141,7 +141,7 @@ views-case-obstruction: VIEWS_DIR = $(VIEWS_CASES)/obstruction
 views-case-obstruction:
 	$(call views_case,obstruction,$(VIEWS_CHECK_gds),\
 	  $(call views_replace,$(VIEWS_DESIGN).lef,sed -e '/^    LAYER M7 ;/a\      RECT 0.000 1.000 0.500 2.000 ;' \
-	    -e '/^    LAYER M5 ;/a\      RECT 0.900 138.000 1.200 138.510 ;'),\
+	    -e '/^    LAYER M5 ;/a\      RECT 0.900 137.700 1.200 137.970 ;'),\
 	  M7: [0-9]+ reserved tracks under an obstruction)
 	@grep -Eq 'M5: [0-9]+ pin shapes under an obstruction' $(VIEWS_DIR)/logs/obstruction.log || \
 	  { echo "views case obstruction: the covered pin was not reported"; exit 1; }
