@@ -56,8 +56,10 @@ left 1,902 of the 9,804 scan hops untimed in R27's hand-off views. The
 sign-off's timing checks on R27's database pass with the new
 constraints, with the same slacks, and the views' read-back now times
 every scan hop and fails on any endpoint that the constraints do not
-explain (integration notes, section 8.1). Its sessions were run on a
-copy of R27's views, not by a whole `make views`. The tree stage's shift-mode
+explain (integration notes, sections 8.1 and 10). `make views` on a
+copy of R27's database wrote and read back every view with them, and
+`make views-check-bad` saw each of its seven read-backs fail on its bad
+input. The tree stage's shift-mode
 hold repair reads these constraints, and on R27's tree-stage database
 it inserted 55 hold buffers with them where R27 inserted 118, so a
 rebuild at the head gives a different database from R27's. No `make
