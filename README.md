@@ -253,6 +253,7 @@ SIGNOFF PASS signs the block off.
 | `make own-checks-bad` | each own check on its bad input, where it must fail                   |
 | `make hold-report`, `clock-gate-report`, `size-report` | hold buffers by class, clock-gate copies, placed cells by origin |
 | `make views`          | hand-off views of the routed block, each read back                     |
+| `make views-check-bad`| each read-back of the views on its bad input, where it must fail      |
 | `make picture`        | draws `runs/route.png` from the routed database                        |
 | `make signoff`        | everything from an empty build folder to GDS, then `signoff run`, the own checks and the views |
 | `make model`          | the two protocol models (outside CI)                                  |
