@@ -817,13 +817,23 @@ at the pins, it cannot finish every landing inside them (557 spacing
 violations and 110 shorts against the blockages after 9 passes on the
 whole block) and draws against or through the blockage where it fails.
 
+Steps 2 and 3 were then chained once, late in the session: R28's trunk
+database (94 long landings) went through step 3's access session (no
+signal pin without an access point) and the signal route with the
+trunks held and the keep-outs (8 threads). The router's count after
+each pass read 43,013, 12,618, 10,282, 1,191, 265, 122, 50, 38, 21, 8
+and then 6 from pass 11 on (4 M2 spacing and 2 M4 end-of-line keep-out
+markers). In pass 47 one routing window ran for over 30 minutes on a
+single thread without finishing, and the run was stopped, so it wrote
+no database and its landings, routing and DRC were not checked.
+
 Not run or not checked:
 
 - Step 2's full schedule of 64 passes on the whole block, and a check
   that its violations vanish once the blockages are removed.
 - The timing of any routed database of this section, the repair stage
   after routing and every sign-off check but routing and DRC.
-- The three steps chained on one database.
+- The three steps chained on one database to a written result.
 - Moves of the tree cells judged by the sign-off's skew check: only the
   tree stage's ``report_clock_skew`` on the placement estimate was read.
 - Global routing of step 1's database ran on 6 threads, not the flow's
