@@ -108,3 +108,43 @@ case   failing case                            severity  fix                    
                                                                                          ``make check-bad-inputs``
                                                                                          (rules, rules_spacing)
 =====  ======================================  ========  ==============================  ======================
+
+Chaining the trunk landing steps into the flow (trunk landing study,
+section 11) brings the five cases below. The chain did not enter the
+flow, so a case whose cover belongs to a step that was not built says
+so.
+
+=====  ======================================  ========  ==============================  ============================
+case   failing case                            severity  fix                             covered by
+=====  ======================================  ========  ==============================  ============================
+1      The trunk session leaves shapes off     major     The trunk database is judged    ``runs/trunk_stage_check.sh``
+       the index-1 tracks or beside a                    before the hold: the router's   (fails on R28's trunk
+       reserved track, and the hold keeps                check with the session's        database: 50 markers,
+       them unseen through the signal route.             blockages removed, and the      7 off-track, 21
+                                                         rule check's off-track,         reserved-track)
+                                                         reserved-track and spacing
+                                                         items at zero.
+2      A hold is lost between the repair       major     Every session that routes       not built, since the
+       stage's sessions, or a database is                applies the hold and the        chain stopped at step
+       written with held nets or keep-outs               keep-outs itself and releases   2
+       left in it.                                       them before it writes, and a
+                                                         write check fails on a special
+                                                         signal net or a keep-out.
+3      The whole trunk session is run again    major     None in the flow. A trunk       trunk landing study,
+       on a routed block, under whose                    named by a repair-stage         section 9 (79,366
+       blockages the signal wires lie.                   violation is routed again       signal wires under the
+                                                         alone, or the chain goes back   blockages, 262,977
+                                                         to step 2 or 3.                 violations)
+4      A route is stopped in a slow window     major     Each route's last pass is set   trunk landing study,
+       and writes nothing.                               just after the plateau seen at  section 10.4 (stopped
+                                                         the flow's thread count, and    in pass 47), section
+                                                         what is left is mended by a     11 (passes fixed)
+                                                         scripted step.
+5      A trunk net drawn by script breaks      major     Every drawn shape is tested     not built, since the
+       spacing against supply, other trunks              against all metal on its layer  chain stopped at step
+       or another stack's pads, or misses                at double spacing with the      2
+       the minimum area.                                 reserved tracks occupied, each
+                                                         stack is padded to the minimum
+                                                         area, and a net that fails
+                                                         stays with the router.
+=====  ======================================  ========  ==============================  ============================

@@ -351,6 +351,78 @@ foreach layer_name {M2 M3 M4 M5} {
 }
 
 # ----------------------------------------------------------------------------
+# Supply keep-outs inside the openings
+# ----------------------------------------------------------------------------
+
+# A wide supply shape asks more than the layer's spacing (0.072 um beside
+# the 0.12 um M5 straps), and inside the openings the router drew 40
+# trunk wires nearer than that or across (R28, the router's check with
+# the blockages removed). Each such shape that meets an opening is blocked
+# inside it out to its own spacing, less the layer's spacing that the
+# router keeps from a blockage.
+set supply_boxes [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} continue
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        dict lappend supply_boxes [[$box getTechLayer] getName] \
+          [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        continue
+      }
+      set via [$box getBlockVia]
+      if {$via eq "NULL"} {
+        set via [$box getTechVia]
+      }
+      lassign [$box getViaXY] x y
+      foreach part [$via getBoxes] {
+        if {[$part getTechLayer] eq "NULL"} continue
+        dict lappend supply_boxes [[$part getTechLayer] getName] \
+          [list [expr {$x + [$part xMin]}] [expr {$y + [$part yMin]}] [expr {$x + [$part xMax]}] [expr {$y + [$part yMax]}]]
+      }
+    }
+  }
+}
+
+foreach layer_name {M2 M3 M4 M5} {
+  set layer [$tech findLayer $layer_name]
+  if {![dict exists $supply_boxes $layer_name]} continue
+  set supply_bins [dict create]
+  foreach box [dict get $supply_boxes $layer_name] {
+    lassign $box x0 y0 x1 y1
+    set keep [expr {[$layer getSpacing [expr {min($x1 - $x0, $y1 - $y0)}] [to_dbu 1.0]] - [$layer getSpacing]}]
+    if {$keep <= 0} continue
+    set grown [list [expr {$x0 - $keep}] [expr {$y0 - $keep}] [expr {$x1 + $keep}] [expr {$y1 + $keep}]]
+    for {set bx [expr {[lindex $grown 0] / $bin}]} {$bx <= [lindex $grown 2] / $bin} {incr bx} {
+      for {set by [expr {[lindex $grown 1] / $bin}]} {$by <= [lindex $grown 3] / $bin} {incr by} {
+        dict lappend supply_bins $bx,$by $grown
+      }
+    }
+  }
+  set keep_outs [dict create]
+  foreach opening $openings {
+    lassign $opening name hx0 hy0 hx1 hy1
+    if {$name ne $layer_name} continue
+    for {set bx [expr {$hx0 / $bin}]} {$bx <= $hx1 / $bin} {incr bx} {
+      for {set by [expr {$hy0 / $bin}]} {$by <= $hy1 / $bin} {incr by} {
+        if {![dict exists $supply_bins $bx,$by]} continue
+        foreach grown [dict get $supply_bins $bx,$by] {
+          lassign $grown gx0 gy0 gx1 gy1
+          set rect [list [expr {max($gx0, $hx0)}] [expr {max($gy0, $hy0)}] [expr {min($gx1, $hx1)}] [expr {min($gy1, $hy1)}]]
+          if {[lindex $rect 0] < [lindex $rect 2] && [lindex $rect 1] < [lindex $rect 3]} {
+            dict set keep_outs $rect 1
+          }
+        }
+      }
+    }
+  }
+  foreach rect [dict keys $keep_outs] {
+    lappend blockages [odb::dbObstruction_create $block $layer {*}$rect]
+  }
+  puts "trunks: $layer_name supply kept out of the openings by [dict size $keep_outs] rectangles"
+}
+
+# ----------------------------------------------------------------------------
 # Trunk route
 # ----------------------------------------------------------------------------
 
