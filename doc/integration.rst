@@ -17,33 +17,41 @@ the APB slave, clocks, resets and test ports leave the south edge. The
 chip sees the block through the views of section 10 and routes over it
 only on the reserved M6 and M7 tracks of section 3.
 
-Every measured figure in this document comes from run R27 unless it is
-marked as R12's or R10's. R27 is the release run of release 1.3 (commit
-05af9fc), ``make signoff`` from a clean clone with an empty build
-folder, and the views and the sign-off were made from its final
-database. Its final DEF, netlist and SPEF are identical to those of R26
-(release 1.2), because the flow did not change between the two. R27
-measured the die, the core, the number of reserved tracks and the scan
-chain lengths again and found them unchanged. The pin positions, supply
-straps, track centres and chain clocks of sections 1 to 3 and 8 were
-measured on R12 and not again on R27.
+Every measured figure in this document comes from run R30 unless it is
+marked as another run's (R10, R12, R26 or R27). R30 is the release run
+of release 1.4 (commit dbb472a), ``make signoff`` from a clean clone
+with an empty build folder, and the views and the sign-off were made
+from its final database. Its flow differs from that of R27, the release
+run of release 1.3 (commit 05af9fc), only in the shift-mode constraints,
+which hold ``scan_en`` at 1 on the SE pins of the scan flops instead of
+on its port (section 8.1). This changed the shift-mode hold repair of
+the clock tree stage, and with it every stage after that one, so R30's
+final database differs from R27's. R30 measured the die, the core, the
+number of reserved tracks and the scan chain lengths again and found
+them unchanged. The pin positions, supply straps and track centres of
+sections 1 to 3 were measured on R12 and not again on R30.
 
-The sign-off of R27 ended SIGNOFF PASS with 28 checks passed, and in
-release mode on the same build SIGNOFF PASS with 29, so the block is
-signed off by the sign-off command. One item of the project's own rule
-check stays open, and it reaches the chip as listed below.
+The sign-off of R30 ended SIGNOFF PASS with 27 checks passed. Its lock
+check was not applicable, because the clone had no copy of the locked
+limits beside it, so nothing was compared with them in that run. The
+sign-off in release mode on the same build compared them and ended
+SIGNOFF PASS with 29 checks passed (lock 2 of 2, record 21 of 21), so
+the block is signed off by the sign-off command. One item of the
+project's own rule check stays open, so ``make signoff`` itself ends
+with an error. The item reaches the chip as listed below.
 
 =========================  ===================  ===================================
-item                       limit                R27
+item                       limit                R30
 =========================  ===================  ===================================
-clock trunks below M6      landings only        1,852 wires (951.6 um) beyond
+clock trunks below M6      landings only        1,793 wires (914.6 um) beyond
                                                 the landing allowance
 =========================  ===================  ===================================
 
 Setup, hold in both modes, slew and capacitance pass at SS, TT and FF:
-setup +8.6 ps at SS, hold +3.2 ps at FF. Release 1.0 (R12) missed
-setup by 7.2 ps and shift-mode hold by 3.8 ps, because its repair stage
-after routing had stopped.
+setup +11.8 ps at SS, hold +0.033 ps at FF in both modes (a scan hop
+inside the tracker). Release 1.0 (R12) missed setup by 7.2 ps and
+shift-mode hold by 3.8 ps, because its repair stage after routing had
+stopped.
 
 1.1 Outline
 -----------
@@ -51,11 +59,11 @@ after routing had stopped.
 The outline is a rectangle with its long edge north, fixed by the
 specification, section 10.1. The block is placed in its own orientation
 only (R0, north edge up), so the LEF states no symmetry. Its origin is
-the lower left corner of the die. The outline of R27 is given below,
+the lower left corner of the die. The outline of R30 is given below,
 with the track grid as measured on R12.
 
 ==================  =======================  =====================
-item                R27 (um)                 note
+item                R30 (um)                 note
 ==================  =======================  =====================
 die                 275.940 x 137.970        38,071.4 um2
 core                1.080 to 274.860 (x),    inset 1.08 um (four
@@ -166,10 +174,10 @@ R12 are y = 0.080 + 0.256 k on M6 and x = 0.080 + 0.256 k on M7. Block
 signals use the other tracks that are not reserved, and the power grid's
 stacks land on tracks of index 0 and 2.
 
-In R27 none of the 4,172 trunk wires on M6 and M7 lies off these tracks,
-and none of the 12,210 trunk shapes comes within double spacing of a
-reserved track. The block's rule check still fails on 1,852 trunk wires
-(951.6 um on 218 of the 224 trunk nets) that run below M6 beyond the
+In R30 none of the 4,174 trunk wires on M6 and M7 lies off these tracks,
+and none of the 12,256 trunk shapes comes within double spacing of a
+reserved track. The block's rule check still fails on 1,793 trunk wires
+(914.6 um on 219 of the 224 trunk nets) that run below M6 beyond the
 landing allowance of 0.12 um around a tree cell's pin. They lie under
 the LEF's obstructions and do not change what the chip sees, but they
 break the block's own routing rule and are an open item.
@@ -206,7 +214,7 @@ TT      0.70        25 C         power, IR drop, reference
 FF      0.77        0 C          hold
 ======  ==========  ===========  =========================
 
-The power of R27 on the sustained workload (``+test=workload``) at TT
+The power of R30 on the sustained workload (``+test=workload``) at TT
 is 57.5 mW in the sign-off's power check, with the activity of the
 bench's run on the routed netlist. The breakdown is given below. The
 macros are taken at their typical Liberty power, so their share and the
@@ -217,7 +225,7 @@ part                     power (mW)
 =======================  ==========
 internal                 47.15
 switching                6.41
-leakage                  1.72
+leakage                  1.73
 total                    57.49
 clock network            10.13
 sequential cells         8.82
@@ -225,11 +233,13 @@ combinational cells      2.67
 macros                   35.87
 =======================  ==========
 
-The first three rows add up to the total, and the last four split the
-same total by group. For the IR analysis the sign-off adds 0.2 mW to
-each RAM and 0.1 mW to each register file, so that every SRAM draws at
-least the 2.5 mW of the specification. The activity comes from a run
-without cell delays, so glitch power is left out.
+The first three rows are the power that Liberty gives for the cells and
+macros. The total adds 0.2 mW to each RAM and 0.1 mW to each register
+file (2.2 mW in all), so that every SRAM draws at least the 2.5 mW of
+the specification, and the IR analysis takes the same figures. The last
+four rows split that total by group, with the addition in the macros'
+row. The activity comes from a run without cell delays, so glitch power
+is left out.
 
 4.2 Feed assumed by the IR analysis
 -----------------------------------
@@ -243,7 +253,7 @@ pad at points 4 um apart along them. The points are generated from the
 strap pitch of the power grid (scripts/bump_sources.py). In R10 the
 array had ten columns and three rows at y = 19.25, 69.25 and 119.25 um,
 which gave 100 feed points on VDD and 125 on VSS. The same array feeds
-R27, from the same strap pitch.
+R30, from the same strap pitch.
 
 4.3 IR drop
 -----------
@@ -254,58 +264,59 @@ the cells, takes the whole of it. Any drop in the chip's bumps,
 redistribution layer and package adds to it and must be budgeted by the
 chip.
 
-Three analyses were made on R27's database, or on R26's, which is
-identical to it. The sign-off's IR check uses the feed of section 4.2
-and the power of section 4.1 at TT, and it is the one that signs the
-block off. Fed at the block's 26 M9 pin shapes of each net instead, the
-same check reads less than half of that drop. The flow's own analysis
-in the final report takes every M9 strap as a source along its length,
-at SS with the flow's default activity. The figures are given below.
+Three analyses were made. The sign-off's IR check uses the feed of
+section 4.2 and the power of section 4.1 at TT, and it is the one that
+signs the block off. Fed at the block's 26 M9 pin shapes of each net
+instead, the same check reads less than half of that drop. That analysis
+was made on R26's database, which is identical to R27's, and was not
+repeated on R30. The flow's own analysis in the final report takes every
+M9 strap as a source along its length, at SS with the flow's default
+activity. The figures are given below.
 
 ======  ========  ======  =======  ======  ==========================================
 rail    drop (%)  (mV)    power    corner  analysis
 ======  ========  ======  =======  ======  ==========================================
-VDD     1.46      10.2    57.5 mW  TT      sign-off, assumed bumps (R27)
-VSS     1.97      13.8    57.5 mW  TT      sign-off, assumed bumps (R27)
+VDD     1.46      10.2    57.5 mW  TT      sign-off, assumed bumps (R30)
+VSS     1.97      13.8    57.5 mW  TT      sign-off, assumed bumps (R30)
 VDD     0.71      4.96    57.5 mW  TT      sign-off, block pins (R26's database)
 VSS     0.72      5.01    57.5 mW  TT      sign-off, block pins (R26's database)
-VDD     2.78      17.5    106 mW   SS      flow, every M9 strap a source (R27)
-VSS     2.18      13.7    106 mW   SS      flow, every M9 strap a source (R27)
+VDD     2.79      17.6    106 mW   SS      flow, every M9 strap a source (R30)
+VSS     2.18      13.7    106 mW   SS      flow, every M9 strap a source (R30)
 ======  ========  ======  =======  ======  ==========================================
 
-The two sign-off figures differ only in the feed. Under the assumed
-bumps the current runs along the M9 straps from a bump to the cells
-between bumps, which the pins, spread along every strap, spare. Both
-find the worst drop at the payload register file in the centre of the
-die (137.97, 68.93 um), midway between the VSS bumps of the middle row.
-The flow's figures are higher although its feed is the widest, because
-it loads the grid with 106 mW, computed at SS with a default activity
-on every net rather than the workload's, and because its
-percentage is taken of 0.63 V rather than 0.70 V. It does not report where its worst
-drop lies. The limit of 3% is met with the sign-off's feed on both
-rails.
+The two sign-off figures differ in the feed and in the database. Under
+the assumed bumps the current runs along the M9 straps from a bump to
+the cells between bumps, which the pins, spread along every strap,
+spare. Both find the worst drop at the payload register file in the
+centre of the die (137.97, 68.93 um), midway between the VSS bumps of
+the middle row. The flow's figures are higher although its feed is the
+widest, because it loads the grid with 106 mW, computed at SS with a
+default activity on every net rather than the workload's, and because
+its percentage is taken of 0.63 V rather than 0.70 V. It does not report
+where its worst drop lies. The limit of 3% is met with the sign-off's
+feed on both rails.
 
 5 Clocks
 ========
 
-Both clocks enter on the south edge, and neither is generated inside
-the block. They are asynchronous to each other. The insertion delays
-below run from the clock pin to the clock pins of the port registers,
-which are the registers and macros that an input reaches or an output
-leaves. They were measured by ``make views`` on R27's extracted
-parasitics with each corner's Liberty alone, without the sign-off's OCV
-derates and without a driving cell on the clock pins.
+Both clocks enter on the south edge, and neither is generated inside the
+block. They are asynchronous to each other. The insertion delays below
+run from the clock pin to the clock pins of the port registers, which
+are the registers and macros that an input reaches or an output leaves.
+They were measured by ``make views`` on R30's extracted parasitics with
+each corner's Liberty alone, without the sign-off's OCV derates and
+without a driving cell on the clock pins.
 
 =========  ======  ======  =========  ======  ======  ======  ======
 clock      port    corner  registers  min     mean    max     period
                                       (ps)    (ps)    (ps)    (ns)
 =========  ======  ======  =========  ======  ======  ======  ======
-core_clk   clk     SS      3,313      203.3   214.6   242.3   1.176
-core_clk   clk     TT      3,313      154.2   163.9   184.0   1.176
-core_clk   clk     FF      3,313      126.3   135.2   151.4   1.176
-apb_clk    pclk    SS      56         63.7    65.7    68.0    10
-apb_clk    pclk    TT      56         47.5    49.5    51.8    10
-apb_clk    pclk    FF      56         38.6    40.7    43.3    10
+core_clk   clk     SS      3,313      204.8   215.7   244.5   1.176
+core_clk   clk     TT      3,313      155.2   165.1   186.1   1.176
+core_clk   clk     FF      3,313      127.1   136.4   153.3   1.176
+apb_clk    pclk    SS      56         64.0    66.0    68.2    10
+apb_clk    pclk    TT      56         47.8    49.7    51.9    10
+apb_clk    pclk    FF      56         38.9    41.0    43.4    10
 =========  ======  ======  =========  ======  ======  ======  ======
 
 The port budgets of section 6 count from the mean clock arrival at the
@@ -314,10 +325,12 @@ partner's clock edge to its registers at the block's mean arrival, the
 chip's delay to the ``clk`` pin plus the mean above. Any offset between
 the two counts against the partner's external delay for setup and
 against the minimum external delay of 0 ps for hold. Inside the block
-the core skew is at most 80 ps (45.8 ps at SS and 31.9 ps at FF in
-R27), and the port registers lie within 5% of the period (58.8 ps) of
-their mean (23.3 ps at SS and 14.5 ps at FF in R27). The block's skew
-check runs at SS and FF only, so R27 has no TT figure for either.
+the core skew is at most 80 ps (45.3 ps at SS and 30.5 ps at FF in R30),
+and the port registers lie within 5% of the period (58.8 ps) of their
+mean (24.6 ps at SS and 15.5 ps at FF in R30). The block's own skew
+check runs at SS and FF only, so R30 has no TT figure for the core skew.
+The sign-off's clock check also measures the port registers of
+``core_clk`` at TT in mode ``func`` and gives 18.5 ps.
 
 6 Port budgets
 ==============
@@ -399,7 +412,8 @@ shift    1             1               10            10
 =======  ============  ==============  ============  =============
 
 The 16 scan chains are of the kit's SDFH flops, stitched by location,
-and never mix clocks. The chains of R12 are listed below.
+and never mix clocks. The chains of R30 are listed below, each with the
+clock that the stitching step reported for it.
 
 =========  =========  ========  ==================  =====================
 chain      clock      flops     input               output
@@ -409,7 +423,7 @@ chain      clock      flops     input               output
 =========  =========  ========  ==================  =====================
 
 The 16 chains hold 9,804 flops. A flush of all 16 chains through the
-routed netlist of R27 passed, taking 1,322 shift cycles, and traced the
+routed netlist of R30 passed, taking 1,322 shift cycles, and traced the
 chain lengths given above.
 
 8.1 Shift-mode timing
@@ -418,23 +432,25 @@ chain lengths given above.
 In mode ``shift`` the constraints hold ``scan_en`` at 1 on the SE pin of
 every scan flop and not on the port. ``scan_en`` also drives the SE pins
 of the 711 clock gates (ICGx2_ASAP7_75t_L), and 1,683 scan flops are
-clocked through them. The kit's Liberty gives each gate an unconditional
-arc from CLK to GCLK with both edges and a second arc, with the falling
-edge only, under the condition ``ENA + !ENA * SE``. OpenSTA, both the
-standalone ``sta`` and the timer in OpenROAD, disables the unconditional
-arc as soon as that condition is constant 1. A gate whose SE or ENA pin is
-held at 1 then passes no rising edge, so the flops behind it are never
-clocked and their scan hops are not timed. With SE unknown at the gates,
-every gate passes both edges. ``scan_en`` is then timed to the gates' SE
-pins like the other test inputs, from 0 to 4,000 ps after the mean
-arrival of ``core_clk``.
+clocked through them (counted on R27). The kit's Liberty gives each gate
+an unconditional arc from CLK to GCLK with both edges and a second arc,
+with the falling edge only, under the condition ``ENA + !ENA * SE``.
+OpenSTA, both the standalone ``sta`` and the timer in OpenROAD, disables
+the unconditional arc as soon as that condition is constant 1. A gate
+whose SE or ENA pin is held at 1 then passes no rising edge, so the
+flops behind it are never clocked and their scan hops are not timed.
+With SE unknown at the gates, every gate passes both edges. ``scan_en``
+is then timed to the gates' SE pins like the other test inputs, from 0
+to 4,000 ps after the mean arrival of ``core_clk``.
 
 A scan hop counts as timed when its SI pin has both a setup and a hold
-slack. The shift-mode figures of the R27 build are listed below for
-both versions of the constraints. OpenSTA read R27's views (netlist and
-SPEF) as the views check of section 10 does. The sign-off's timing
-checks (``signoff run --only timing``) ran on R27's database, and their
-rows for the constant on the port are those of the R27 sign-off itself.
+slack. The shift-mode figures of the R27 build are listed below for both
+versions of the constraints. OpenSTA read R27's views (netlist and SPEF)
+as the views check of section 10 does. The sign-off's timing checks
+(``signoff run --only timing``) ran on R27's database, and their rows
+for the constant on the port are those of the R27 sign-off itself. This
+comparison was not repeated on R30, which was built and signed off with
+the constant on the flops only.
 
 =========  ========  ======  ===============  ==========  =======  ======
 timer      scan_en   corner  unconstrained    scan hops   setup    hold
@@ -453,10 +469,13 @@ sign-off   flops     FF      0                9,804       966.7    3.2
 
 With the constant on the port, OpenSTA left 1,902 of the 9,804 hops
 untimed. Of these, 1,683 end at a flop behind a gate and are reported as
-unconstrained endpoints, and 219 start at such a flop and end at one that
-is clocked. The sign-off's timer reads the gates without that condition
-and timed every hop with either version. The worst hold of ``scan_en`` at
-a gate's SE pin is 304.7 ps at SS and 166.2 ps at FF in both timers.
+unconstrained endpoints, and 219 start at such a flop and end at one
+that is clocked. The sign-off's timer reads the gates without that
+condition and timed every hop with either version. The worst hold of
+``scan_en`` at a gate's SE pin was 304.7 ps at SS and 166.2 ps at FF in
+both timers (R27). The sign-off of R30 timed all 9,804 hops, with a
+worst shift-mode setup slack of 795.3 ps at SS and a worst shift-mode
+hold slack of 6.3 ps at SS, 4.8 ps at TT and 0.033 ps at FF.
 
 A chip team that times the block in mode ``shift`` must check the
 following.
@@ -470,7 +489,7 @@ following.
 * ``scan_en`` reaches the block's pin within the budget above, because it
   is timed to the clock gates.
 * The chip's scan hold is met at FF, where the block's own smallest hold
-  slack in either mode is 3.2 ps.
+  slack in either mode is 0.033 ps (R30).
 
 In mode ``func`` the 16 chain heads (the SI pins fed from
 ``scan_in[0]`` to ``scan_in[15]``) are unconstrained endpoints, because
@@ -536,13 +555,13 @@ nominal latency, and the data arcs lie close to the nominal delays. On
 R10 at SS the model gave about 654 ps from ``clk`` to
 ``coh_dat_rx_credit`` at 5 fF, where the block's own path took 641 ps
 nominal and 673 ps with the sign-off's derates. This comparison was not
-repeated on R12, R18, R26 or R27. The chip therefore applies its own OCV
-derates to the models' arcs. The models list VDD and VSS as plain input
-pins.
+repeated on R12, R18, R26, R27 or R30. The chip therefore applies its
+own OCV derates to the models' arcs. The models list VDD and VSS as
+plain input pins.
 The SDCs source the sign-off's procedures for the mean clock arrival
 (/opt/signoff/sdc.tcl), which must be present where they are read.
 
-The read-back of R27's views gave the figures below, with the
+The read-back of R30's views gave the figures below, with the
 functional constraints for the netlist and the models' own zero-delay
 constraints for the models. The worst clock-to-output arc of every
 model ends at ``mem_wdata_valid``.
@@ -552,18 +571,21 @@ corner  model, clock to  model, input     netlist, setup   netlist,
         output (ps)      setup slack      (ps)             hold (ps)
                          (ps)
 ======  ===============  ===============  ===============  ===========
-SS      496.1            690.9            8.6              19.8
-TT      334.6            785.0            191.5            9.4
-FF      240.2            827.0            247.6            3.2
+SS      493.6            691.8            11.8             14.4
+TT      332.3            786.5            203.7            4.8
+FF      238.0            828.7            259.1            0.0
 ======  ===============  ===============  ===============  ===========
 
-The six netlist figures agree with the sign-off of R27 in mode ``func``
-to within 0.5 ps. In mode ``shift`` the views of R27, read with the
-present shift constraints, leave no endpoint unconstrained and time all
-9,804 scan hops at SS and FF (section 8.1). The worst shift-mode hold is
-10.3 ps at SS and 3.2 ps at FF, against 10.2 ps and 3.2 ps in the
-sign-off. The views are read back in mode ``shift`` at SS and FF only,
-so TT was not checked with them in that mode.
+The six netlist figures agree with the sign-off of R30 in mode ``func``
+to within 0.1 ps (the sign-off's hold at FF is 0.033 ps). In mode
+``shift`` the views of R30, read with the shift constraints of its own
+flow, leave no endpoint unconstrained and time all 9,804 scan hops at SS
+and FF (section 8.1). The worst shift-mode hold is 5.3 ps at SS and
+0.0 ps at FF, against 6.3 ps and 0.033 ps in the sign-off. At SS both
+timers report the same path, from ``scan_in[13]`` to the SI pin at the
+head of chain 13, but the clock arrival that its input delay counts from
+lies 0.9 ps later in the sign-off. The views are read back in mode ``shift``
+at SS and FF only, so TT was not checked with them in that mode.
 
 The read-back checks the following.
 
@@ -587,20 +609,20 @@ The read-back checks the following.
   these are the 16 chain heads behind ``scan_in``, and each is listed by
   name in the log. Any other endpoint fails the check.
 
-On R27 the LEF linked with 2,369 of 2,369 ports on a pin. The GDS held
+On R30 the LEF linked with 2,369 of 2,369 ports on a pin. The GDS held
 no drawn shape outside the obstructions and pins on any layer, and no
 obstruction or drawn shape on the 539 reserved M6 tracks or the 1,078
-reserved M7 tracks. The supply netlist placed all 416,856 supply pins of
-its 208,428 instances on VDD or VSS, and the SPEF left no loaded driver
+reserved M7 tracks. The supply netlist placed all 416,880 supply pins of
+its 208,440 instances on VDD or VSS, and the SPEF left no loaded driver
 without parasitics.
 
-With the present shift constraints, ``make views`` on a copy of R27's
-routed database (commit d905561 and after) wrote every view and read
-each back, and ``make views-check-bad`` then saw each of its seven
+``make views-check-bad`` is not part of ``make signoff`` and was not run
+on R30. On a copy of R27's routed database with the present shift
+constraints (commit d905561 and after) it saw each of its seven
 read-backs fail on its bad input: an obstruction over reserved M7 tracks
 and a north M5 pin, the abstract without its ``clk`` pin, the slow model
 delivered as the fast one, the SPEF without its first net, a VSS pin
 tied to VDD in the supply netlist, ``scan_en`` held at its port in mode
 ``shift``, and ``scan_in[15]`` without an input delay. The obstruction
 case had placed its M5 rectangle above the die's north edge, where it
-covered no pin, so before this run it caught the reserved tracks only.
+covered no pin, so before that run it caught the reserved tracks only.

@@ -1,19 +1,116 @@
 ..
    ===========================================================================
-   release_notes.rst           io_home_agent releases 1.0 to 1.3
+   release_notes.rst           io_home_agent releases 1.0 to 1.4
    ===========================================================================
 
 =================================
 io_home_agent release notes
 =================================
 
-1 Release 1.3
+1 Release 1.4
+=============
+
+Release 1.4 of the io_home_agent is the design and flow of commit
+dbb472a. The sign-off command passes it: the release run's sign-off
+and its release bars both ended SIGNOFF PASS. One item of the project's
+own rule check stays open (section 1.2), so the block is signed off by
+the command but the deliverable is not complete.
+
+The release run (R30, ``runs/r30_release_run.rst``) was ``make
+signoff`` from a clean clone of dbb472a with an empty build folder, on
+12 threads. It ran from synthesis through routing, the repair stage
+after routing in one round, fill and GDS, the sign-off, the own checks
+and the views without a stop, in 3 h 22 min, part of it beside trial
+routes:
+
+- ``signoff run --record`` (the make's sign-off): SIGNOFF PASS, 27
+  checks passed (``runs/r30_signoff.txt``). Its lock check did not
+  apply, since the clone had no copy of the locked limits beside it.
+- ``signoff run --release`` on the same build: SIGNOFF PASS, 29 checks
+  passed, the lock check with 2 of 2 items and the record check with 21
+  of 21 (``runs/r30_signoff.txt``, second part).
+
+Against release 1.3 the shift-mode constraints hold ``scan_en`` at 1
+on the scan flops' SE pins instead of its port. OpenSTA then times
+every scan hop through the kit's clock gates, so the tree stage's
+shift-mode hold repair sees them all and the views' read-back times
+9,804 of 9,804 hops in mode ``shift`` (integration notes, section 8.1).
+The database differs from R27's in every stage from the tree stage on.
+Setup at SS went from +8.6 to +11.8 ps, the worst hold at FF from +3.2
+to +0.03 ps, and the long trunk landings from 1,852 to 1,793.
+
+1.1 Checks passed
+-----------------
+
+The sign-off of R30 passes the checks listed below.
+
+========================  =====================================================
+check                     what passed
+========================  =====================================================
+lock, design              locked limits unchanged (release run), design
+                          description
+bench, coverage,          16 of 16 bench items, 99.9% of lines and 99.5% of
+mutants                   branches, 30 of 30 and 20 of 20 mutants caught
+gatesim, equiv, rtl       gate-level simulation, equivalence of synthesis, RTL
+                          comparison of the routed netlist (7 of 7)
+structure, crossings      netlist structure, clock-domain crossings
+placement, macros, grid   placement, macro views, power grid connection
+routing, drc, lvs         routing, the kit's rules, layout against netlist
+corners, parasitics       corner set, extraction
+slack, electrical         setup +11.8 ps at SS, hold +0.03 ps at FF in both
+                          modes, no slew, capacitance or fanout miss
+power                     57.5 mW at TT on the sustained workload (estimate,
+                          typical-only macro views)
+ir                        1.46% on VDD and 1.97% on VSS at TT, fed under the
+                          assumed bumps (estimate, as for power)
+clocks, sdc, constrained  clock tree, port skew, constraints and exceptions
+exceptions
+goals                     write interval 2.0, write latency 6, shared-write
+                          ratio 1.097, die area 38,071 um2
+record (release bars)     21 of 21 recorded figures repeated
+========================  =====================================================
+
+Of the project's own checks, the skew (45.3 ps at SS, 30.5 ps at FF),
+SLVT share (7.78%), utilization, scan flush and four-state reset checks
+pass, and the rule check misses one item. The worst hold path, a scan
+hop inside the tracker, meets its target with 0.03 ps to spare, so a
+chip team that adds hold margin of its own will see it first.
+
+1.2 Open items
+--------------
+
+The open item is listed below with its best figure and its cause.
+
+=======================  ==========================  =====================================
+item                     best figure (run)           cause
+=======================  ==========================  =====================================
+trunk landings (rule     1,793 wires below M6        the signal and repair routes move trunk
+check)                   beyond 0.12 um (R30)        wires near their pins after the trunk
+                                                     session; confined to holes at the
+                                                     pins, the trunk session itself leaves
+                                                     94 to 174 and off-track shapes (R28,
+                                                     R31); seven methods recorded
+=======================  ==========================  =====================================
+
+The repair stage after routing changed 362 kept nets besides the ones it
+repaired. That is a property of the router, not a target, and the
+README says what it means for a later metal-only change.
+
+1.3 Views delivered
+-------------------
+
+``make views`` built the views of section 5.3 from R30's final database,
+one timing view a session and corner, and read each back with the tool
+that will use it. The integration notes (``doc/integration.rst``) give
+R30's clock, model, power and IR figures.
+
+2 Release 1.3
 =============
 
 Release 1.3 of the io_home_agent is the design and flow of commit
 05af9fc. The sign-off command passes it: the release run's sign-off
 and its release bars both ended SIGNOFF PASS. One item of the project's
-own rule check stays open (section 1.2), so the block is signed off by
+own rule check stays open (section 2.2), so the block is signed off by
 the command but the deliverable is not complete.
 
 The release run (R27, ``runs/r27_release_run.rst``) was ``make
@@ -37,7 +134,7 @@ the shared-write figure over whole periods of the steady state
 (specification, section 14.1), which gives 1.097 on the same RTL where
 the earlier window gave 1.130.
 
-1.1 Checks passed
+2.1 Checks passed
 -----------------
 
 The sign-off of R27 passes the checks listed below.
@@ -71,7 +168,7 @@ Of the project's own checks, the skew (45.8 ps at SS, 31.9 ps at FF),
 SLVT share (7.62%), utilization, scan flush and four-state reset checks
 pass, and the rule check misses one item.
 
-1.2 Open items
+2.2 Open items
 --------------
 
 The open item is listed below with its best figure and its cause.
@@ -89,20 +186,20 @@ The repair stage after routing changed 361 kept nets besides the ones it
 repaired. That is a property of the router, not a target, and the
 README says what it means for a later metal-only change.
 
-1.3 Views delivered
+2.3 Views delivered
 -------------------
 
-``make views`` built the views of section 4.3 from R27's final database,
+``make views`` built the views of section 5.3 from R27's final database,
 one timing view a session and corner, and read each back with the tool
 that will use it. The integration notes (``doc/integration.rst``) give
 R27's clock, model, power and IR figures.
 
-2 Release 1.2
+3 Release 1.2
 =============
 
 Release 1.2 of the io_home_agent is the design and flow of commit
 6db2e8d. It is **not signed off**: the release run's sign-off ended
-SIGNOFF OPEN, the release bars fail on the open items of section 2.2,
+SIGNOFF OPEN, the release bars fail on the open items of section 3.2,
 and those items remain open.
 
 The release run (R26, ``runs/r26_closing_run.rst``) was ``make
@@ -127,7 +224,7 @@ after routing needed one round instead of two and changed 361 kept
 nets (R18 491 and 5 in its two rounds), and setup at SS went from +19.3 to +8.6 ps, with
 hold at FF from +1.7 to +3.2 ps.
 
-2.1 Checks passed
+3.1 Checks passed
 -----------------
 
 The sign-off of R26 passes the checks listed below.
@@ -153,7 +250,7 @@ as well. Of the project's own checks, the skew (45.8 ps at SS, 31.9 ps
 at FF), SLVT share (7.62%), utilization, scan flush and four-state reset
 checks pass, and the rule check misses one item.
 
-2.2 Open items
+3.2 Open items
 --------------
 
 Each open item is listed below with its best figure and its cause.
@@ -175,20 +272,20 @@ route                                                every net in a window that 
                                                      a violation
 =======================  ==========================  =====================================
 
-2.3 Views delivered
+3.3 Views delivered
 -------------------
 
-``make views`` built the views of section 4.3 from R26's final database,
+``make views`` built the views of section 5.3 from R26's final database,
 one timing view a session and corner, and read each back with the tool
 that will use it. The integration notes (``doc/integration.rst``) give
 R26's clock and model figures.
 
-3 Release 1.1
+4 Release 1.1
 =============
 
 Release 1.1 of the io_home_agent is the design and flow of commit
 cf9c759. It is **not signed off**: the release run's sign-off ended
-SIGNOFF OPEN, the release bars fail on the open items of section 3.2, and
+SIGNOFF OPEN, the release bars fail on the open items of section 4.2, and
 those items remain open.
 
 The release run (R18, ``runs/r18_r19_closing_runs.rst``) was ``make
@@ -211,7 +308,7 @@ shift-mode hold from -3.8 ps to +1.7 ps at FF and the slew misses from
 through. The routed database up to detailed routing is the same as
 R12's.
 
-3.1 Checks passed
+4.1 Checks passed
 -----------------
 
 The sign-off of R18 passes the checks listed below.
@@ -237,7 +334,7 @@ as well. Of the project's own checks, the skew (47.1 ps at SS, 33.4 ps
 at FF), SLVT share (7.64%), utilization, scan flush and four-state reset
 checks pass, and the rule check misses one item.
 
-3.2 Open items
+4.2 Open items
 --------------
 
 Each open item is listed below with its best figure and its cause.
@@ -251,20 +348,20 @@ power, IR drop           not run by the sign-off;    the limits then gave each r
 trunk landings (rule     3,667 wires below M6        the router's choice of track and access
 check)                   beyond 0.12 um (R18)        point, which guides only steer; the
                                                      trunk session after the release
-                                                     commit is recorded in section 3.4
+                                                     commit is recorded in section 4.4
 shared-write goal        1.109 (S03 patch; the RTL   the cycles of an entry's life outside
                          gives 1.130)                the round trip are port registers, a
                                                      timing fix and the pipeline
 =======================  ==========================  =====================================
 
-3.3 Views delivered
+4.3 Views delivered
 -------------------
 
-``make views`` built the views of section 4.3 from R18's final database
+``make views`` built the views of section 5.3 from R18's final database
 and read each back with the tool that will use it. The integration notes
 (``doc/integration.rst``) give R18's clock and model figures.
 
-3.4 Runs after release 1.1
+4.4 Runs after release 1.1
 --------------------------
 
 The head of the project routes the trunks alone before the signals
@@ -275,16 +372,16 @@ crashed writing the signal route back (``runs/r18_r19_closing_runs.rst``).
 The rule that caused it is fixed in the trunk session. Routed again
 that way (R19b), the block reached no router violation, with 1,872 long
 trunk landings against R18's 3,667. The repair stage after routing and
-the sign-off have not run on it. Release 1.2 (section 2) was cut
+the sign-off have not run on it. Release 1.2 (section 3) was cut
 from commit 6db2e8d, after the held routes of R21 to R23 had been tried
 and taken out again (``runs/r20_r22_held_routes.rst``).
 
-4 Release 1.0
+5 Release 1.0
 =============
 
 Release 1.0 of the io_home_agent is the design and flow of commit
 e7b5b56. It is **not signed off**: the release run's sign-off ended
-SIGNOFF FAIL, and the items of section 4.2 are open.
+SIGNOFF FAIL, and the items of section 5.2 are open.
 
 The release run (R12, ``runs/r12_release_run.rst``) was ``make signoff``
 from a clean clone of e7b5b56 with an empty build folder, on 12
@@ -308,7 +405,7 @@ A later run of ``make signoff`` from a clean clone of commit 5a7f438
 past R12's router error, but was stopped in the repair stage's route
 before any sign-off, so release 1.0 stays at e7b5b56 with R12's results.
 
-4.1 Checks passed
+5.1 Checks passed
 -----------------
 
 The sign-off of R12 passes the checks listed below.
@@ -331,7 +428,7 @@ The checks of clocks, constraints (sdc, constrained) and exceptions pass
 as well, and at the release run the record check passes with every
 figure within the record.
 
-4.2 Open items
+5.2 Open items
 --------------
 
 Each open item is listed below with its best figure and its cause.
@@ -359,7 +456,7 @@ shared-write goal        1.109 (S03 patch; the RTL   the cycles of an entry's li
                                                      timing fix and the pipeline
 =======================  ==========================  =====================================
 
-4.3 Views delivered
+5.3 Views delivered
 -------------------
 
 ``make views`` builds the views below from the final database and reads
@@ -383,7 +480,7 @@ The integration notes (``doc/integration.rst``) give the pins, tracks,
 supplies, clocks, resets and scan chains of the block with R12's
 figures.
 
-4.4 Runs after release 1.0
+5.4 Runs after release 1.0
 --------------------------
 
 The runs below, between releases 1.0 and 1.1, changed the repair stage

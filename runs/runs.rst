@@ -154,6 +154,23 @@ R29c   (19)      32     signal       n/a       n/a      n/a         85        2 
                         trunks held
 R29c   (19)      32     fill, GDS    n/a       n/a      n/a         85        0 (19)   82,271    53.5
                         (no repair)
+R30    dbb472a   32     global       +39.3     0.0      -1.6        66        n/a      82,224    53.5
+       (20)             route,
+                        repaired
+R30    dbb472a   32     routed       n/a       n/a      n/a         66        0        82,224    53.5
+R30    dbb472a   32     repair,      +11.8     n/a      +0.1        n/a       0        82,349    53.6
+                        round 1
+R30    dbb472a   32     rerouted,    +11.8     0.0      +0.03       66        0        82,349    53.6
+                        GDS
+R31    (21)      32     clock tree,  -12.2     -0.23    -16.3       n/a       n/a      82,092    53.5
+                        stack sites
+R31    (21)      32     global       +33.4     0.0      +1.8        77        n/a      82,262    53.5
+                        route,
+                        repaired
+R31    (21)      32     trunks       n/a       n/a      n/a         77        1,013    82,262    53.5
+                        alone
+R31b   (21)      32     trunks       n/a       n/a      n/a         77        622      82,262    53.5
+                        alone
 =====  ========  =====  ===========  ========  =======  ==========  ========  =======  ========  =====
 
 (1) R07's worst path ran from ``presetn`` through the reset bypass to
@@ -287,12 +304,31 @@ database after fill, with no repair stage; every trunk kept its wires
 and the rule check reads 556 long landings, as on its input
 (``runs/trunk_landings_study.rst``, section 10.3).
 
+(20) R30 is ``make signoff`` from a clean clone of commit dbb472a with
+an empty build folder, on 12 threads: R27's flow with the new shift-mode
+constraints, which change the tree stage's shift-mode hold repair and
+every stage after it. Its sign-off gave SIGNOFF PASS, 27 checks passed,
+with the worst hold +0.03 ps at FF in both modes, and the rule check
+counts 1,793 long trunk landings (``runs/r30_release_run.rst``). The
+global-route row is the stage summary; the rerouted row is from the
+whole ``signoff run``.
+
+(21) R31 is the seventh method's chain on copies of R30's databases at
+12 threads, with the trial scripts of ``runs/``: step 1 on R30's
+tree-stage database, global routing, and step 2's trunk session, with
+the supply kept out of the openings (R31) or as in section 10.2 (R31b).
+The trunk rows' DRC is the router's count after 16 passes; the stage
+check (``runs/trunk_stage_check.sh``) failed on both trunk databases,
+so the chain stopped at step 2 (``runs/trunk_landings_study.rst``,
+section 11).
+
 The records R01 (trial synthesis), R02 to R05 (placement), R07 (first
 clock tree), R08 (first route and sign-off), R09 (second route), R10
 (repair after routing), R11 (full run with the closure fixes), R12,
 R13 and R15 (release runs), R16 and R17 (repair in two rounds), R18
 and R19 (closing runs), R20 to R25 (closing run and held routes), R26 (closing run), R27
 (release run of release 1.3), R28 and R29 (seventh trunk landing
-method, in the trunk landing study), S01 to S03 (shared-write attempts), S04
+method, in the trunk landing study), R30 (release run of release 1.4),
+R31 (the seventh method's chain, in the trunk landing study), S01 to S03 (shared-write attempts), S04
 (shared-write figure over the steady state) and the trunk landing study
 give causes and fixes.

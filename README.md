@@ -11,7 +11,7 @@ is one flat hard block in ASAP7 at 850 MHz with twelve SRAM macros.
 
 ![routed block: macros, pin groups, clock trunks](runs/route.png)
 
-The picture is drawn from the routed database of run R27 (`make
+The picture is drawn from the routed database of run R30 (`make
 picture`): the eight directory RAMs along the south edge, the write-data
 pair and the strobe register file in the north-east, the payload
 register file beside the tracker in the centre, the pin groups by
@@ -19,51 +19,47 @@ interface along the north and south edges, and the clock trunks on M6
 and M7 in red.
 
 **Status: SIGNOFF PASS from the sign-off command, with one own check
-open.** The release run of release 1.3 is R27
-(`runs/r27_release_run.rst`): `make signoff CORES=12 FLOW_CORES=12
-SIGNOFF_FLAGS=--record` from a clean clone of commit 05af9fc with an
-empty build folder, which ran from synthesis through routing, the repair
-stage after routing, GDS, the sign-off, the own checks and the views
-without a stop. Its sign-off (`runs/r27_signoff.txt`, recorded in
-`runs/signoff.csv`) ended **SIGNOFF PASS** with 28 checks passed: setup
-+8.6 ps at SS, hold +3.2 ps at FF in both modes, no slew or capacitance
-miss, routing, DRC and LVS clean, power 57.5 mW at TT on the sustained
-workload, static IR drop 1.46% on VDD and 1.97% on VSS, and every goal
-met, the shared-write ratio at 1.097. The block is signed off by the
-sign-off command. The work is not complete, because the project's rule
-check still reports 1,852 trunk wires below M6 beyond the 0.12 um
-landing allowance, where the specification asks for zero (seven methods
-recorded, `signoff/pending`). Every other own check passes. The targets
-table, the run table and `signoff/pending` are written from R27.
+open.** The release run of release 1.4 is R30
+(`runs/r30_release_run.rst`): `make signoff CORES=12 FLOW_CORES=12
+SIGNOFF_FLAGS=--record` from a clean clone of commit dbb472a with an
+empty build folder, which ran from synthesis through routing, the
+repair stage after routing, GDS, the sign-off, the own checks and the
+views without a stop. Its sign-off (`runs/r30_signoff.txt`, recorded in
+`runs/signoff.csv`) ended **SIGNOFF PASS** with 27 checks passed: setup
++11.8 ps at SS, hold +0.03 ps at FF in both modes, no slew or
+capacitance miss, routing, DRC and LVS clean, power 57.5 mW at TT on
+the sustained workload, static IR drop 1.46% on VDD and 1.97% on VSS,
+and every goal met, the shared-write ratio at 1.097. Its lock check did
+not apply, because the clone had no copy of the locked limits beside
+it. The block is signed off by the sign-off command. The work is not
+complete, because the project's rule check still reports 1,793 trunk
+wires below M6 beyond the 0.12 um landing allowance, where the
+specification asks for zero (seven methods recorded, `signoff/pending`).
+Every other own check passes. The targets table, the run table and
+`signoff/pending` are written from R30.
 
-`signoff run --release` on R27's build, with its own output folder,
-ended SIGNOFF PASS as well, with 29 checks passed and the record check
-21 of 21 (`runs/r27_signoff.txt`, second part). Release 1.3
-(`doc/release_notes.rst`) is commit 05af9fc, with R27 as its release
-run. R27's routed database, netlist and parasitics are identical to those
-of R26 (commit 6db2e8d, release 1.2), because the flow did not change
-between the two commits and its thread count is pinned. The changes
-are the locked limits, which now give each register file 0.1 mW for
-the IR analysis so that power and IR drop run at sign-off, and the
-bench's shared-write figure, which is now read over whole periods of
-the steady state (specification, section 14.1, `runs/s04_*`).
+`signoff run --release` on R30's build, with its own output folder,
+ended SIGNOFF PASS as well, with 29 checks passed, the lock check 2 of
+2 and the record check 21 of 21 (`runs/r30_signoff.txt`, second part).
+Release 1.4 (`doc/release_notes.rst`) is commit dbb472a, with R30 as
+its release run. Against release 1.3 (commit 05af9fc, R27) it holds
+`scan_en` at 1 on the scan flops' SE pins instead of its port in the
+shift-mode constraints, because OpenSTA with the kit's clock-gate
+Liberty passes no rising edge through a gate whose SE pin is constant
+1 and left 1,902 of the 9,804 scan hops untimed in R27's views. The
+tree stage's shift-mode hold repair reads these constraints, so every
+stage from the tree on differs from R27. The views of R30 time every
+scan hop in mode `shift` (integration notes, sections 8.1 and 10).
 
-The head of the repository differs from release 1.3 in the shift-mode
-constraints only. `scan_en` is now held at 1 on the scan flops' SE pins
-instead of its port, because OpenSTA with the kit's clock-gate Liberty
-passes no rising edge through a gate whose SE pin is constant 1 and
-left 1,902 of the 9,804 scan hops untimed in R27's hand-off views. The
-sign-off's timing checks on R27's database pass with the new
-constraints, with the same slacks, and the views' read-back now times
-every scan hop and fails on any endpoint that the constraints do not
-explain (integration notes, sections 8.1 and 10). `make views` on a
-copy of R27's database wrote and read back every view with them, and
-`make views-check-bad` saw each of its seven read-backs fail on its bad
-input. The tree stage's shift-mode
-hold repair reads these constraints, and on R27's tree-stage database
-it inserted 55 hold buffers with them where R27 inserted 118, so a
-rebuild at the head gives a different database from R27's. No `make
-signoff` has run at the head yet.
+The head of the repository differs from release 1.4 in records and
+trial scripts only. The seventh landing method's steps were chained on
+copies of R30's databases at the flow's 12 threads (run R31, trunk
+landing study, section 11): placing the tree cells on planned via
+stacks again left no trunk pin without a stack, but the trunk session
+confined to holes at the pins failed the new stage check of its
+database (`runs/trunk_stage_check.sh`) with and without the supply kept
+out of the holes, so the chain stopped there and did not enter the
+flow.
 
 ## RTL freeze
 
@@ -84,38 +80,38 @@ Changes after the freeze:
 
 ## Targets
 
-Each figure names its run. Flow and bench figures are from run R27,
-`make signoff` from a clean clone of commit 05af9fc with an empty build
+Each figure names its run. Flow and bench figures are from run R30,
+`make signoff` from a clean clone of commit dbb472a with an empty build
 folder, whose sign-off repeated the bench (`runs/runs.rst`,
-`runs/r27_release_run.rst`). Coverage and mutants are from the same
-sign-off, and the placed cells from `make size-report hold-report` on
-R27's build.
+`runs/r30_release_run.rst`). Coverage and mutants are from the same
+sign-off, and the placed cells from the repair stage's summary on R30's
+build.
 
 | target                                   | specification           | measured                        | run        | status  |
 |------------------------------------------|-------------------------|---------------------------------|------------|---------|
-| sign-off                                 | SIGNOFF PASS            | SIGNOFF PASS, 28 checks passed (release bars too) | R27 | met |
-| core clock, setup at SS                  | 1.176 ns (850 MHz)      | +8.6 ps                         | R27        | met     |
-| hold, functional mode, SS, TT and FF     | 10 ps uncertainty       | met at every corner, worst +3.2 ps at FF | R27 | met  |
-| hold and removal, shift mode             | met                     | met at every corner, worst hold +3.2 ps at FF | R27 | met |
-| sustained writes, no sharers             | 2.0 cycles a line       | 2.000                           | R27 bench  | met     |
-| write latency, AW to mem_req_valid       | at most 8 cycles        | 6                               | R27 bench  | met     |
-| shared writes, interval x entries / trip | at most 1.10            | 8.226 x 32 / 240 = 1.097 over the steady state (the earlier window read 1.130) | R27 bench | met |
-| coverage, lines and branches             | at least 90%            | 99.9% and 99.5%                 | R27        | met     |
-| mutants                                  | 26 of 30, 14 of 20      | 30 of 30, 20 of 20              | R27        | met     |
-| RTL comparison of the routed netlist     | pass                    | 7 of 7 items                    | R27        | met     |
-| placed standard cells                    | measured (specification, section 9) | 82,397 with 4,138 hold buffers | R27 | reported |
+| sign-off                                 | SIGNOFF PASS            | SIGNOFF PASS, 27 checks passed; release run 29 | R30 | met |
+| core clock, setup at SS                  | 1.176 ns (850 MHz)      | +11.8 ps                        | R30        | met     |
+| hold, functional mode, SS, TT and FF     | 10 ps uncertainty       | met at every corner, worst +0.03 ps at FF | R30 | met  |
+| hold and removal, shift mode             | met                     | met at every corner, worst hold +0.03 ps at FF | R30 | met |
+| sustained writes, no sharers             | 2.0 cycles a line       | 2.000                           | R30 bench  | met     |
+| write latency, AW to mem_req_valid       | at most 8 cycles        | 6                               | R30 bench  | met     |
+| shared writes, interval x entries / trip | at most 1.10            | 8.226 x 32 / 240 = 1.097 over the steady state (the earlier window read 1.130) | R30 bench | met |
+| coverage, lines and branches             | at least 90%            | 99.9% and 99.5%                 | R30        | met     |
+| mutants                                  | 26 of 30, 14 of 20      | 30 of 30, 20 of 20              | R30        | met     |
+| RTL comparison of the routed netlist     | pass                    | 7 of 7 items                    | R30        | met     |
+| placed standard cells                    | measured (specification, section 9) | 82,349 with 4,094 hold buffers | R30 | reported |
 | TRACKER_ENTRIES                          | 32 to 48, nearest 50k   | 32                              | R01        | chosen  |
-| outline                                  | 2:1, 37,900 to 38,100 um2 | 275.94 x 137.97 um, 38,071 um2, 53.6% placed | R27 | met |
-| SLVT share                               | at most 28%             | 7.62% of 77,279 cells           | R27        | met     |
-| core skew                                | at most 80 ps           | 45.8 ps SS, 31.9 ps FF          | R27        | met     |
-| port registers from the mean             | within 58.8 ps          | 23.3 ps SS, 14.5 ps FF          | R27        | met     |
-| slew and capacitance                     | 320 ps, Liberty limits  | no pin over at SS, TT or FF     | R27        | met     |
-| port buffers                             | every port              | every port                      | R27        | met     |
-| scan chains                              | 16, flushed             | 16 chains, 9,804 flops flush on the routed netlist | R27 | met |
-| manufacturability rule check             | zero                    | 1,852 trunk wires below M6 beyond the 0.12 um landing allowance; off-track, reserved-track and spacing parts 0 | R27 | open |
-| routing, DRC, LVS                        | no violation            | 0 router violations, sign-off DRC, LVS and routing pass | R27 | met |
-| static IR drop                           | at most 3% a rail       | VDD 1.46% (10.2 mV), VSS 1.97% (13.8 mV) at TT, fed under the assumed bumps; estimate (typical-only macro views) | R27 | met |
-| power, sustained workload, TT            | reported                | 57.5 mW: internal 47.1, switching 6.4, leakage 1.7; clock 10.1, macros 35.9 (estimate, typical-only macro views) | R27 | reported |
+| outline                                  | 2:1, 37,900 to 38,100 um2 | 275.94 x 137.97 um, 38,071 um2, 53.6% placed | R30 | met |
+| SLVT share                               | at most 28%             | 7.78% of 77,231 cells           | R30        | met     |
+| core skew                                | at most 80 ps           | 45.3 ps SS, 30.5 ps FF          | R30        | met     |
+| port registers from the mean             | within 58.8 ps          | 24.6 ps SS, 15.5 ps FF          | R30        | met     |
+| slew and capacitance                     | 320 ps, Liberty limits  | no pin over at SS, TT or FF     | R30        | met     |
+| port buffers                             | every port              | every port                      | R30        | met     |
+| scan chains                              | 16, flushed             | 16 chains, 9,804 flops flush on the routed netlist | R30 | met |
+| manufacturability rule check             | zero                    | 1,793 trunk wires below M6 beyond the 0.12 um landing allowance; off-track, reserved-track and spacing parts 0 | R30 | open |
+| routing, DRC, LVS                        | no violation            | 0 router violations, sign-off DRC, LVS and routing pass | R30 | met |
+| static IR drop                           | at most 3% a rail       | VDD 1.46% (10.2 mV), VSS 1.97% (13.8 mV) at TT, fed under the assumed bumps; estimate (typical-only macro views) | R30 | met |
+| power, sustained workload, TT            | reported                | 57.5 mW: internal 47.1, switching 6.4, leakage 1.7; clock 10.1, macros 35.9 (estimate, typical-only macro views) | R30 | reported |
 
 ## Closed and open
 
@@ -131,16 +127,17 @@ macro straps and no halo, sixteen scan chains, clock gates as leaf
 drivers, the feed-net split, scan-port buffers and shift-mode hold in the
 tree stage, trunks held to M6 and M7, repair on global routes, the
 repair stage after routing on extracted wires, the hand-off views (`make
-views`, run again on R27) and the integration notes
-(`doc/integration.rst`, R27's figures, release 1.3). On R27 the sign-off
-passes every check that applies: lock, design, bench, coverage, mutants,
+views`, run again on R30) and the integration notes
+(`doc/integration.rst`, R30's figures, release 1.4). On R30 the sign-off
+passes every check that applies: design, bench, coverage, mutants,
 gate-level simulation, size, equivalence, the RTL comparison, structure,
 crossings, placement, macros, grid, routing, DRC, LVS, corners,
 parasitics, slack, electrical, power, IR drop, clocks, constraints,
-exceptions and goals (SIGNOFF PASS, 28 checks). The project's own checks
+exceptions and goals (SIGNOFF PASS, 27 checks), and its release run
+passes the lock and record checks as well. The project's own checks
 each failed once on a bad input (`make own-checks-bad`, `make
 report-bad-inputs`), and so did the bench's steadiness test of the
-shared-write figure (`runs/s04_shared_write_window.rst`). On R27 the
+shared-write figure (`runs/s04_shared_write_window.rst`). On R30 the
 skew, SLVT, utilization, scan flush and four-state checks pass, and the
 rule check passes every item but the landings.
 
@@ -149,24 +146,26 @@ landings below M6 longer than 0.12 um, which seven methods have missed
 (`runs/trunk_landings_study.rst`, `runs/r20_r22_held_routes.rst`,
 `runs/r26_closing_run.rst`: R18 3,667, R20 1,873, the held signal route
 R21d 643 before repair after routing but failing the sign-off in R23, M5
-blocked for the trunk route R24 556 on the trunks alone and R26 and R27
-1,852 on the final block, the landings routed again after the repair
-stage, which did not converge, and the tree cells placed on planned via
-stacks with the trunk route confined to holes at the pins, R28 94 on
-the trunks alone, short of the zero that its test asks before the
-signal route). The same study's hold of the trunks through the signal
-route with keep-out obstructions (R29c) kept every trunk and passed the
-sign-off's routing and DRC checks, which R23's hold failed, but it was
-not chained with the other steps or run through the repair stage. Until it reports zero the deliverable is not complete,
-although the sign-off command passes. The new shift-mode constraints
-have not yet been through a whole `make signoff`.
+blocked for the trunk route R24 556 on the trunks alone, R26 and R27
+1,852 and R30 1,793 on the final block, the landings routed again after
+the repair stage, which did not converge, and the tree cells placed on
+planned via stacks with the trunk route confined to holes at the pins,
+R28 94 on the trunks alone, short of the zero that its test asks before
+the signal route). The same study's hold of the trunks through the
+signal route with keep-out obstructions (R29c) kept every trunk and
+passed the sign-off's routing and DRC checks, which R23's hold failed.
+Chained at 12 threads on R30's databases (R31), the steps stopped at the
+trunk session, whose database failed its stage check. Until the rule
+check reports zero the deliverable is not complete, although the
+sign-off command passes.
 
 There is one level, so flat timing across levels does not apply.
 
 ## Known properties of the flow
 
 - The repair stage after routing changes kept nets besides the nets it
-  repairs (361 of 78,316 in the one round of R26 and of R27), because the detailed
+  repairs (361 of 78,316 in the one round of R26 and of R27, 362 of
+  78,278 in R30), because the detailed
   router tears up its neighbours in every window that it repairs. The
   stage prints the count in its route log (`eco route round1: ... kept
   nets changed`) and lists the nets in
@@ -187,10 +186,18 @@ There is one level, so flat timing across levels does not apply.
   session to 1,872 (R19b) and 1,873 (R20). Holding the trunks (R21d)
   kept all of them but failed the sign-off in the same way (R23). With
   M5 blocked outside the pin windows the trunk session leaves 556 (R24),
-  and the final block of R26 and R27 still has 1,852. With every tree
-  cell on a planned via stack and the trunk route confined to holes at
-  the pins it leaves 94 (R28), with violations against the blockages
-  that the router cannot clear.
+  and the final block of R26 and R27 still has 1,852 (R30 1,793). With
+  every tree cell on a planned via stack and the trunk route confined
+  to holes at the pins it leaves 94 (R28, 6 threads) or 174 (R31, 12
+  threads, supply kept out of the holes), with violations against the
+  blockages that the router cannot clear and shapes off the index-1
+  tracks.
+- The worst hold path of R30, the scan hop from `tracker.update_line[21]`
+  to `tracker.update_line[38]`, meets its target at FF with 0.03 ps to
+  spare in both modes (R27: +3.2 ps). The repair stage repairs hold to
+  its own target (its check read +0.1 ps) and no further, so another
+  draw of the route may miss by a few picoseconds, and a chip team that
+  adds a hold margin of its own will see this path first.
 - The repair stage's first round judges changed nets on global routes.
   In R16, R17 and R18 that left 11 slew misses on one tracker net after the
   route, which only the second round mended. A miss left after the
@@ -204,8 +211,10 @@ There is one level, so flat timing across levels does not apply.
 - The fanout limit of 32 built a chain of five BUFx2 on the coh_dat
   receive buffer's read pointer in R11 (-20 ps on global routes there).
 - Copying each clock gate into every leaf cluster made 711 gates out of
-  32 in R12 and R26 (specification, section 8). In R27, as in R26, the
-  enable of entry 17, with 45 loads, is the worst setup path (+8.6 ps).
+  32 in R12 and R26 (specification, section 8). In R26 and R27 the
+  enable of entry 17, with 45 loads, was the worst setup path (+8.6
+  ps); in R30 the worst runs from `snoops.data_entry[1]` to
+  `memory.hold_data[0][244]` (+11.8 ps).
 - The port test of the repair stage took a port that drives a hold delay
   cell for a bare port and buffered 102 of them in R12's repair stage.
   It now accepts a buffer or a hold cell (R13 buffered none).
@@ -275,4 +284,7 @@ one-round repair stage, 22 min for the sign-off and 20 min for the own
 checks and the views. R27's, at the same flow, took 2 h 56 min on
 12 threads: 1 h 43 min to the routed database (signal route 48 min), 22
 min for the repair stage, 24 min for the sign-off and 20 min for the own
-checks and the views.
+checks and the views. R30's took 3 h 22 min on 12 threads beside trial
+routes of 12 and 3 threads: 1 h 53 min to the routed database (signal
+route 54.5 min), 32 min for the repair stage, 7 min for fill and GDS,
+27 min for the sign-off and 22 min for the own checks and the views.
