@@ -38,9 +38,13 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # The SRAM macros have a typical view only, so they carry a wider derate.
+# Their setup and hold checks are lengthened by 10% as well. The early
+# factor scales hold checks, so it is above one here.
 foreach macro {fakeram_256x64 fakeram7_64x256 fakeregfile_64x64} {
   set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$macro]
-  set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$macro]
+  set_timing_derate -late  1.10 -cell_delay [get_lib_cells */$macro]
+  set_timing_derate -early 1.10 -cell_check [get_lib_cells */$macro]
+  set_timing_derate -late  1.10 -cell_check [get_lib_cells */$macro]
 }
 
 # ----------------------------------------------------------------------------

@@ -91,13 +91,19 @@ module apb_registers (
   logic  clear_wanted;
   logic  clear_in_flight;
   logic  clear_done;
+  logic  config_held;
+  logic  status_held;
+  logic  core_down;
 
   assign config_idle = !config_request && !config_acknowledge;
   assign config_start = config_idle && config_dirty && loaded;
   assign inject_in_flight = inject_request || (config_inject && !config_idle);
   assign status_idle = !status_request && !status_acknowledge;
   assign status_done = status_request && status_acknowledge;
-  assign clear_wanted = access && !apb_pwrite && (read_clear != 3'd0) && !clear_in_flight && !clear_done;
+  assign clear_wanted = access && !apb_pwrite && (read_clear != 3'd0) && !clear_in_flight && !clear_done
+                        && !core_down;
+  assign config_held = config_request || config_acknowledge;
+  assign status_held = status_request || status_acknowledge;
 
   // ==========================================================================
   // Transfer completion
@@ -116,7 +122,7 @@ module apb_registers (
       else if (apb_pwrite && config_register)
         complete = config_idle;
       else if (!apb_pwrite && (read_clear != 3'd0))
-        complete = clear_done;
+        complete = clear_done || core_down;
       else
         complete = 1'b1;
     end
@@ -138,20 +144,28 @@ module apb_registers (
   logic        core_ready;
   logic        core_cfg_valid;
 
+  assign core_down = !core_ready;
+
+  // The core may still take a word whose request is up, or whose request
+  // the synchronizer still shows, so an APB reset leaves the held words
+  // alone until their handshake has returned to idle.
   always_ff @(posedge pclk) begin
     if (!apb_rst_n) begin
-      config_ctrl <= 2'b11;
-      config_rx_credits <= 12'h844;
+      if (!config_held) begin
+        config_ctrl <= 2'b11;
+        config_rx_credits <= 12'h844;
+        config_inject <= 1'b0;
+        config_inject_double <= 1'b0;
+        config_inject_bit <= 6'd0;
+        config_inject_way <= 3'd0;
+      end
+      if (!status_held)
+        status_clear <= 3'd0;
       inject_arm <= 1'b0;
-      config_inject_double <= 1'b0;
-      config_inject_bit <= 6'd0;
-      config_inject_way <= 3'd0;
       config_dirty <= 1'b0;
       inject_request <= 1'b0;
       config_request <= 1'b0;
-      config_inject <= 1'b0;
       status_request <= 1'b0;
-      status_clear <= 3'd0;
       status_fresh <= 1'b0;
       loaded <= 1'b0;
       clear_in_flight <= 1'b0;
@@ -195,6 +209,11 @@ module apb_registers (
       if (complete)
         clear_done <= 1'b0;
 
+      // A read answered from the copy during a core reset no longer waits
+      // for the clear that its handshake still carries.
+      if (complete && core_down)
+        clear_in_flight <= 1'b0;
+
       // register writes
       if (write_config)
         config_dirty <= 1'b1;
@@ -225,9 +244,10 @@ module apb_registers (
     end
   end
 
-  // snapshot copy
+  // Snapshots taken from the assertion of rst_n until the ports open hold
+  // the core's reset values, so the copy keeps the last one taken before.
   always_ff @(posedge pclk) begin
-    if (status_done) begin
+    if (status_done && (status_core_ready || !loaded)) begin
       ce_count <= status_ce_count;
       ce_log <= status_ce_log;
       ue_count <= status_ue_count;

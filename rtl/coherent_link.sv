@@ -102,7 +102,7 @@ module coherent_link #(
   logic                    credit_pulse;
   logic                    rx_credit_q;
 
-  assign initial_credits = (rx_credits > 4'(DEPTH)) ? COUNT_WIDTH'(DEPTH) : COUNT_WIDTH'(rx_credits);
+  assign initial_credits = (rx_credits == 4'd0 || rx_credits > 4'(DEPTH)) ? COUNT_WIDTH'(DEPTH) : COUNT_WIDTH'(rx_credits);
   assign owed_added = ((rx_open && !opened) ? initial_credits : '0) + COUNT_WIDTH'(do_pop);
   assign credit_pulse = (owed != '0);
 

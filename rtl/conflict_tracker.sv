@@ -150,9 +150,10 @@ module conflict_tracker #(
   output logic          stale_ready
 );
 
-  localparam int ENTRIES = TRACKER_ENTRIES;
-  localparam int EVICT   = TRACKER_ENTRIES - 1;
-  localparam int INDEX   = $clog2(TRACKER_ENTRIES);
+  localparam int ENTRIES      = TRACKER_ENTRIES;
+  localparam int EVICT        = TRACKER_ENTRIES - 1;
+  localparam int INDEX        = $clog2(TRACKER_ENTRIES);
+  localparam int UPDATE_LIMIT = TRACKER_ENTRIES / 2;
 
   // Tags carry six entry bits. Every array lookup by a tag is guarded by a
   // range check where the tag comes from outside.
@@ -244,6 +245,7 @@ module conflict_tracker #(
   logic [ENTRIES-1:0]   wait_line;
   logic [ENTRIES-1:0]   wait_id;
   logic [ENTRIES-1:0]   wait_evict;
+  logic [ENTRIES-1:0]   wait_way;
   logic [ENTRIES-1:0]   id_tail;
   logic [5:0]           pred       [ENTRIES];
   logic [5:0]           id_pred    [ENTRIES];
@@ -300,7 +302,11 @@ module conflict_tracker #(
   assign update_legal = req_head_flit[71:70] == 2'b00 && req_head_flit[69:68] != 2'b00;
   assign update_load  = req_head_valid && update_legal && cfg_coh_enable && ports_open
                         && (!update_held || grant_update);
-  assign update_valid = update_held;
+  // Updates hold at most half the entries, so AXI requests always find room
+  logic [5:0]    update_count;
+  logic          update_retire;
+
+  assign update_valid = update_held && update_count < 6'(UPDATE_LIMIT);
 
   // An unknown update opcode is dropped without taking an entry
   assign req_pop = update_load || (req_head_valid && !update_legal && ports_open);
@@ -358,6 +364,15 @@ module conflict_tracker #(
   assign retire_now      = free_candidates != '0;
   assign retire_entry    = lowest(free_candidates);
   assign retire_one_hot  = one_hot(retire_now, retire_entry);
+  assign update_retire   = retire_now && kind[slot(retire_entry)] == KIND_UPDATE;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      update_count <= '0;
+    end else begin
+      update_count <= update_count + 6'(grant_update) - 6'(update_retire);
+    end
+  end
   assign b_handshake     = b_valid && b_ready;
   assign b_one_hot       = one_hot(b_handshake, b_entry);
   assign r_done_one_hot  = one_hot(r_done_valid, r_done_entry);
@@ -596,6 +611,7 @@ module conflict_tracker #(
   logic [7:0]    removed_sharers;
   logic          evict_available;
   logic          needs_way;
+  logic          way_needed;
 
   assign decide_entry    = result_entry;
   assign decide_kind     = kind[slot(decide_entry)];
@@ -604,6 +620,28 @@ module conflict_tracker #(
   assign removed_sharers = result_sharers & ~socket_bit;
   assign evict_available = !valid[EVICT] || retire_one_hot[EVICT];
   assign needs_way       = decide_update_opcode != UPDATE_REMOVE && !result_hit && !result_free_valid;
+  assign way_needed      = needs_way && result_victim_valid;
+
+  // Eviction turn. Updates that need the eviction entry take it one at a
+  // time in the order in which they first asked. The holder's set is
+  // reserved, so the way that its eviction frees cannot be taken by a
+  // later update of that set.
+  logic          turn_valid;
+  logic [5:0]    turn_entry;
+  logic [7:0]    turn_set;
+  logic          turn_owner;
+  logic          turn_free;
+  logic          set_reserved;
+  logic          turn_take;
+  logic          turn_end;
+  logic          turn_pass;
+  logic          way_head_valid;
+  logic [5:0]    way_head_entry;
+
+  assign turn_owner   = turn_valid && turn_entry == decide_entry;
+  assign turn_free    = !turn_valid && !way_head_valid;
+  assign set_reserved = turn_valid && !turn_owner && result_line[9:2] == turn_set
+                        && decide_update_opcode != UPDATE_REMOVE && !result_hit;
 
   logic          decide_write;
   logic [2:0]    decide_write_way;
@@ -617,6 +655,7 @@ module conflict_tracker #(
   logic          decide_done;
   logic          decide_evict;
   logic          decide_unstart;
+  logic          decide_way_wait;
 
   always_comb begin
     decide_write         = 1'b0;
@@ -631,6 +670,7 @@ module conflict_tracker #(
     decide_done          = 1'b0;
     decide_evict         = 1'b0;
     decide_unstart       = 1'b0;
+    decide_way_wait      = 1'b0;
 
     case (decide_kind)
       KIND_WRITE: begin
@@ -664,9 +704,10 @@ module conflict_tracker #(
       end
 
       KIND_UPDATE: begin
-        if (needs_way && result_victim_valid) begin
-          decide_evict   = evict_available;
-          decide_unstart = 1'b1;
+        if (way_needed || set_reserved) begin
+          decide_unstart  = 1'b1;
+          decide_way_wait = set_reserved || !(turn_owner || turn_free);
+          decide_evict    = !decide_way_wait && evict_available;
         end else begin
           decide_write_way = result_hit ? result_way : result_free_way;
           decide_done      = 1'b1;
@@ -755,6 +796,43 @@ module conflict_tracker #(
   assign evict_start = result_valid && decide_evict;
   assign evict_line  = {result_victim_tag, result_line[9:0]};
 
+  // eviction turn and its queue
+  assign turn_take = result_valid && decide_kind == KIND_UPDATE && (way_needed || set_reserved) && !decide_way_wait;
+  assign turn_end  = result_valid && decide_kind == KIND_UPDATE && turn_owner && !way_needed;
+  assign turn_pass = !turn_valid && way_head_valid;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      turn_valid <= 1'b0;
+    end else if (turn_pass || turn_take) begin
+      turn_valid <= 1'b1;
+    end else if (turn_end) begin
+      turn_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (turn_pass) begin
+      turn_entry <= way_head_entry;
+      turn_set   <= line[slot(way_head_entry)][9:2];
+    end else if (turn_take) begin
+      turn_entry <= decide_entry;
+      turn_set   <= result_line[9:2];
+    end
+  end
+
+  replay_queue #(
+    .DEPTH(UPDATE_LIMIT)
+  ) way_queue (
+    .clk       (clk),
+    .core_rst_n(core_rst_n),
+    .push_valid(result_valid && decide_way_wait),
+    .push_entry(decide_entry),
+    .head_valid(way_head_valid),
+    .head_entry(way_head_entry),
+    .pop       (turn_pass)
+  );
+
   // ==========================================================================
   // Owner data on coh_dat
   // ==========================================================================
@@ -769,6 +847,7 @@ module conflict_tracker #(
   logic          dat_holder;
   kind_t         holder_kind;
   logic          holder_forward;
+  logic          forward_command;
 
   assign dat_opcode_ok    = dat_head_flit[271:268] == 4'd1;
   assign dat_socket       = dat_head_flit[267:265];
@@ -782,15 +861,16 @@ module conflict_tracker #(
   assign dat_holder       = data_busy && dat_entry == data_entry;
   assign holder_kind      = kind[slot(data_entry)];
 
-  // Dirty data of a full-line write is not needed, so it is dropped
-  assign holder_forward   = holder_kind == KIND_READ
+  // Dirty data of a full-line write is not needed, so it is dropped. Once
+  // its write-back command is made, the whole answer is written back, even
+  // if the write's last W beat arrives in between.
+  assign holder_forward   = holder_kind == KIND_READ || forward_command
                             || (dat_dirty && !(holder_kind == KIND_WRITE && data_in[slot(data_entry)] && full_line[slot(data_entry)]));
 
   // forwarding of one data pair of the data-return snoop
   logic          forward_lock;
   logic [2:0]    forward_socket;
   logic          forward_done;
-  logic          forward_command;
 
   typedef enum logic [2:0] {
     DAT_DROP,
@@ -1242,7 +1322,7 @@ module conflict_tracker #(
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      push_candidates[e] = hold[e] && !started[e] && !queued[e] && !wait_line[e] && !wait_evict[e]
+      push_candidates[e] = hold[e] && !started[e] && !queued[e] && !wait_line[e] && !wait_evict[e] && !wait_way[e]
                            && !(kind[e] == KIND_READ && wait_id[e]) && e != EVICT;
     end
   end
@@ -1295,7 +1375,8 @@ module conflict_tracker #(
   // admission is caught a cycle later.
   assign evict_ahead       = pred[EVICT];
   assign evict_wakes       = wait_line[EVICT] && hold[slot(evict_ahead)] && !started[slot(evict_ahead)]
-                             && !queued[slot(evict_ahead)] && wait_evict[slot(evict_ahead)];
+                             && !queued[slot(evict_ahead)]
+                             && (wait_evict[slot(evict_ahead)] || wait_way[slot(evict_ahead)]);
 
   // fields loaded at allocation
   logic [ENTRIES-1:0]  field_load;
@@ -1383,6 +1464,7 @@ module conflict_tracker #(
       wait_line   <= '0;
       wait_id     <= '0;
       wait_evict  <= '0;
+      wait_way    <= '0;
       id_tail     <= '0;
       data_in     <= '0;
       full_line   <= '0;
@@ -1411,6 +1493,7 @@ module conflict_tracker #(
           id_pred[e]     <= new_id_pred;
           id_tail[e]     <= axi_new;
           wait_evict[e]  <= 1'b0;
+          wait_way[e]    <= 1'b0;
           step[e]        <= STEP_IDLE;
           if (!request_supported) begin
             step[e] <= STEP_DONE;
@@ -1431,6 +1514,7 @@ module conflict_tracker #(
           wait_id[e]     <= 1'b0;
           id_tail[e]     <= 1'b0;
           wait_evict[e]  <= 1'b0;
+          wait_way[e]    <= 1'b0;
           step[e]        <= STEP_IDLE;
           data_in[e]     <= 1'b0;
           owner_write[e] <= 1'b0;
@@ -1492,9 +1576,12 @@ module conflict_tracker #(
             wait_id[e] <= 1'b0;
           end
 
-          // eviction gone
+          // eviction gone, or the eviction turn handed on
           if (retire_one_hot[EVICT] && e != EVICT) begin
             wait_evict[e] <= 1'b0;
+          end
+          if (turn_pass && way_head_entry == 6'(e)) begin
+            wait_way[e] <= 1'b0;
           end
 
           // write data in the buffer
@@ -1506,8 +1593,12 @@ module conflict_tracker #(
           // decide
           if (decide_one_hot[e]) begin
             if (decide_unstart) begin
-              started[e]    <= 1'b0;
-              wait_evict[e] <= 1'b1;
+              started[e] <= 1'b0;
+              if (decide_way_wait) begin
+                wait_way[e] <= 1'b1;
+              end else begin
+                wait_evict[e] <= 1'b1;
+              end
             end else if (decide_job) begin
               step[e] <= STEP_SNOOP;
             end else if (decide_memory) begin

@@ -86,7 +86,11 @@ for candidate in build/io_home_agent/1_synth.v build/io_home_agent/1_2_yosys.v; 
   fi
 done
 
-if [ -n "$NETLIST" ]; then
+# The check covers both views, so a build without a netlist fails it.
+if [ -z "$NETLIST" ]; then
+  echo "netlist: none found (build/io_home_agent/1_synth.v or 1_2_yosys.v); run synthesis first"
+  result=1
+else
   echo "netlist: $NETLIST"
   CELL_MODELS=$FLOW_HOME/platforms/asap7/verilog/stdcell
   mkdir -p "$BUILD/cells"
