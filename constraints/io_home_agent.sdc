@@ -153,9 +153,10 @@ foreach register $apb_registers {
 }
 
 # Configuration fields are held by the APB side from its request until the
-# acknowledge falls, and the core samples them once the request has passed
-# its synchronizer. Bounding the word by one core period lets it settle
-# before that request arrives, and its hold check is meaningless.
+# acknowledge falls, and an APB reset leaves them unchanged until then. The
+# core samples them once the request has passed its synchronizer. Bounding
+# the word by one core period lets it settle before that request arrives,
+# and its hold check is meaningless.
 set_max_delay 1176 -ignore_clock_latency -from $apb_registers -to $core_captures
 set_false_path -hold -from $apb_registers -to $core_captures
 

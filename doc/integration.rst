@@ -378,9 +378,9 @@ clocks during a reset              both running
 both resets at power-on            overlap of at least 51 ns
 =================================  =========================================
 
-After a core reset alone the ports open 1,280 to 1,323 ``clk`` cycles
-after the release of ``rst_n``, and about 60 cycles later after both
-resets. Until then every ready, credit and valid output is low, apart
+After a core reset alone the ports open between cycles 1,280 and 1,324,
+counting the first ``clk`` edge after ``rst_n`` rises as cycle 1, and
+about 60 cycles later after both resets. Until then every ready, credit and valid output is low, apart
 from the response drain (specification, section 4.1). The partners must
 do the following at a core reset (specification, section 4.4).
 
@@ -511,10 +511,11 @@ fakeregfile_64x64      2      8.36 x 28.0
 The macros have a typical Liberty view only and no layout. The figures
 that rest on them are estimates.
 
-* Timing at SS and FF, in the sign-off and in the Liberty models of
-  section 10, uses the macros' typical arcs with a derate of 10%.
-* The hold requirement of 55 ps at each SRAM input is the typical 50 ps
-  with that derate.
+* Timing at SS and FF in the sign-off uses the macros' typical arcs,
+  with a derate of 10% on their delays and on their setup and hold
+  checks, so every SRAM input is timed against 55 ps of setup and of
+  hold, the typical 50 ps derated. The Liberty models of section 10 use
+  the arcs without derates.
 * The macros' share of the power and the IR drop of section 4 take their
   typical power.
 * The GDS holds each macro as an empty cell, so the chip's DRC and LVS

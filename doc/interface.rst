@@ -277,10 +277,14 @@ lane that was not written, and an owner's dirty data is written with
 full strobes. A read request sends no beats on ``mem_wdata``.
 
 The memory controller keeps accesses to one line in the order its port
-accepted them, returns the two beats of a read consecutively (beat 0,
-then beat 1 with last), and may return different reads in any order. The
-write data beats follow the order of the write requests, and a gap of
-any length may separate them. The controller resets its transfer state
+accepted them, returns the two beats of a read in order (beat 0, then
+beat 1 with last) with no beat of another read between them, though idle
+cycles may separate them, and may return different reads in any order.
+The write data beats follow the order of the write requests, and a gap of
+any length may separate them. A write data beat may be offered before
+its request has been accepted, and the agent offers up to four beats
+ahead while ``mem_req_ready`` is low. The controller may take beats
+before their request or only after it. The controller resets its transfer state
 of this port with ``rst_n`` and discards an incomplete write burst.
 
 4 Flit channels
@@ -310,8 +314,10 @@ coh_dat    tx         unused, valid held low
 
 The number of credits returned after reset is the register RX_CREDITS
 (at most the buffer size). A field of zero or above the buffer size is
-taken as the buffer size. The field is read by the configuration fetch,
-so a later write takes effect at the next core reset. Transmit credit
+taken as the buffer size. The field is read by the configuration fetch.
+A write of RX_CREDITS reaches the core's copy at once, so config_synced
+returns to 1, while the credits in force change only at the next core
+reset. Transmit credit
 counters start at zero and are five bits wide. A credit pulse that
 arrives with the counter at 31 is ignored.
 
@@ -394,17 +400,28 @@ RemoveSharer gets no GrantDone.
 
 A response whose tag does not name a live entry of the current epoch, or
 whose entry is not waiting for that socket, is dropped and counted in
-STALE_COUNT. A memory read with such a tag and a flit with a reserved
-opcode are dropped and counted in the same way, and the flit's credit is
-returned. The count is one for each response: the two beats of a memory
-read, or the two data flits of a socket's answer, count once.
+STALE_COUNT. A memory read with such a tag, and a coh_rsp or coh_dat flit
+with a reserved opcode, are dropped and counted in the same way, and the
+flit's credit is returned. The count is one for each response: the two
+beats of a memory read, or the two data flits of a socket's answer,
+count once, so a dropped coh_dat flit, one with a reserved opcode
+included, counts only when its beat bit is 1. A coh_req flit with a
+reserved opcode (0, or 4 to 15) is dropped without UpdAck and without a
+count, and its credit is returned.
 
 5 Registers
 ===========
 
 APB, 12-bit byte address, 32-bit data, pstrb honoured, one wait state
-minimum. An access to an unmapped address gets pslverr. An access never
-waits for the core. The map is listed below.
+minimum. An access to an unmapped address gets pslverr, and an address
+that is not a multiple of 4 is unmapped. Bits that the map does not list
+read as zero, and writes to them are ignored. A write to an RO or RC
+register completes without pslverr and has no effect, so an RC register
+is not cleared by it. A read waits for the core only as an RC read
+does, below. A write to CTRL, RX_CREDITS or ECC_INJECT waits while the
+previous configuration transfer is in flight, which is one handshake,
+or until the core's release during a core reset. The map is listed
+below.
 
 =======  ==============  ====  ==========  ===================================
 offset   name            type  reset       fields
@@ -418,10 +435,13 @@ offset   name            type  reset       fields
                                            19:16 coh_rsp
 0x00C    ECC_INJECT      RW    0x0         bit 0 arm, bit 1 double, bits 7:2
                                            bit position of the first flip
-                                           (second flip at the next bit),
-                                           bits 10:8 way; applied to the
-                                           next directory write to that way,
-                                           then arm clears
+                                           (second flip at the next bit,
+                                           bit 0 after bit 63), bits 10:8
+                                           way; applied to the next
+                                           directory write to that way,
+                                           then arm clears; a write with arm
+                                           set while an injection is
+                                           pending replaces it
 0x010    ECC_CE_COUNT    RC    0x0         correctable errors, saturating
 0x014    ECC_CE_LOG      RO    0x0         bits 7:0 set, 10:8 way of the last
 0x018    ECC_UE_COUNT    RC    0x0         uncorrectable errors, saturating
@@ -432,8 +452,15 @@ offset   name            type  reset       fields
 
 RC registers clear when read. The counters are 16 bits and saturate. A
 read of an RC register waits for a handshake with the core, which returns
-the count and clears it in one cycle, so an event is never lost or counted
-twice. Such a read takes about four ``pclk`` and five ``clk`` cycles.
+the count and clears it in one cycle, so without an APB reset an event is
+never lost or counted twice. An APB reset during such a read loses the
+count if the core has already cleared it (specification, section 14,
+case 9). The read first waits for the status handshake in progress and
+then makes one of its own, so it takes 10 to 11 ``pclk`` cycles in all
+(8 to 9 wait states). From the assertion of ``rst_n`` until the ports
+open, an RC read is answered from the last snapshot taken before the
+reset, with the usual wait states and without a handshake, and it does
+not clear that copy.
 
 CTRL.axi_enable low holds ``s_axi_awready`` and ``s_axi_arready`` low.
 Transactions already admitted complete, and their W beats are still
@@ -448,9 +475,17 @@ injection and clears arm.
 
 The rules below give the outcome wherever two requests can meet on one
 address or resource, or state that the order is free. Admission is the
-cycle 1 decision of the specification's pipeline. Within one cycle the
-arbiter admits in this order: directory writes, evictions, replays,
-sibling updates, then AXI AW and AR in turn.
+cycle 1 decision of the specification's pipeline. In each cycle a
+directory write, an eviction or a replay takes the lookup slot ahead of
+a new request. Among new requests, a sibling update and an AXI request
+that both wait take turns, and AW and AR take turns. Sibling updates
+hold at most TRACKER_ENTRIES/2 tracker entries (16 at 32), so the other
+entries are always left to AXI requests. An AXI request is therefore
+admitted after at most one update once an entry is free, and its wait
+does not grow with the update traffic. An update that needs the eviction
+entry waits for at most TRACKER_ENTRIES/2 evictions, in the order in
+which the updates found that they need it (specification, section 2.3),
+each about a snoop round trip plus its write-back.
 
 ==============================  ==============================================
 case                            outcome
@@ -497,7 +532,8 @@ credits and back-pressure       No flit is sent without a credit. A held
 responses after a core reset    Dropped, during the drain without a count
                                 and afterwards by the epoch and counted in
                                 STALE_COUNT (specification, section 4.1).
-APB during a core reset         Answered from the APB registers. Writes to
+APB during a core reset         Reads are answered from the APB registers
+                                with the usual wait states. Writes to
                                 CTRL and RX_CREDITS reach the core at its
                                 fetch. STATUS reads 0. The counters, logs
                                 and POISON keep the last snapshot and read

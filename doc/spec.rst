@@ -54,8 +54,8 @@ memory port. TRACKER_ENTRIES is chosen at trial synthesis (section 9).
 ------------
 
 Every request (AXI write, AXI read, sibling update, eviction) holds a
-tracker entry from the cycle it is admitted until its response has been
-sent. The entry holds the line address (address bits 45 to 6, 40 bits),
+tracker entry from the cycle it is admitted until it is freed, as the
+last item of the list gives. The entry holds the line address (address bits 45 to 6, 40 bits),
 which the conflict check compares with every other valid entry.
 
 * A new request whose line matches a valid entry is parked. It points at
@@ -72,8 +72,12 @@ which the conflict check compares with every other valid entry.
 * An entry parked for both reasons is pushed once both have cleared.
 * A replay keeps its entry, skips the conflict check and allocation, and
   only issues its directory lookup.
-* An entry is freed once its response has been sent (B, last R beat, or
-  the update acknowledgment with its grant confirmation).
+* A write's entry is freed when the AXI port takes its B into the port's
+  two-entry B buffer, a read's at its last R beat, and an update's at
+  its acknowledgment and, for AddSharer and SetOwner, its grant
+  confirmation. With ``bready`` held low, TRACKER_ENTRIES + 1 writes are
+  therefore admitted and reach memory, and their B responses still
+  leave in order.
 
 One entry (the last) is reserved for evictions, so sibling updates can
 always make progress. An eviction is inserted at the head of its victim
@@ -120,8 +124,10 @@ parity wrong (any syndrome)              single error, corrected, logged as
 syndrome non-zero, parity correct        uncorrectable, logged, way poisoned
 =======================================  =====================================
 
-A corrected entry is written back corrected by the next directory write
-to that way. An uncorrectable way is poisoned until the next
+Every way of the set is checked at each lookup, an invalid way too, so
+an error injected into a clear is counted and a double one poisons that
+way. A corrected entry is written back corrected by the next directory
+write to that way. An uncorrectable way is poisoned until the next
 initialization. It never matches, it is never chosen as a victim, and
 every request to its set snoops all eight sockets with data return
 (SnpData for a read, SnpInvData for a write or update).
@@ -147,8 +153,11 @@ write, miss or invalid         memory write
 write, shared hit              clear the entry in the first pass; SnpInv to
                                each sharer; count acknowledgments; memory
                                write
-write, owned hit, full line    clear; SnpInv to the owner; owner data is
-                               discarded; memory write
+write, owned hit, full line    clear; SnpInv to the owner; owner data that
+                               arrives once both W beats are in is
+                               discarded, and owner data that arrives
+                               before is written to memory first (full
+                               strobes); memory write
 write, owned hit, partial      clear; SnpInv to the owner; dirty owner data is
                                written to memory first (full strobes), then
                                the partial write
@@ -180,7 +189,15 @@ eviction of a victim way       SnpInv to every sharer (SnpInvData to an
 A write that hits sharers clears the entry in its first pass, because its
 tracker entry now holds the sharer list and its line is held until it
 finishes. A write is complete when the memory port has accepted its
-request and both data beats.
+request and both data beats. Whether owner data is written back is
+decided when the owner's first data flit is taken, and both flits of
+that answer then follow the decision.
+
+A read answers from the first data answer it gets. Its entry and line
+stay held until every answer is in, which is the owner's second flit, or
+all eight answers in a poisoned set. Requests whose snoops can return
+data (an owned line, a poisoned set) are snooped one request at a time,
+so reads of owned lines proceed at one per snoop round trip.
 
 An update is acknowledged on coh_rsp tx (UpdAck) once its directory write
 is done. For AddSharer and SetOwner the line stays held until the sibling
@@ -193,10 +210,19 @@ hold is needed because snoops and grants travel on different virtual
 channels, so a snoop sent after UpdAck could reach the socket before its
 grant and leave a copy that the directory no longer records.
 
-An update that must allocate in a full set starts an eviction in the
-reserved entry, if that entry is free, and parks behind it. Otherwise it
-replays later. The update replays when the eviction releases the victim
-line. The victim way stays valid until the eviction's snoops and
+An update that must allocate in a full set needs the eviction entry.
+Updates take it one at a time, in the order in which their lookups found
+that they need it. The first starts an eviction in the reserved entry
+and parks behind it, and each later one parks in a queue of waiting
+updates. The update replays when the eviction releases the victim line,
+and once it has taken its way, the head of the queue replays and starts
+the next eviction. While an update holds this turn its set is reserved,
+so another update that would allocate a way in that set joins the queue,
+and the way that the eviction frees goes to the update that asked for
+it. Updates hold at most TRACKER_ENTRIES/2 entries (section 6), so an
+update waits for at most TRACKER_ENTRIES/2 evictions (16 at 32 entries),
+the one in progress and those of the updates ahead of it, each about a
+snoop round trip plus its write-back. The victim way stays valid until the eviction's snoops and
 write-back are done, and a second lookup of the eviction then writes it
 invalid, so no other allocation can take the way while its sharers still
 hold the line. An entry that has been woken into the replay queue counts
@@ -270,9 +296,10 @@ synchronizer is bypassed and its output follows the reset pin.
 4.1 Core reset alone
 --------------------
 
-Every outstanding transaction is discarded, ready and credit outputs go
-low from the synchronizer output, valid outputs go low at the first
-``clk`` edge, and the APB registers keep their values. After release the
+Every outstanding transaction is discarded, and the APB registers keep
+their values. Every valid, ready and credit output is gated by the
+synchronized core reset, whose assertion follows ``rst_n`` at once, so
+all of them go low at the assertion of ``rst_n``. After release the
 core passes through the phases in the table, in order.
 
 ========================  ===============  ==================================
@@ -292,8 +319,9 @@ open                                       ready may rise, initial credits
 The fetch copies the whole configuration from the APB domain and waits
 while that domain is in reset. After a core reset alone it takes one
 handshake, which is four ``pclk`` and five ``clk`` cycles at most (46 ns,
-about 40 ``clk`` cycles), so the ports open at most 3 + 40 + 256 + 1024 =
-1,323 ``clk`` cycles after the release, and never fewer than 1,280. After
+about 40 ``clk`` cycles). Counting the first ``clk`` edge after ``rst_n``
+rises as cycle 1, the ports therefore open by cycle 3 + 40 + 256 + 1024 +
+1 = 1,324, and never before cycle 1,280. After
 both resets the APB side first releases its own synchronizer and answers
 one status round trip before the configuration handshake starts, which
 adds about 60 ``clk`` cycles. The four-state reset check measured 1,392
@@ -338,8 +366,12 @@ values and the core's fetch takes those.
 ---------------
 
 Reset values apply everywhere, including the epoch bit and the
-drain-finished flag. The two resets count as asserted together when
-they overlap by at least the minimum length of section 4.5.
+drain-finished flag. The two resets count as asserted together whenever
+both synchronized resets are low at one ``clk`` edge. That includes an
+APB reset asserted within the core synchronizer's two-cycle release
+after ``rst_n`` rises, and a core reset asserted within two ``clk``
+cycles after ``presetn`` rises. At power-on they must overlap by at least
+the minimum length of section 4.5.
 
 4.4 Link partners
 -----------------
@@ -413,9 +445,14 @@ cycle  stage    work
 6      port     mem_req_valid; mem_wdata beat 0 in cycle 7, beat 1 in 8
 =====  =======  ============================================================
 
-The arbiter fills one lookup slot a cycle in this order: directory
-writes (no lookup in a claimed slot), evictions, replays, sibling
-updates, then AXI AW and AR in turn.
+The arbiter fills one lookup slot a cycle. Directory writes come first
+(no lookup in a claimed slot), then evictions and replays, then one new
+request. When a sibling update and an AXI request both wait for a new
+request's slot and a free entry, they take turns, and AW and AR take
+turns among the AXI requests. Updates hold at most TRACKER_ENTRIES/2
+entries, and an update beyond that waits in the coh_req rx buffer, so
+the other entries are left to AXI requests. The ordering bounds that
+follow are given in the interface document, section 6.
 
 The conflict decision is fixed at one cycle. To meet it the free entry is
 chosen a cycle ahead, each entry keeps a tail bit for its line, and the
@@ -461,7 +498,9 @@ status and the error injection cross through request and acknowledge
 handshakes on two-flop synchronizers. Each crossing is bounded by a
 maximum delay of one core period with its hold check removed, because
 the handshake holds the data stable for at least two destination cycles
-and only the skew between its bits matters. There is no clock mux and no
+and only the skew between its bits matters. An APB reset leaves the held
+configuration word and the status clear bits unchanged until their
+handshake has returned to idle, so the data stays stable through it. There is no clock mux and no
 generated clock.
 
 Clock gates are instantiated through the clock_gate wrapper around the
@@ -765,7 +804,8 @@ landings, and must report no error.
 
 Setup is closed at SS (0.63 V, 100 C) and hold at SS and FF, with 35 ps
 of setup and 10 ps of hold uncertainty and 5% OCV. The SRAMs have only a
-typical view, so their timing arcs carry a further 10% derate. The SDC
+typical view, so their timing arcs and their setup and hold checks
+carry a further 10% derate. The SDC
 is in ps and fF, and port budgets count from the mean clock arrival at
 the registers. Every functional port budget applies in mode ``func``
 only.
@@ -808,8 +848,8 @@ memory write and final line value is compared with the reference model,
 and assertions hold the port rules of section 4 in every cycle: no ready
 or receive credit while the core is in reset or before its ports open,
 no valid output after the first ``clk`` edge of a core reset, ports open
-1,280 to 1,323 cycles after a core reset alone, tags of the expected
-epoch, and ``apb_pready`` low during an APB reset. A run is named by its
+within the bounds of section 4.1 after a core reset alone, tags of the
+expected epoch, and ``apb_pready`` low during an APB reset. A run is named by its
 ``+test=`` value. A run without ``+seed=`` uses seed 1, and every run
 starts from random register and RAM contents (random initialization,
 seed 1).

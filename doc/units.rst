@@ -23,11 +23,12 @@ io_home_agent          top: instances and wiring only, unused channel tie-offs
 reset_sequencer        core reset release, configuration fetch wait,
                        directory init start, response drain, epoch bit,
                        ports-open flag
-request_arbiter        one lookup slot a cycle, priority order of the spec
+request_arbiter        one lookup slot a cycle, updates and AXI in turn
 conflict_tracker       entries, line CAM, free-entry choice, chains, ID order,
-                       decide stage, B and UpdAck scheduling, read return
-                       steering, payload RAM
-replay_queue           FIFO of entries to replay, in push order
+                       decide stage, eviction turn, B and UpdAck
+                       scheduling, read return steering, payload RAM
+replay_queue           FIFO of entries in push order, for replays and for
+                       updates waiting for the eviction entry
 snoop_engine           snoop issue one flit a cycle, acknowledgment counting
 directory_pipeline     8 way RAMs, SEC-DED, compare, forwarding, victim,
                        init sweep, writes, error injection

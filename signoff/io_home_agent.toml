@@ -97,7 +97,7 @@ scheme = "qualified"
 from   = ["registers.config_ctrl", "registers.config_rx_credits", "registers.config_inject",
           "registers.config_inject_double", "registers.config_inject_bit", "registers.config_inject_way",
           "registers.status_clear"]
-reason = "held by the APB registers from the request until the acknowledge falls, and taken by the core only as the synchronized request rises"
+reason = "held by the APB registers from the request until the acknowledge falls, also through an APB reset, and taken by the core while the synchronized request is high and its acknowledge still low"
 
 [[crossing]]
 scheme = "qualified"
