@@ -79,6 +79,11 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PLACE_DENSITY         = 0.60
 export GPL_TIMING_DRIVEN     = 1
 
+# The detailed placer's improvement pass left a complex cell inside its
+# neighbour's padding in run R32a (DPL-0033 after improve_placement), so
+# the legalized placement is kept as it is.
+export ENABLE_DPO = 0
+
 # Repair keeps 15% under Liberty's 320 ps slew limit and 10% under its
 # capacitance limits, so that routed wires stay within them.
 export SLEW_MARGIN = 15
