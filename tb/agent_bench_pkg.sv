@@ -71,6 +71,13 @@ package agent_bench_pkg;
     return error_beats[line] == beat;
   endfunction
 
+  // W beat 0 of every write enters this many cycles after its AW
+  // handshake, or at any time, even ahead of the AW, while it is 0
+  int w_after_aw_cycles       = 0;
+
+  // idle cycles between the two Data flits of a socket's answer
+  int dat_gap_cycles          = 0;
+
   // stop the W channel after the first beat of a two-beat write
   bit w_hold_second_beat      = 0;
   bit w_holding               = 0;

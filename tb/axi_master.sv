@@ -73,12 +73,14 @@ module axi_master (
     logic [255:0] data;
     logic [31:0]  strobe;
     bit           last;
+    bit           first;
     bit           second;
   } beat_t;
 
   transaction_t write_expect [256][$];
   transaction_t read_expect  [256][$];
   beat_t        w_beats      [$];
+  longint       w_release    [$];
   int           writes_without_data;
 
   function automatic int expected_total();
@@ -183,6 +185,7 @@ module axi_master (
           item.data   = beat < 2 ? request.data[beat] : {8{$urandom}};
           item.strobe = beat < 2 ? request.strobe[beat] : $urandom;
           item.last   = beat == request.len;
+          item.first  = beat == 0;
           item.second = beat == 1;
           w_beats.push_back(item);
         end
@@ -191,10 +194,17 @@ module axi_master (
     end
   end
 
+  // the first beat of a write waits for its delay after the AW handshake
+  function automatic bit w_released();
+    if (w_after_aw_cycles == 0 || !w_beats[0].first) return 1;
+    return w_release.size() > 0 && cycle >= w_release[0];
+  endfunction
+
   always @(posedge clk) begin
     if (!rst_n) begin
       wvalid <= 1'b0;
       w_beats.delete();
+      w_release.delete();
       w_holding = 0;
     end
     else begin
@@ -202,14 +212,16 @@ module axi_master (
         if (wlast) writes_without_data--;
         wvalid <= 1'b0;
       end
+      if (awvalid && awready && w_after_aw_cycles > 0) w_release.push_back(cycle + w_after_aw_cycles - 1);
 
-      if ((!wvalid || wready) && w_beats.size() > 0 && !chance(w_gap_percent)) begin
+      if ((!wvalid || wready) && w_beats.size() > 0 && w_released() && !chance(w_gap_percent)) begin
         if (w_hold_second_beat && w_beats[0].second) begin
           w_holding = 1;
         end
         else begin
           beat_t item;
           item = w_beats.pop_front();
+          if (w_after_aw_cycles > 0 && item.first) void'(w_release.pop_front());
           wdata  <= item.data;
           wstrb  <= item.strobe;
           wlast  <= item.last;

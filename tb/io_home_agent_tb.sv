@@ -615,6 +615,72 @@ module io_home_agent_tb;
     $finish;
   endtask
 
+  // An agent that hangs in a directed test is brought back by a core
+  // reset, so the rest of its run still counts.
+  task automatic recover_hung_agent(string what);
+    fail($sformatf("%s: %s", what, traffic_status()));
+    w_after_aw_cycles     = 0;
+    dat_gap_cycles        = 0;
+    mem_req_ready_percent = 100;
+    core_reset_pulse(60.0);
+    wait_open();
+  endtask
+
+  task automatic wait_idle_within(int limit, output bit drained);
+    int quiet;
+    quiet   = 0;
+    drained = 0;
+    for (int i = 0; i < limit && !drained; i++) begin
+      @(posedge clk);
+      if (idle()) quiet++;
+      else quiet = 0;
+      drained = quiet >= 16;
+    end
+  endtask
+
+  // ==========================================================================
+  // Port events of the directed tests
+  // ==========================================================================
+
+  int     memory_write_requests = 0;
+  int     memory_data_beats     = 0;
+  bit     record_port_events    = 0;
+  longint w_last_cycles     [$];
+  longint owner_flit_cycles [$];
+
+  always @(posedge clk) begin
+    if (mem_req_valid && mem_req_ready && mem_req_write) memory_write_requests++;
+    if (mem_wdata_valid && mem_wdata_ready) memory_data_beats++;
+    if (record_port_events) begin
+      if (s_axi_wvalid && s_axi_wready && s_axi_wlast) w_last_cycles.push_back(cycle);
+      if (coh_dat_rx_valid && !coh_dat_rx_flit[257]) owner_flit_cycles.push_back(cycle);
+    end
+  end
+
+  task automatic record_events(bit on);
+    w_last_cycles.delete();
+    owner_flit_cycles.delete();
+    record_port_events = on;
+  endtask
+
+  // the first W burst of the recorded ones ended in the cycle of the first Data flit
+  function automatic bit last_w_beat_met_owner_data();
+    return w_last_cycles.size() > 0 && owner_flit_cycles.size() > 0 && w_last_cycles[0] == owner_flit_cycles[0];
+  endfunction
+
+  // B of one ID, waited for until the given cycle
+  task automatic wait_b(logic [7:0] id, longint last_cycle, output longint answered, output logic [1:0] response);
+    answered = -1;
+    response = RESP_OKAY;
+    while (answered < 0 && cycle <= last_cycle) begin
+      @(posedge clk);
+      if (s_axi_bvalid && s_axi_bready && s_axi_bid == id) begin
+        answered = cycle;
+        response = s_axi_bresp;
+      end
+    end
+  endtask
+
   // ==========================================================================
   // Random traffic
   // ==========================================================================
@@ -853,6 +919,138 @@ module io_home_agent_tb;
   // Run owner
   // ==========================================================================
 
+  // A full write over a dirty owner, with W beat 0 from 0 to 40 cycles
+  // after the AW and 0 to 3 idle cycles between the owner's two flits. The
+  // owner answers 12 cycles after the SnpInv, so at a lag of 17 the last W
+  // beat and the first Data flit enter in the same cycle.
+  localparam int OWNER_WRITE_BOUND = 2000;
+
+  task automatic full_write_over_dirty_owner();
+    line_t        line;
+    axi_request_t write;
+    longint       answered;
+    logic [1:0]   response;
+    int           requests;
+    int           beats;
+    int           earlier;
+    bit           aligned;
+    bit           drained;
+    string        what;
+
+    line             = make_line(30'h4A0, 8'hE4);
+    socket_delay_min = 11;
+    socket_delay_max = 11;
+    aligned          = 0;
+    for (int gap = 0; gap < 4; gap++) begin
+      for (int lag = 0; lag <= 40; lag++) begin
+        what = $sformatf("full write of line %h over its dirty owner, W %0d cycles after AW, %0d idle cycles between the Data flits",
+                         line, lag, gap);
+        update(UPDATE_SET_OWNER, 2, line);
+        wait_idle();
+        owner_store(line);
+
+        w_after_aw_cycles = lag;
+        dat_gap_cycles    = gap;
+        requests          = memory_write_requests;
+        beats             = memory_data_beats;
+        earlier           = writes_sent;
+        write             = full_write(8'h09, line);
+        record_events(1);
+        send(write);
+        while (writes_sent == earlier) @(posedge clk);
+        wait_b(8'h09, aw_handshake_cycle + OWNER_WRITE_BOUND, answered, response);
+        if (answered < 0) begin
+          recover_hung_agent($sformatf("%s: no B within %0d cycles of the AW, memory port took %0d write requests and %0d data beats",
+                                       what, OWNER_WRITE_BOUND, memory_write_requests - requests, memory_data_beats - beats));
+          return;
+        end
+        if (response != RESP_OKAY) fail($sformatf("%s: B response %0d, expected OKAY", what, response));
+        wait_idle_within(2000, drained);
+        if (!drained) begin
+          recover_hung_agent($sformatf("%s: traffic still outstanding 2000 cycles after its B", what));
+          return;
+        end
+
+        if (memory_data_beats - beats != 2 * (memory_write_requests - requests))
+          fail($sformatf("%s: memory port took %0d write requests and %0d data beats",
+                         what, memory_write_requests - requests, memory_data_beats - beats));
+        if (memory_line(line) != {write.data[1], write.data[0]})
+          fail($sformatf("%s: memory does not hold the AXI write's data", what));
+        if (last_w_beat_met_owner_data()) aligned = 1;
+        record_events(0);
+      end
+    end
+    w_after_aw_cycles = 0;
+    dat_gap_cycles    = 0;
+    if (!aligned) fail("no full write over a dirty owner had its last W beat in the cycle of the first Data flit");
+  endtask
+
+  // With mem_req_ready low, a write-back must not take the owner data of
+  // the next line. W beat 0 enters 14 cycles after the AW and the first
+  // Data flit 8 to 12 cycles after the SnpInv, which covers the cycle of
+  // the last W beat.
+  task automatic write_backs_behind_held_requests();
+    line_t        full_line;
+    line_t        partial_line;
+    axi_request_t full;
+    axi_request_t partial;
+    line_data_t   owner_value;
+    longint       answered;
+    logic [1:0]   response;
+    bit           drained;
+    bit           aligned;
+    string        what;
+
+    aligned = 0;
+    for (int answer = 8; answer <= 12; answer++) begin
+      what         = $sformatf("owner answers %0d cycles after the SnpInv", answer);
+      full_line    = make_line(30'h4B0 + answer, 8'hE5);
+      partial_line = make_line(30'h4B0 + answer, 8'hE6);
+      update(UPDATE_SET_OWNER, 1, full_line);
+      update(UPDATE_SET_OWNER, 2, partial_line);
+      wait_idle();
+      owner_store(full_line);
+      owner_store(partial_line);
+      owner_value = coherent_value(partial_line);
+
+      socket_delay_min      = answer - 1;
+      socket_delay_max      = answer - 1;
+      mem_req_ready_percent = 0;
+      w_after_aw_cycles     = 14;
+      full    = full_write(8'h0A, full_line);
+      partial = partial_write(8'h0B, partial_line);
+      record_events(1);
+      send(full);
+      send(partial);
+      while (write_requests.size() > 0 || s_axi_awvalid) @(posedge clk);
+      run_cycles(200);
+      if (last_w_beat_met_owner_data()) aligned = 1;
+      record_events(0);
+      mem_req_ready_percent = 100;
+
+      wait_b(8'h0A, cycle + OWNER_WRITE_BOUND, answered, response);
+      if (answered < 0 || response != RESP_OKAY)
+        fail($sformatf("full write of owned line %h behind a held memory port, %s: %s", full_line, what,
+                       answered < 0 ? "no B" : $sformatf("B response %0d", response)));
+      wait_b(8'h0B, cycle + OWNER_WRITE_BOUND, answered, response);
+      if (answered < 0 || response != RESP_OKAY)
+        fail($sformatf("partial write of owned line %h behind a held memory port, %s: %s", partial_line, what,
+                       answered < 0 ? "no B" : $sformatf("B response %0d", response)));
+      w_after_aw_cycles = 0;
+      wait_idle_within(2000, drained);
+      if (!drained) begin
+        recover_hung_agent($sformatf("writes over two dirty owners behind a held memory port, %s, never drained", what));
+        return;
+      end
+
+      if (memory_line(full_line) != {full.data[1], full.data[0]})
+        fail($sformatf("memory line %h does not hold its full write after the held memory port, %s", full_line, what));
+      if (memory_line(partial_line) != merge(owner_value, {partial.data[1], partial.data[0]}, {partial.strobe[1], partial.strobe[0]}))
+        fail($sformatf("memory line %h does not hold its owner data merged with its partial write, %s", partial_line, what));
+    end
+    if (!aligned) fail("no write over a held memory port had its last W beat in the cycle of the first Data flit");
+  endtask
+
   task automatic run_owner();
     line_t lines [32];
     int    owner;
@@ -910,6 +1108,10 @@ module io_home_agent_tb;
       for (int i = 0; i < 8; i++) send(line_read(8'h08 + i % 2, lines[i]));
       wait_idle();
     end
+
+    // owner data racing the W beats of a full write
+    write_backs_behind_held_requests();
+    full_write_over_dirty_owner();
     finish_run();
   endtask
 
@@ -1178,6 +1380,216 @@ module io_home_agent_tb;
     end
   endtask
 
+  // Sibling updates must not hold AXI requests off. Each request is
+  // answered within AXI_ANSWER_BOUND cycles of its valid, and each update
+  // acknowledged within UPDATE_ACK_BOUND cycles of its flit.
+  localparam int AXI_ANSWER_BOUND = 2000;
+  localparam int UPDATE_ACK_BOUND = 8000;
+
+  // requests by {write, ID} and updates by update id
+  bit     watch_requests   = 0;
+  longint request_valid    [logic [8:0]];
+  longint request_answer   [logic [8:0]];
+  longint update_entry     [logic [7:0]];
+  longint update_ack_worst = 0;
+
+  always @(posedge clk) begin
+    if (watch_requests) begin
+      if (s_axi_awvalid && !request_valid.exists({1'b1, s_axi_awid})) request_valid[{1'b1, s_axi_awid}] = cycle;
+      if (s_axi_arvalid && !request_valid.exists({1'b0, s_axi_arid})) request_valid[{1'b0, s_axi_arid}] = cycle;
+      if (s_axi_bvalid && s_axi_bready) request_answer[{1'b1, s_axi_bid}] = cycle;
+      if (s_axi_rvalid && s_axi_rready && s_axi_rlast) request_answer[{1'b0, s_axi_rid}] = cycle;
+      if (coh_req_rx_valid) update_entry[coh_req_rx_flit[64:57]] = cycle;
+      if (coh_rsp_tx_valid && update_entry.exists(coh_rsp_tx_flit[27:20])) begin
+        if (cycle - update_entry[coh_rsp_tx_flit[27:20]] > update_ack_worst)
+          update_ack_worst = cycle - update_entry[coh_rsp_tx_flit[27:20]];
+        update_entry.delete(coh_rsp_tx_flit[27:20]);
+      end
+    end
+  end
+
+  task automatic watch_start();
+    request_valid.delete();
+    request_answer.delete();
+    update_entry.delete();
+    update_ack_worst = 0;
+    watch_requests   = 1;
+  endtask
+
+  function automatic bit all_answered(logic [8:0] keys [$]);
+    foreach (keys[i]) if (!request_answer.exists(keys[i])) return 0;
+    return 1;
+  endfunction
+
+  task automatic check_bounds(logic [8:0] keys [$], longint stopped, string what);
+    int         late;
+    int         waiting;
+    longint     worst;
+    logic [8:0] worst_key;
+    longint     latency;
+    string      kind;
+
+    late      = 0;
+    waiting   = 0;
+    worst     = -1;
+    worst_key = keys[0];
+    foreach (keys[i]) begin
+      if (!request_answer.exists(keys[i]) || request_answer[keys[i]] > stopped) waiting++;
+      if (!request_valid.exists(keys[i]) || !request_answer.exists(keys[i])) begin
+        late++;
+        continue;
+      end
+      latency = request_answer[keys[i]] - request_valid[keys[i]];
+      if (latency > AXI_ANSWER_BOUND) late++;
+      if (latency > worst) begin
+        worst     = latency;
+        worst_key = keys[i];
+      end
+    end
+    kind = "read";
+    if (worst_key[8]) kind = "write";
+    if (late > 0)
+      fail($sformatf("%s: %0d of %0d AXI requests answered later than %0d cycles after their valid (%0d still unanswered when the updates stopped), the latest %s ID %h after %0d cycles",
+                     what, late, keys.size(), AXI_ANSWER_BOUND, waiting, kind, worst_key[7:0], worst));
+    if (update_entry.size() > 0)
+      fail($sformatf("%s: %0d updates never acknowledged", what, update_entry.size()));
+    else if (update_ack_worst > UPDATE_ACK_BOUND)
+      fail($sformatf("%s: an update acknowledged %0d cycles after its flit, bound %0d", what, update_ack_worst, UPDATE_ACK_BOUND));
+  endtask
+
+  // Four full sets take an AddSharer or SetOwner of a new line every 60
+  // cycles, each with an eviction whose snoop is answered after 240 cycles.
+  // Ten AXI requests to idle lines of other sets follow 4000 cycles later.
+  task automatic evicting_updates_against_axi();
+    localparam int PERIOD    = 60;
+    localparam int IN_FLIGHT = 64;
+
+    line_t      lines [$];
+    line_t      line;
+    logic [8:0] keys [$];
+    longint     offered;
+    longint     stop;
+    longint     stopped;
+    int         fresh;
+
+    for (int set = 0; set < 4; set++) begin
+      for (int way = 0; way < WAYS; way++) begin
+        line = make_line(30'h1000 + way, 8'hC0 + set);
+        lines.push_back(line);
+        update(UPDATE_ADD_SHARER, $urandom % SOCKETS, line);
+      end
+    end
+    wait_idle();
+
+    socket_delay_min = 239;
+    socket_delay_max = 239;
+    grant_delay_min  = 0;
+    grant_delay_max  = 0;
+    watch_start();
+    offered = cycle + 4000;
+    stop    = offered + 2 * AXI_ANSWER_BOUND;
+    fresh   = 0;
+    while (cycle < stop) begin
+      if (updates_pending + update_requests.size() < IN_FLIGHT) begin
+        line = make_line(30'h1010 + fresh, 8'hC0 + fresh % 4);
+        lines.push_back(line);
+        update(chance(50) ? UPDATE_ADD_SHARER : UPDATE_SET_OWNER, $urandom % SOCKETS, line);
+        fresh++;
+      end
+      if (cycle >= offered && keys.size() == 0) begin
+        for (int i = 0; i < 5; i++) begin
+          send(full_write(8'hB0 + i, make_line(30'h1400 + i, 8'hC8 + i)));
+          send(line_read(8'hB8 + i, make_line(30'h1408 + i, 8'hC8 + i)));
+          keys.push_back({1'b1, 8'hB0 + 8'(i)});
+          keys.push_back({1'b0, 8'hB8 + 8'(i)});
+        end
+      end
+      if (keys.size() > 0 && all_answered(keys) && cycle + 2000 < stop) stop = cycle + 2000;
+      run_cycles(PERIOD);
+    end
+
+    socket_delay_min = 10;
+    socket_delay_max = 40;
+    grant_delay_min  = 4;
+    grant_delay_max  = 40;
+    stopped          = cycle;
+    wait_idle();
+    watch_requests = 0;
+    check_bounds(keys, stopped, $sformatf("%0d evicting updates every %0d cycles", fresh, PERIOD));
+
+    // directory after the stream
+    foreach (lines[i]) send(full_write(8'hBF, lines[i]));
+    wait_idle();
+  endtask
+
+  function automatic bit update_queued(line_t line);
+    foreach (update_requests[i]) if (update_requests[i].line == line) return 1;
+    return sibling_busy.exists(line);
+  endfunction
+
+  // Each of 256 lines keeps one sharer and a second socket joins and leaves
+  // it, so every update hits. The flits come as fast as the coh_req
+  // credits allow, and 40 AXI requests are offered once the stream runs.
+  task automatic sharer_updates_against_axi();
+    localparam int LINES = 256;
+
+    line_t      lines   [LINES];
+    int         sockets [LINES];
+    bit         added   [LINES];
+    logic [8:0] keys    [$];
+    longint     offered;
+    longint     stop;
+    longint     stopped;
+    int         next;
+    int         sent;
+
+    for (int i = 0; i < LINES; i++) begin
+      lines[i]   = make_line(30'h1200 + i / 64, 8'h60 + i % 64);
+      sockets[i] = $urandom % SOCKETS;
+      added[i]   = 0;
+      update(UPDATE_ADD_SHARER, (sockets[i] + 1) % SOCKETS, lines[i]);
+    end
+    wait_idle();
+
+    grant_delay_min = 0;
+    grant_delay_max = 0;
+    watch_start();
+    offered = cycle + 1000;
+    stop    = offered + 2 * AXI_ANSWER_BOUND;
+    next    = 0;
+    sent    = updates_sent;
+    while (cycle < stop) begin
+      for (int i = 0; i < 8 && update_requests.size() < 16 && updates_pending + update_requests.size() < 64; i++) begin
+        if (!update_queued(lines[next])) begin
+          update(added[next] ? UPDATE_REMOVE_SHARER : UPDATE_ADD_SHARER, sockets[next], lines[next]);
+          added[next] = !added[next];
+        end
+        next = (next + 1) % LINES;
+      end
+      if (cycle >= offered && keys.size() == 0) begin
+        for (int i = 0; i < 20; i++) begin
+          send(full_write(8'hC0 + i, make_line(30'h1300 + i, 8'hE0 + i % 8)));
+          send(line_read(8'hE0 + i, make_line(30'h1320 + i, 8'hE0 + i % 8)));
+          keys.push_back({1'b1, 8'hC0 + 8'(i)});
+          keys.push_back({1'b0, 8'hE0 + 8'(i)});
+        end
+      end
+      if (keys.size() > 0 && all_answered(keys) && cycle + 500 < stop) stop = cycle + 500;
+      @(posedge clk);
+    end
+    update_requests.delete();
+    grant_delay_min = 4;
+    grant_delay_max = 40;
+    stopped         = cycle;
+    wait_idle();
+    watch_requests = 0;
+    check_bounds(keys, stopped, $sformatf("%0d AddSharer and RemoveSharer updates", updates_sent - sent));
+
+    // directory after the stream
+    foreach (lines[i]) send(full_write(8'hDF, lines[i]));
+    wait_idle();
+  endtask
+
   task automatic run_sibling();
     line_t line;
     line_t victims [8];
@@ -1301,6 +1713,10 @@ module io_home_agent_tb;
     remove_every_socket(12);
     check_victims(8'h5A, 100);
     evict_behind_tails(8'h5A);
+
+    // AXI requests among streams of updates
+    evicting_updates_against_axi();
+    sharer_updates_against_axi();
     finish_run();
   endtask
 
@@ -1623,11 +2039,185 @@ module io_home_agent_tb;
     expect_count(REG_STALE_COUNT, 0, "STALE_COUNT once the live transactions have finished");
   endtask
 
+  // A field of zero stands for the buffer size (io_home_agent interface,
+  // section 4), so every initial credit must come back after the reset.
+  task automatic zero_credit_fields();
+    line_t shared_line;
+    line_t owned_line;
+    int    req_pulses;
+    int    rsp_pulses;
+    int    dat_pulses;
+    bit    drained;
+
+    apb_write(REG_RX_CREDITS, 32'h0);
+    run_cycles(40);
+    core_reset_pulse(RESET_MIN_NS);
+
+    // initial credits of the drain and of the opening
+    req_pulses = 0;
+    rsp_pulses = 0;
+    dat_pulses = 0;
+    for (int i = 0; i < OPEN_CYCLES_MAX + 100 && !ports_open; i++) begin
+      @(posedge clk);
+      rsp_pulses += coh_rsp_rx_credit;
+      dat_pulses += coh_dat_rx_credit;
+      req_pulses += coh_req_rx_credit;
+    end
+    for (int i = 0; i < 64; i++) begin
+      @(posedge clk);
+      req_pulses += coh_req_rx_credit;
+    end
+    if (rsp_pulses != RSP_RX_BUFFER || dat_pulses != DAT_RX_BUFFER)
+      fail($sformatf("RX_CREDITS 0: %0d coh_rsp and %0d coh_dat rx credits in the drain, expected %0d and %0d",
+                     rsp_pulses, dat_pulses, RSP_RX_BUFFER, DAT_RX_BUFFER));
+    if (req_pulses != REQ_RX_BUFFER)
+      fail($sformatf("RX_CREDITS 0: %0d coh_req rx credits at the opening, expected %0d", req_pulses, REQ_RX_BUFFER));
+
+    // updates, a RspI and an owner's data
+    shared_line = make_line(30'hB80, 8'hE8);
+    owned_line  = make_line(30'hB81, 8'hE8);
+    update(UPDATE_ADD_SHARER, 3, shared_line);
+    update(UPDATE_SET_OWNER, 4, owned_line);
+    wait_idle_within(2000, drained);
+    if (drained) begin
+      owner_store(owned_line);
+      send(full_write(8'h0E, shared_line));
+      send(partial_write(8'h0E, owned_line));
+      wait_idle_within(2000, drained);
+    end
+    if (!drained) fail($sformatf("RX_CREDITS 0: updates and snoops still outstanding after 2000 cycles: %s", traffic_status()));
+
+    apb_write(REG_RX_CREDITS, RX_CREDITS_RESET);
+    run_cycles(40);
+    core_reset_pulse(RESET_MIN_NS);
+    wait_open();
+  endtask
+
+  // APB during a core reset is answered from the APB registers, and an
+  // access never waits for the core (io_home_agent interface, sections 5
+  // and 6).
+  localparam int RESET_READ_PCLK_MAX = 20;
+
+  // pclk cycles from the first cycle of an access to its last
+  task automatic timed_read(logic [11:0] address, output apb_access_t result, output int pclk_cycles);
+    apb_issue(0, address, 32'h0);
+    do @(posedge pclk); while (!apb_psel);
+    pclk_cycles = 1;
+    while (apb_results.size() == 0) begin
+      @(posedge pclk);
+      #0.1;
+      pclk_cycles++;
+    end
+    result = apb_results.pop_front();
+  endtask
+
+  task automatic wait_core_ready();
+    logic [31:0] status;
+    for (int i = 0; i < 30; i++) begin
+      apb_read(REG_STATUS, status);
+      if (status[0]) begin
+        repeat (50) @(posedge pclk);
+        return;
+      end
+    end
+    fail("STATUS core_ready still 0 thirty reads after the ports opened");
+  endtask
+
+  task automatic stale_count_in_core_reset();
+    apb_access_t result;
+    int          pclk_cycles;
+
+    for (int i = 0; i < 9; i++) injected_responses.push_back({RESPONSE_INVALID, 3'(i), 7'h21 + 7'(i), 18'b0});
+    run_cycles(400);
+    fork
+      core_reset_pulse(1000.0);
+      begin
+        wait (!rst_n);
+        for (int read = 0; read < 2; read++) begin
+          if (rst_n) begin
+            fail("STALE_COUNT read in the core reset: the first read outlasted the reset");
+            break;
+          end
+          timed_read(REG_STALE_COUNT, result, pclk_cycles);
+          if (pclk_cycles > RESET_READ_PCLK_MAX)
+            fail($sformatf("STALE_COUNT read %0d in the core reset took %0d pclk cycles, expected at most %0d",
+                           read + 1, pclk_cycles, RESET_READ_PCLK_MAX));
+          if (result.read_data != 9)
+            fail($sformatf("STALE_COUNT read %0d in the core reset returned %0d, expected the snapshot 9", read + 1, result.read_data));
+        end
+      end
+    join
+    wait_open();
+    wait_core_ready();
+    apb_expect(REG_STALE_COUNT, 32'h0, 32'hFFFF_FFFF);
+  endtask
+
+  // ECC logs and POISON between the release and the opening
+  task automatic ecc_logs_in_core_reset();
+    localparam logic [7:0] CE_SET = 8'hEA;
+    localparam logic [7:0] UE_SET = 8'hEB;
+
+    line_t       ce_line;
+    line_t       ue_line;
+    logic [31:0] ce_log;
+    logic [31:0] ue_log;
+    logic [31:0] poison;
+    int          rounds;
+
+    // uncorrectable entry in one set, correctable in another
+    ce_line = make_line(30'hB90, CE_SET);
+    ue_line = make_line(30'hB91, UE_SET);
+    apb_write(REG_ECC_INJECT, (0 << 8) | (9 << 2) | 2 | 1);
+    run_cycles(60);
+    update(UPDATE_ADD_SHARER, 1, ue_line);
+    wait_idle();
+    poisoned_set[UE_SET] = 1;
+    send(line_read(8'h0F, ue_line));
+    wait_idle();
+    apb_write(REG_ECC_INJECT, (0 << 8) | (5 << 2) | 1);
+    run_cycles(60);
+    update(UPDATE_ADD_SHARER, 2, ce_line);
+    wait_idle();
+    send(line_read(8'h0F, ce_line));
+    wait_idle();
+    run_cycles(100);
+    apb_expect(REG_ECC_CE_LOG, CE_SET, 32'h7FF);
+    apb_expect(REG_ECC_UE_LOG, UE_SET, 32'h7FF);
+    apb_expect(REG_POISON, 32'h1, 32'h1);
+
+    // A round that ends after the opening may read either value.
+    core_reset_pulse(400.0);
+    rounds = 0;
+    while (!ports_open) begin
+      apb_read(REG_ECC_CE_LOG, ce_log);
+      apb_read(REG_ECC_UE_LOG, ue_log);
+      apb_read(REG_POISON, poison);
+      if (ports_open) break;
+      rounds++;
+      if (ce_log[10:0] != CE_SET || ue_log[10:0] != UE_SET || poison[0] != 1'b1) begin
+        fail($sformatf("%0d cycles after the core reset, before the ports opened, ECC_CE_LOG reads %h, ECC_UE_LOG %h and POISON %0d, expected the snapshot %h, %h and 1",
+                       cycle - core_release_cycle, ce_log[10:0], ue_log[10:0], poison[0], 11'(CE_SET), 11'(UE_SET)));
+        break;
+      end
+    end
+    if (rounds == 0) fail("no read of the ECC logs ended between the core reset and the opening");
+
+    wait_open();
+    wait_core_ready();
+    apb_expect(REG_ECC_CE_LOG, 32'h0, 32'h7FF);
+    apb_expect(REG_ECC_UE_LOG, 32'h0, 32'h7FF);
+    apb_expect(REG_POISON, 32'h0, 32'h1);
+  endtask
+
   task automatic run_core_reset();
     logic [31:0] value;
     line_t       line;
 
     power_on();
+
+    // zero credit fields stand for the buffer sizes
+    zero_credit_fields();
+
     apb_write(REG_RX_CREDITS, 32'h0006_0303);
     apb_write(REG_CTRL, 32'h3);
 
@@ -1724,12 +2314,105 @@ module io_home_agent_tb;
     wait_open();
     for (int i = 0; i < 8; i++) send(partial_write(8'h05, make_line(30'hB70 + i, 8'hE1)));
     for (int i = 0; i < 8; i++) send(line_read(8'h06, make_line(30'hB70 + i, 8'hE1)));
+    wait_idle();
+
+    // registers read in a core reset
+    stale_count_in_core_reset();
+    ecc_logs_in_core_reset();
     finish_run();
   endtask
 
   // ==========================================================================
   // Run apb_reset
   // ==========================================================================
+
+  // A CTRL write of 1 in a core reset leaves its request held, and an APB
+  // reset takes effect at pclk edge T after the release of rst_n. Of the
+  // next three clk edges the third is the core's first out of reset. T lies
+  // between edges 1 and 3, where the core must still take 1, or some pclk
+  // cycles earlier, where it takes nothing and fetches the reset value.
+  task automatic apb_reset_at_fetch(int pclk_earlier, logic [31:0] expected);
+    realtime     target;
+    realtime     taken;
+    realtime     edges [3];
+    logic [31:0] value;
+    int          acknowledged;
+    int          answered;
+    bit          reached;
+    string       what;
+
+    what = pclk_earlier == 0 ? "an APB reset between the core's first clk edges after its reset"
+                             : $sformatf("an APB reset %0d pclk cycles before the core's first clk edge after its reset", pclk_earlier);
+
+    // The agent clears the epoch when the APB reset meets its synchronized
+    // core reset, and the port checks only for an overlap of the minimum
+    // length at the pins. From epoch 1 both end at epoch 0.
+    if (!expected_epoch) begin
+      core_reset_pulse(RESET_MIN_NS);
+      wait_open();
+    end
+
+    // RX_CREDITS at its reset value, so either fetch takes the same
+    // credits, and no handshake left in flight for the reset to hold
+    apb_write(REG_RX_CREDITS, RX_CREDITS_RESET);
+    value = 0;
+    for (int i = 0; i < 30 && !value[1]; i++) apb_read(REG_STATUS, value);
+    assert_core_reset();
+    run_cycles(100);
+    apb_write(REG_CTRL, 32'h1);
+    run_cycles(600);
+
+    // rst_n rises one and a half clk periods before T
+    @(posedge pclk);
+    target = $realtime + 60.0;
+    fork
+      begin
+        #(target - 1.5 * period_ns - $realtime);
+        release_core_reset();
+        for (int k = 0; k < 3; k++) begin
+          @(posedge clk);
+          edges[k] = $realtime;
+        end
+      end
+      begin
+        #(target - 10.0 * pclk_earlier - 0.5 - $realtime);
+        presetn = 1'b0;
+        @(posedge pclk);
+        taken = $realtime;
+        #(RESET_MIN_NS + 9.0);
+        presetn = 1'b1;
+      end
+    join
+    reached = pclk_earlier == 0 ? edges[0] < taken && taken < edges[2] : taken < edges[0];
+    if (!reached)
+      fail($sformatf("%s: APB reset took effect at %0.3f ns, clk edges after the release at %0.3f, %0.3f and %0.3f ns",
+                     what, taken, edges[0], edges[1], edges[2]));
+
+    // the word the core took, reloaded after the APB reset
+    wait_open();
+    apb_read(REG_CTRL, value);
+    if (value != expected)
+      fail($sformatf("CTRL reads %h after %s, expected %h", value, what, expected));
+    for (int i = 0; i < 30 && !value[1]; i++) apb_read(REG_STATUS, value);
+    if (!value[1]) fail($sformatf("STATUS config_synced still 0 thirty reads after %s", what));
+
+    // enables as the core holds them
+    acknowledged = updates_done;
+    answered     = writes_answered;
+    update(UPDATE_ADD_SHARER, 5, make_line(30'hC30 + pclk_earlier, 8'h38));
+    send(full_write(8'h0C, make_line(30'hC30 + pclk_earlier, 8'h39)));
+    run_cycles(400);
+    if (expected[0] && writes_answered == answered)
+      fail($sformatf("AXI write not answered 400 cycles after %s, with axi_enable expected 1", what));
+    if (!expected[0] && writes_answered != answered)
+      fail($sformatf("AXI write answered after %s, with axi_enable expected 0", what));
+    if (expected[1] && updates_done == acknowledged)
+      fail($sformatf("sibling update not acknowledged 400 cycles after %s, with coh_enable expected 1", what));
+    if (!expected[1] && updates_done != acknowledged)
+      fail($sformatf("sibling update acknowledged after %s, with coh_enable expected 0", what));
+    apb_write(REG_CTRL, 32'h3);
+    wait_idle();
+  endtask
 
   task automatic run_apb_reset();
     apb_access_t result;
@@ -1799,6 +2482,10 @@ module io_home_agent_tb;
     if (updates_done != sent) fail("sibling update acknowledged with CTRL.coh_enable clear");
     apb_write(REG_CTRL, 32'h3);
     wait_idle();
+
+    // APB reset while the core takes a configuration held over its reset
+    apb_reset_at_fetch(0, 32'h1);
+    apb_reset_at_fetch(3, CTRL_RESET);
 
     // both resets: reset values
     both_resets(60.0, 60.0);

@@ -250,6 +250,7 @@ module mesh_stop (
   // ==========================================================================
 
   int           dat_second_pending;
+  longint       dat_second_due;
   message_t     dat_in_progress;
 
   // ==========================================================================
@@ -456,7 +457,7 @@ module mesh_stop (
       end
 
       coh_dat_rx_valid <= 1'b0;
-      if (dat_second_pending != 0 && rx_credits_dat > 0) begin
+      if (dat_second_pending != 0 && rx_credits_dat > 0 && cycle >= dat_second_due) begin
         coh_dat_rx_flit    <= dat_in_progress.beat1;
         coh_dat_rx_valid   <= 1'b1;
         rx_credits_dat--;
@@ -470,6 +471,7 @@ module mesh_stop (
         rx_credits_dat--;
         dat_in_progress    = message;
         dat_second_pending = 1;
+        dat_second_due     = cycle + 1 + dat_gap_cycles;
       end
     end
   end
