@@ -160,25 +160,45 @@ takes the reset values. That alignment passes on both RTLs.
 6 Checks on the repaired RTL
 ============================
 
-``make test`` on main (lock, design, bench, coverage and mutants, 3
-threads) was run on the repaired RTL before and after the directed tests
-were added. The table gives the second run.
+``make test`` on main (lock, design, bench, coverage and mutants) was
+run on the repaired RTL three times: with the old bench, with the five
+directed tests (3 threads each), and with the tests of this section (4
+threads). The table gives the runs.
 
-=========  ===================================================
-check      result
-=========  ===================================================
-lock       2 of 2
-design     14 of 14
-bench      16 of 16 items, figures unchanged
-coverage   99.9% of lines, 99.6% of branches
-mutants    all 100.0%, control 95.0% (19 of 20), one survivor
-=========  ===================================================
+=========  ==================  ==================  ==================
+check      old bench           directed tests      final bench
+=========  ==================  ==================  ==================
+lock       2 of 2              2 of 2              2 of 2
+design     14 of 14            14 of 14            14 of 14
+bench      16 of 16            16 of 16            16 of 16
+coverage   99.9% lines,        99.9% lines,        99.9% lines,
+           99.6% branches      99.6% branches      99.6% branches
+mutants    all 100%,           all 100%,           all 100%,
+           control 19 of 20    control 19 of 20    control 20 of 20
+=========  ==================  ==================  ==================
 
-The survivor is the APB reset's hold condition of the configuration word
-inverted (``rtl/apb_registers.sv``, ``if (!config_held)``, in the logic
-of ``config_inject_way``). It survived both runs, because no test applies
-an APB reset with no transfer in flight while the core holds no copy of
-the configuration, where the word must take its reset values.
+The survivor of the first two runs was the APB reset's hold condition of
+the configuration word inverted (``rtl/apb_registers.sv``, ``if
+(!config_held)``, in the logic of ``config_inject_way``), because no
+test applied an APB reset with no transfer in flight while the core held
+no copy of the configuration, where the word must take its reset values.
+The apb_reset run now does (``apb_reset_inside_core_reset``): it writes
+ECC_INJECT, RX_CREDITS and CTRL, and then applies an APB reset of 51 ns
+inside a core reset, and checks the reset values, the initial credits
+and traffic afterwards. With that mutant applied by hand to a copy of
+the RTL the run fails with one line::
+
+  register 00c reads 00000500 after an APB reset inside a core reset, expected the reset value 00000000
+
+The bench's epoch prediction now follows the specification, section 4.3:
+the scoreboard models each reset's two-flop synchronizer on ``clk`` from
+the pins and clears the expected epoch at any edge at which both are
+low. A scan of APB resets falling at several ``clk`` edges around the
+release of ``rst_n``, and of core resets falling at several edges after
+``presetn`` rises, passed with the new model and failed with the old one
+on the tags of memory requests and UpdAck flits. That scan was run in a
+copy of the bench and is not one of its runs, so the bench exercises
+the rule through ``apb_reset_at_fetch``, power-on and the reset sweep.
 
 7 Open points
 =============
@@ -186,7 +206,5 @@ the configuration, where the word must take its reset values.
 * A write to CTRL, RX_CREDITS or ECC_INJECT during a core reset, while a
   configuration transfer is in flight, waits until the core's release.
   The interface document, section 5, says so.
-* The bench's epoch prediction clears the epoch only for an overlap of
-  51 ns at the pins, where the specification, section 4.3, counts any
-  ``clk`` edge at which both synchronized resets are low. The fifth
-  test starts from an epoch at which both give the same result.
+* The scan of reset alignments against the epoch rule is not a bench
+  run.

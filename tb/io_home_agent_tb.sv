@@ -2039,6 +2039,23 @@ module io_home_agent_tb;
     expect_count(REG_STALE_COUNT, 0, "STALE_COUNT once the live transactions have finished");
   endtask
 
+  // initial credits of the drain and of the opening
+  task automatic count_initial_credits(output int req_pulses, output int rsp_pulses, output int dat_pulses);
+    req_pulses = 0;
+    rsp_pulses = 0;
+    dat_pulses = 0;
+    for (int i = 0; i < OPEN_CYCLES_MAX + 200 && !ports_open; i++) begin
+      @(posedge clk);
+      rsp_pulses += coh_rsp_rx_credit;
+      dat_pulses += coh_dat_rx_credit;
+      req_pulses += coh_req_rx_credit;
+    end
+    for (int i = 0; i < 64; i++) begin
+      @(posedge clk);
+      req_pulses += coh_req_rx_credit;
+    end
+  endtask
+
   // A field of zero stands for the buffer size (io_home_agent interface,
   // section 4), so every initial credit must come back after the reset.
   task automatic zero_credit_fields();
@@ -2052,21 +2069,7 @@ module io_home_agent_tb;
     apb_write(REG_RX_CREDITS, 32'h0);
     run_cycles(40);
     core_reset_pulse(RESET_MIN_NS);
-
-    // initial credits of the drain and of the opening
-    req_pulses = 0;
-    rsp_pulses = 0;
-    dat_pulses = 0;
-    for (int i = 0; i < OPEN_CYCLES_MAX + 100 && !ports_open; i++) begin
-      @(posedge clk);
-      rsp_pulses += coh_rsp_rx_credit;
-      dat_pulses += coh_dat_rx_credit;
-      req_pulses += coh_req_rx_credit;
-    end
-    for (int i = 0; i < 64; i++) begin
-      @(posedge clk);
-      req_pulses += coh_req_rx_credit;
-    end
+    count_initial_credits(req_pulses, rsp_pulses, dat_pulses);
     if (rsp_pulses != RSP_RX_BUFFER || dat_pulses != DAT_RX_BUFFER)
       fail($sformatf("RX_CREDITS 0: %0d coh_rsp and %0d coh_dat rx credits in the drain, expected %0d and %0d",
                      rsp_pulses, dat_pulses, RSP_RX_BUFFER, DAT_RX_BUFFER));
@@ -2326,6 +2329,26 @@ module io_home_agent_tb;
   // Run apb_reset
   // ==========================================================================
 
+  // enables as the core holds them
+  task automatic check_enables(logic [31:0] control, logic [29:0] tag, string what);
+    int acknowledged;
+    int answered;
+
+    acknowledged = updates_done;
+    answered     = writes_answered;
+    update(UPDATE_ADD_SHARER, 5, make_line(tag, 8'h38));
+    send(full_write(8'h0C, make_line(tag, 8'h39)));
+    run_cycles(400);
+    if (control[0] && writes_answered == answered)
+      fail($sformatf("AXI write not answered 400 cycles after %s, with axi_enable expected 1", what));
+    if (!control[0] && writes_answered != answered)
+      fail($sformatf("AXI write answered after %s, with axi_enable expected 0", what));
+    if (control[1] && updates_done == acknowledged)
+      fail($sformatf("sibling update not acknowledged 400 cycles after %s, with coh_enable expected 1", what));
+    if (!control[1] && updates_done != acknowledged)
+      fail($sformatf("sibling update acknowledged after %s, with coh_enable expected 0", what));
+  endtask
+
   // A CTRL write of 1 in a core reset leaves its request held, and an APB
   // reset takes effect at pclk edge T after the release of rst_n. Of the
   // next three clk edges the third is the core's first out of reset. T lies
@@ -2336,21 +2359,11 @@ module io_home_agent_tb;
     realtime     taken;
     realtime     edges [3];
     logic [31:0] value;
-    int          acknowledged;
-    int          answered;
     bit          reached;
     string       what;
 
     what = pclk_earlier == 0 ? "an APB reset between the core's first clk edges after its reset"
                              : $sformatf("an APB reset %0d pclk cycles before the core's first clk edge after its reset", pclk_earlier);
-
-    // The agent clears the epoch when the APB reset meets its synchronized
-    // core reset, and the port checks only for an overlap of the minimum
-    // length at the pins. From epoch 1 both end at epoch 0.
-    if (!expected_epoch) begin
-      core_reset_pulse(RESET_MIN_NS);
-      wait_open();
-    end
 
     // RX_CREDITS at its reset value, so either fetch takes the same
     // credits, and no handshake left in flight for the reset to hold
@@ -2396,21 +2409,60 @@ module io_home_agent_tb;
     for (int i = 0; i < 30 && !value[1]; i++) apb_read(REG_STATUS, value);
     if (!value[1]) fail($sformatf("STATUS config_synced still 0 thirty reads after %s", what));
 
-    // enables as the core holds them
-    acknowledged = updates_done;
-    answered     = writes_answered;
-    update(UPDATE_ADD_SHARER, 5, make_line(30'hC30 + pclk_earlier, 8'h38));
-    send(full_write(8'h0C, make_line(30'hC30 + pclk_earlier, 8'h39)));
-    run_cycles(400);
-    if (expected[0] && writes_answered == answered)
-      fail($sformatf("AXI write not answered 400 cycles after %s, with axi_enable expected 1", what));
-    if (!expected[0] && writes_answered != answered)
-      fail($sformatf("AXI write answered after %s, with axi_enable expected 0", what));
-    if (expected[1] && updates_done == acknowledged)
-      fail($sformatf("sibling update not acknowledged 400 cycles after %s, with coh_enable expected 1", what));
-    if (!expected[1] && updates_done != acknowledged)
-      fail($sformatf("sibling update acknowledged after %s, with coh_enable expected 0", what));
+    check_enables(expected, 30'hC30 + pclk_earlier, what);
     apb_write(REG_CTRL, 32'h3);
+    wait_idle();
+  endtask
+
+  // An APB reset inside a core reset, with no handshake in flight, finds
+  // no copy in the core to reload from. The registers must return to their
+  // reset values, and the core's fetch takes those.
+  localparam logic [11:0] CONFIG_REGISTERS [3] = '{REG_CTRL, REG_RX_CREDITS, REG_ECC_INJECT};
+
+  task automatic apb_reset_inside_core_reset();
+    localparam logic [31:0] HELD_CTRL       = 32'h0000_0000;
+    localparam logic [31:0] HELD_RX_CREDITS = 32'h0005_0302;
+    localparam logic [31:0] HELD_INJECT     = (5 << 8) | (9 << 2);
+
+    logic [31:0] value;
+    int          req_pulses;
+    int          rsp_pulses;
+    int          dat_pulses;
+    string       what;
+
+    what = "an APB reset inside a core reset";
+
+    // Arm stays clear, so the way stays in ECC_INJECT with no injection.
+    apb_write(REG_ECC_INJECT, HELD_INJECT);
+    apb_write(REG_RX_CREDITS, HELD_RX_CREDITS);
+    apb_write(REG_CTRL, HELD_CTRL);
+    wait_config_synced(1, "the ECC_INJECT, RX_CREDITS and CTRL writes");
+    apb_expect(REG_ECC_INJECT, HELD_INJECT, 32'hFFFF_FFFF);
+    apb_expect(REG_RX_CREDITS, HELD_RX_CREDITS, 32'hFFFF_FFFF);
+    apb_expect(REG_CTRL, HELD_CTRL, 32'hFFFF_FFFF);
+
+    // APB reset with both handshakes of the configuration idle
+    assert_core_reset();
+    run_cycles(100);
+    apb_reset_pulse(RESET_MIN_NS);
+    run_cycles(100);
+    configured_rx_credits = RX_CREDITS_RESET;
+    release_core_reset();
+
+    count_initial_credits(req_pulses, rsp_pulses, dat_pulses);
+    if (req_pulses != REQ_RX_BUFFER || rsp_pulses != RSP_RX_BUFFER || dat_pulses != DAT_RX_BUFFER)
+      fail($sformatf("%0d coh_req, %0d coh_rsp and %0d coh_dat rx credits after %s, expected the reset fields %0d, %0d and %0d",
+                     req_pulses, rsp_pulses, dat_pulses, what, REQ_RX_BUFFER, RSP_RX_BUFFER, DAT_RX_BUFFER));
+    wait_open();
+    foreach (CONFIG_REGISTERS[i]) begin
+      apb_read(CONFIG_REGISTERS[i], value);
+      if (value != register_reset_value(CONFIG_REGISTERS[i]))
+        fail($sformatf("register %h reads %h after %s, expected the reset value %h",
+                       CONFIG_REGISTERS[i], value, what, register_reset_value(CONFIG_REGISTERS[i])));
+    end
+    wait_config_synced(1, what);
+    check_enables(CTRL_RESET, 30'hC38, what);
+    apb_write(REG_CTRL, CTRL_RESET);
     wait_idle();
   endtask
 
@@ -2486,6 +2538,9 @@ module io_home_agent_tb;
     // APB reset while the core takes a configuration held over its reset
     apb_reset_at_fetch(0, 32'h1);
     apb_reset_at_fetch(3, CTRL_RESET);
+
+    // APB reset inside a core reset: reset values
+    apb_reset_inside_core_reset();
 
     // both resets: reset values
     both_resets(60.0, 60.0);

@@ -28,6 +28,45 @@ module scoreboard (
   import agent_bench_pkg::*;
 
   // ==========================================================================
+  // Reset synchronizers and epoch
+  // ==========================================================================
+
+  // Both resets are modelled as the core sees them, each through a two-flop
+  // synchronizer on clk. An output falls with its pin and rises at the
+  // second clk edge after the pin rises, so edges sample it high from the
+  // third one on.
+  int core_high_edges = 0;
+  int apb_high_edges  = 0;
+  bit core_synced     = 0;
+  bit apb_synced      = 0;
+  bit core_was_synced = 0;
+
+  always @(negedge rst_n)   core_high_edges = 0;
+  always @(negedge presetn) apb_high_edges  = 0;
+
+  // Both synchronized resets low at one edge clear the epoch and the
+  // drain-finished flag. The core's first edge out of reset toggles the
+  // epoch if the drain before it had finished.
+  always @(posedge clk) begin
+    core_synced = rst_n && core_high_edges >= 2;
+    apb_synced  = presetn && apb_high_edges >= 2;
+    if (!core_synced && !apb_synced) begin
+      expected_epoch = 0;
+      drain_finished = 0;
+    end
+    else if (core_synced && !core_was_synced) begin
+      if (drain_finished) expected_epoch = !expected_epoch;
+      drain_finished = 0;
+    end
+    core_was_synced = core_synced;
+
+    if (!rst_n) core_high_edges = 0;
+    else if (core_high_edges < 2) core_high_edges++;
+    if (!presetn) apb_high_edges = 0;
+    else if (apb_high_edges < 2) apb_high_edges++;
+  end
+
+  // ==========================================================================
   // Core reset
   // ==========================================================================
 
@@ -35,7 +74,6 @@ module scoreboard (
   // and the coh_rsp and coh_dat rx credits come up early, for the drain.
   logic   in_reset_before = 1'b1;
   int     reset_edges     = 0;
-  int     overlap_edges   = 0;
   bit     apb_reset_seen  = 0;
   bit     apb_in_reset    = 0;
   bit     late_reported   = 0;
@@ -56,10 +94,7 @@ module scoreboard (
           (s_axi_bvalid || s_axi_rvalid || mem_req_valid || mem_wdata_valid || coh_snp_tx_valid || coh_rsp_tx_valid))
         fail("a valid output is high after the first clk edge of the core reset");
       reset_edges++;
-      if (!presetn) begin
-        apb_in_reset = 1;
-        overlap_edges++;
-      end
+      if (!presetn) apb_in_reset = 1;
       ports_open      = 0;
       in_reset_before <= 1'b1;
     end
@@ -71,10 +106,6 @@ module scoreboard (
         apb_reset_seen     = apb_in_reset;
         apb_in_reset       = 0;
         late_reported      = 0;
-        if (overlap_edges >= OVERLAP_EDGES_MIN) expected_epoch = 0;
-        else if (drain_finished) expected_epoch = !expected_epoch;
-        drain_finished = 0;
-        overlap_edges  = 0;
       end
       in_reset_before <= 1'b0;
       if (!presetn) apb_reset_seen = 1;

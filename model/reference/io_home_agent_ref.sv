@@ -19,10 +19,6 @@ package io_home_agent_ref;
   localparam int  OPEN_CYCLES_MAX = 1323;
   localparam real RESET_MIN_NS    = 51.0;
 
-  // The resets count as asserted together when they overlap by the
-  // minimum length, which spans 43 rising edges of clk.
-  localparam int  OVERLAP_EDGES_MIN = 43;
-
   localparam int REQ_RX_BUFFER   = 4;
   localparam int RSP_RX_BUFFER   = 8;
   localparam int DAT_RX_BUFFER   = 4;
