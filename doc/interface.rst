@@ -452,7 +452,7 @@ offset   name            type  reset       fields
 
 RC registers clear when read. The counters are 16 bits and saturate. A
 read of an RC register waits for a handshake with the core, which returns
-the count and clears it in one cycle, so without an APB reset an event is
+the count and clears it in one cycle, so outside a reset an event is
 never lost or counted twice. An APB reset during such a read loses the
 count if the core has already cleared it (specification, section 14,
 case 9). The read first waits for the status handshake in progress and
@@ -460,7 +460,10 @@ then makes one of its own, so it takes 10 to 11 ``pclk`` cycles in all
 (8 to 9 wait states). From the assertion of ``rst_n`` until the ports
 open, an RC read is answered from the last snapshot taken before the
 reset, with the usual wait states and without a handshake, and it does
-not clear that copy.
+not clear that copy, so repeated reads in that time return the same
+count. After an APB reset in that time the port answers only once the
+core has left its reset and one handshake has reloaded the copies, which
+then read zero.
 
 CTRL.axi_enable low holds ``s_axi_awready`` and ``s_axi_arready`` low.
 Transactions already admitted complete, and their W beats are still
@@ -480,12 +483,14 @@ directory write, an eviction or a replay takes the lookup slot ahead of
 a new request. Among new requests, a sibling update and an AXI request
 that both wait take turns, and AW and AR take turns. Sibling updates
 hold at most TRACKER_ENTRIES/2 tracker entries (16 at 32), so the other
-entries are always left to AXI requests. An AXI request is therefore
-admitted after at most one update once an entry is free, and its wait
-does not grow with the update traffic. An update that needs the eviction
-entry waits for at most TRACKER_ENTRIES/2 evictions, in the order in
-which the updates found that they need it (specification, section 2.3),
-each about a snoop round trip plus its write-back.
+entries are always left to AXI requests. An AXI request that is not
+ordered behind an update, on its line or behind a read of its ARID that
+is, is therefore admitted after at most two updates once an entry is
+free. While updates hold their 16 entries, AXI requests have the other
+15, and shared writes run at 15 entries per invalidation round trip. An
+update that needs the eviction entry waits for at most TRACKER_ENTRIES/2
+turns of it, in the order in which the updates found that they need it
+(specification, section 2.3).
 
 ==============================  ==============================================
 case                            outcome

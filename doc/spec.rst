@@ -219,14 +219,22 @@ and once it has taken its way, the head of the queue replays and starts
 the next eviction. While an update holds this turn its set is reserved,
 so another update that would allocate a way in that set joins the queue,
 and the way that the eviction frees goes to the update that asked for
-it. Updates hold at most TRACKER_ENTRIES/2 entries (section 6), so an
-update waits for at most TRACKER_ENTRIES/2 evictions (16 at 32 entries),
-the one in progress and those of the updates ahead of it, each about a
-snoop round trip plus its write-back. The victim way stays valid until the eviction's snoops and
+it. An update that still finds no free way after its eviction, because
+the freed way was poisoned, keeps the turn and starts another eviction.
+Updates hold at most TRACKER_ENTRIES/2 entries (section 6), so an
+update waits for at most TRACKER_ENTRIES/2 turns (16 at 32 entries), the
+one in progress and those of the updates ahead of it. An eviction lasts
+as long as the active entry on its victim line, its snoops (for an owned
+victim a data-return snoop, which waits its turn among those) and its
+write-back. The victim way stays valid until the eviction's snoops and
 write-back are done, and a second lookup of the eviction then writes it
 invalid, so no other allocation can take the way while its sharers still
 hold the line. An entry that has been woken into the replay queue counts
 as active for an eviction, because it cannot be taken out of the queue.
+An update that parks to wait for the turn no longer counts as active on
+its line, so an eviction parked behind it goes ahead. An eviction that
+has waited looks its victim up again when it resumes, so it snoops the
+sharers recorded at that time.
 
 If every way of a set is poisoned, an AddSharer or SetOwner that needs a
 way sends SnpInvData to all eight sockets, writes no entry and is
@@ -360,7 +368,9 @@ RX_CREDITS, the counters, the logs, POISON and STATUS reload, and an
 injection that is pending in the core keeps ECC_INJECT.arm set until it
 is applied. When the core holds no copy (its own reset or fetch is in
 progress), the reload is skipped, the APB registers keep their reset
-values and the core's fetch takes those.
+values and the core's fetch takes those. The handshake that finds this
+out needs the core out of reset, so during a core reset ``apb_pready``
+stays low until the core's release and one handshake after it.
 
 4.3 Both resets
 ---------------

@@ -235,10 +235,12 @@ define eco_checks
 	cat $(FLOW_BUILD)/eco_misses_$(1)_func.txt $(FLOW_BUILD)/eco_misses_$(1)_shift.txt > $(FLOW_BUILD)/eco_misses_$(1).txt
 endef
 
-# Repair after detailed routing, in up to two rounds. The second round
-# runs on the first round's route where its extracted wires still leave
-# a miss in either mode. The misses after the last round are reported
-# (reports/eco_check_*.txt) and left to the sign-off.
+# Repair after detailed routing, in up to three rounds. Each further
+# round runs on the last round's route where its extracted wires still
+# leave a miss in either mode, because the repair times the nets it
+# changes on global routes (R32: round 1 left setup at -25.0 ps, round 2
+# met it and left hold at -0.3 ps). The misses after the last round are
+# reported (reports/eco_check_*.txt) and left to the sign-off.
 eco: $(FLOW_BUILD)/5_route.odb
 
 $(FLOW_BUILD)/5_route.odb: $(FLOW_STAMPS)/eco.sha
@@ -250,18 +252,30 @@ $(FLOW_BUILD)/5_route.odb: $(FLOW_STAMPS)/eco.sha
 	  echo "eco: second round for $$(tr '\n' ' ' < $(FLOW_BUILD)/eco_misses_1.txt)" && \
 	  cp $(FLOW_BUILD)/5_3_fillcell.odb $(FLOW_BUILD)/5_3_eco1_fillcell.odb && \
 	  $(MAKE) --no-print-directory eco-round2 && \
-	  $(MAKE) --no-print-directory eco-checks2; \
+	  $(MAKE) --no-print-directory eco-checks2 && \
+	  if [ -s $(FLOW_BUILD)/eco_misses_2.txt ]; then \
+	    echo "eco: third round for $$(tr '\n' ' ' < $(FLOW_BUILD)/eco_misses_2.txt)" && \
+	    cp $(FLOW_BUILD)/5_3_fillcell.odb $(FLOW_BUILD)/5_3_eco2_fillcell.odb && \
+	    $(MAKE) --no-print-directory eco-round3 && \
+	    $(MAKE) --no-print-directory eco-checks3; \
+	  fi; \
 	fi
 	$(ORFS_BACKEND) do-5_route do-5_route.sdc
 	$(call flow_summary,eco,5_route.odb,5_route.sdc)
 
 # Parts of the eco recipe, not run on their own
-.PHONY: eco-round2 eco-checks2
+.PHONY: eco-round2 eco-checks2 eco-round3 eco-checks3
 eco-round2:
 	$(call eco_round,2,5_3_eco1_fillcell.odb,5_3_eco_check1.spef)
 
 eco-checks2:
 	$(call eco_checks,2)
+
+eco-round3:
+	$(call eco_round,3,5_3_eco2_fillcell.odb,5_3_eco_check2.spef)
+
+eco-checks3:
+	$(call eco_checks,3)
 
 final: $(FLOW_BUILD)/6_final.odb
 

@@ -77,6 +77,11 @@ Changes after the freeze:
 | The tracker's replay prefetch reads the line array through a port of its own; the snoop engine keeps the other. The replay no longer waits for a cycle without a snoop pick. | R10 sign-off setup: the worst 89 endpoints (-128 ps at SS) ran from `data_busy` through the snoop pick to the shared port's select (`line_request`, 129 loads, 273 ps of wire) into `tracker.replay_line` and `snoop_link.send_flit` | `make test`: lock, design, bench (16 of 16), coverage, mutants pass; figures unchanged (shared interval 8.472) |
 | Flops without reset that only ever loaded a constant are wired to it: the eviction entry's id, kind, supported, length and start fields, the fixed fields of the UpdAck flit (`ack_send_flit`) and of the transmit registers of the response and snoop links (`TX_FIXED_MASK`). | R10 sign-off rtl: `coh_rsp_tx_flit[28]` and the eviction entry's fields unmatched, because synthesis had turned flops that load 1 into tie cells | as above |
 | The AXI port's write-queue full flag is a register loaded from the next count, with the same value in every cycle as `queue_count == 4`. | R11 sign-off setup: the worst endpoint (-52 ps at SS) ran from `axi_port.queue_count` through the full compare and the AW grant into `tracker.wait_id` | `make test` (out folder test_r12): lock, design, bench (16 of 16), coverage, mutants pass; figures unchanged |
+| Once owner data has made its write-back command, the tracker forwards the whole answer (`holder_forward` held by `forward_command`). | failing tests `full_write_over_dirty_owner` and `write_backs_behind_held_requests` (owner run): a full-line write whose last W beat met the owner's first flit sent a write-back without data | `make test` at commit d3b0c13 (`runs/r32_rtl_repairs.rst`): lock, design, bench (16 of 16), coverage, mutants pass; figures unchanged |
+| An RX_CREDITS field of zero is taken as the buffer size. | failing test `zero_credit_fields` (core_reset run): no initial credits after RX_CREDITS = 0 | as above |
+| Sibling updates and AXI requests take turns for a new request's slot, updates hold at most TRACKER_ENTRIES/2 entries, and updates that need the eviction entry take it in arrival order with their set reserved. | failing tests `evicting_updates_against_axi` and `sharer_updates_against_axi` (sibling run): AXI requests unanswered while updates kept arriving, one UpdAck 9,547 cycles after its flit | as above |
+| From the assertion of `rst_n` until the ports open, the APB copies of the counters, logs and POISON keep their last snapshot, and RC reads are answered from them without a handshake. | failing tests `stale_count_in_core_reset` and `ecc_logs_in_core_reset` (core_reset run): an RC read stalled through the reset and returned 0, the logs read 0 before the opening | as above |
+| An APB reset leaves the held configuration word and the status clear bits unchanged until their handshake is idle. | failing test `apb_reset_at_fetch` (apb_reset run): the core took the word that the APB reset was rewriting | as above |
 
 ## Targets
 
@@ -198,11 +203,12 @@ There is one level, so flat timing across levels does not apply.
   its own target (its check read +0.1 ps) and no further, so another
   draw of the route may miss by a few picoseconds, and a chip team that
   adds a hold margin of its own will see this path first.
-- The repair stage's first round judges changed nets on global routes.
-  In R16, R17 and R18 that left 11 slew misses on one tracker net after the
-  route, which only the second round mended. A miss left after the
-  second round would reach the sign-off, as the stage makes no third
-  round.
+- The repair stage judges the nets it changes on global routes. In R16,
+  R17 and R18 that left 11 slew misses on one tracker net after the
+  route, which only the second round mended, and in R32 round 1 read
+  +14.6 ps of setup where its route gave -25.0 ps, and round 2 read +5.0
+  ps of hold where its route gave -0.3 ps. A miss left after the third
+  round would reach the sign-off, as the stage makes no fourth.
 - The detailed router crashed writing back its wires (signal 11 in
   `dbWireEncoder::newPath`) twice where nets that already carried wires
   had a rule on M2 to M7 only: kept trunks in the repair route (R16's
@@ -234,6 +240,20 @@ There is one level, so flat timing across levels does not apply.
   data. Icarus cannot build the bench (associative arrays of structs).
 - The directory counts an ECC error at every lookup that sees it, so the
   counters count lookups, not distinct errors.
+- Two APB accesses can still wait for the core. After an APB reset during
+  a core reset, `apb_pready` stays low until the core's release and one
+  status handshake, because the reload that finds the core without a
+  copy needs that handshake. A write to CTRL, RX_CREDITS or ECC_INJECT
+  while a configuration transfer is in flight waits for it, during a
+  core reset until the core's release (interface, section 5). Neither
+  is covered by a test.
+- An RC read from the assertion of `rst_n` until the ports open returns
+  the last snapshot without clearing it, so repeated reads in that time
+  return the same count.
+- While sibling updates hold their 16 entries, AXI requests have 15, so
+  shared writes then run at 15 entries per invalidation round trip
+  (interface, section 6). The bench's shared-write figure is measured
+  without update traffic.
 - The scan flush drives both clocks with one shift clock, so a chain that
   mixed the two domains would still pass it; Verilator is two-state, so
   unknowns show only as mismatches there.
