@@ -148,3 +148,41 @@ case   failing case                            severity  fix                    
                                                          area, and a net that fails
                                                          stays with the router.
 =====  ======================================  ========  ==============================  ============================
+
+The repair of the admission rules and of the eviction entry's order
+(release 1.5, specification, sections 2.3 and 6) was reviewed in the
+same way, on the documents alone. The table gives its cases.
+
+=====  ======================================  ========  ==============================  ============================
+case   failing case                            severity  fix                             covered by
+=====  ======================================  ========  ==============================  ============================
+1      An eviction waits for an update woken   critical  An update that parks for the    +test=sibling
+       on its victim line, which then misses             turn no longer counts as        (eviction_behind_waiting\_
+       and parks for the turn that the                   active on its line, so the      update, 16 spacings); the
+       eviction's own update holds.                      eviction goes ahead.            race itself was not
+                                                                                         reached (R32 record)
+2      An eviction snoops the sharers it read  critical  An eviction that has waited     +test=sibling
+       before it waited behind a SetOwner on             looks its victim up again when  (eviction_after_owner\_
+       its victim line, and misses the owner.            it resumes.                     change)
+3      Two RC reads during a core reset both   major     None in the RTL. The interface  +test=core_reset
+       return the snapshot's count.                      document, section 5, says that  (stale_count_in_core\_
+                                                         such reads do not clear it.     reset, second read)
+4      AXI requests parked behind an update's  major     The bound is stated for         not covered by a test
+       line or its ARID wait for its turns,              requests not ordered behind an
+       and with 16 updates held AXI has 15               update, and the 15 entries are
+       entries for shared writes.                        stated (interface, section 6).
+5      An AW waits for two updates when an     minor     The bound says two updates.     +test=sibling
+       update, an AW and an AR all wait.                                                 (AXI answered within
+                                                                                         2,000 cycles)
+6      An eviction lasts longer than a snoop   minor     The wait is stated in turns,    not covered by a test
+       round trip when its victim line is                and the parts of an eviction
+       busy or its snoop waits for the data-             are named.
+       return snoop.
+7      The way that an eviction frees is       minor     The update keeps the turn and   +test=ecc
+       poisoned by an armed injection, so the            starts another eviction.        (poisoned_freed_way)
+       update finds the set full again.
+8      An APB reset inside a core reset        minor     The documents say that the      +test=apb_reset
+       leaves the copies at reset values,                port answers after the core's   (apb_reset_inside_core\_
+       not the last snapshot.                            release and one handshake,      reset); the wait itself
+                                                         and read zero.                  is a listed weakness
+=====  ======================================  ========  ==============================  ============================

@@ -26,7 +26,8 @@ owner        full_write_over_dirty_owner,                   FAIL (4)    PASS
              write_backs_behind_held_requests
 sibling      evicting_updates_against_axi,                  FAIL (3)    PASS
              sharer_updates_against_axi
-core_reset   zero_credit_fields, stale_count_in_core_reset, FAIL (7)    PASS
+core_reset   zero_credit_fields,                            FAIL (7)    PASS
+             stale_count_in_core_reset,
              ecc_logs_in_core_reset
 apb_reset    apb_reset_at_fetch (two alignments)            FAIL (2)    PASS
 other runs   none                                           PASS        PASS
@@ -177,6 +178,10 @@ mutants    all 100%,           all 100%,           all 100%,
            control 19 of 20    control 19 of 20    control 20 of 20
 =========  ==================  ==================  ==================
 
+A fourth run, with the tests of section 7 added (3 threads), gave the
+same figures as the third: bench 16 of 16, 99.9% of lines and 99.6% of
+branches, all mutants and 20 of 20 control mutants caught.
+
 The survivor of the first two runs was the APB reset's hold condition of
 the configuration word inverted (``rtl/apb_registers.sv``, ``if
 (!config_held)``, in the logic of ``config_inject_way``), because no
@@ -200,7 +205,33 @@ on the tags of memory requests and UpdAck flits. That scan was run in a
 copy of the bench and is not one of its runs, so the bench exercises
 the rule through ``apb_reset_at_fetch``, power-on and the reset sweep.
 
-7 Open points
+7 Tests from the review of the change
+=====================================
+
+The review of the new admission and eviction rules (design review, third
+table) gave three cases that the documents now cover and that got tests,
+all of which pass on the repaired RTL:
+
+* ``eviction_behind_waiting_update`` (sibling run): an AddSharer, a
+  RemoveSharer of the victim line and an AddSharer of that line in 16
+  spacings of 1 to 4 cycles, with every update answered within 3,000
+  cycles and the set's final contents checked by a write to each line;
+* ``eviction_after_owner_change`` (sibling run): a SetOwner on the
+  victim line followed after 1 to 3 cycles by the update that evicts it,
+  with the eviction's SnpInvData going to the new owner and its dirty
+  data reaching memory;
+* ``poisoned_freed_way`` (ecc run): an injected double error poisons the
+  way that the eviction frees, and the update takes a further eviction.
+
+The first test never reaches the race it was written for. The eviction
+is admitted in the cycle after its update's decision, always before the
+RemoveSharer can release the victim line, so the eviction never finds
+the second AddSharer active there. The branch that wakes an eviction
+behind an update waiting for the turn (``conflict_tracker.sv``, ``if (e
+== EVICT && evict_wakes)``) stays uncovered, and no order of messages
+that reaches it was found.
+
+8 Open points
 =============
 
 * A write to CTRL, RX_CREDITS or ECC_INJECT during a core reset, while a
@@ -208,3 +239,4 @@ the rule through ``apb_reset_at_fetch``, power-on and the reset sweep.
   The interface document, section 5, says so.
 * The scan of reset alignments against the epoch rule is not a bench
   run.
+* The eviction wake of section 7 is not reached by any test.

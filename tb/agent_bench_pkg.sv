@@ -86,6 +86,9 @@ package agent_bench_pkg;
   bit mem_hold_second_beat    = 0;
   bit mem_holding             = 0;
 
+  // send updates of one line without waiting for the earlier ones
+  bit same_line_updates       = 0;
+
   // ==========================================================================
   // AXI requests
   // ==========================================================================

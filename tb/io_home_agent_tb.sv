@@ -648,20 +648,54 @@ module io_home_agent_tb;
   longint w_last_cycles     [$];
   longint owner_flit_cycles [$];
 
+  logic [63:0] snoop_flits         [$];
+  longint      snoop_cycles        [$];
+  longint      update_flit_cycles  [$];
+  update_t     acknowledged        [$];
+  longint      acknowledged_cycles [$];
+
   always @(posedge clk) begin
     if (mem_req_valid && mem_req_ready && mem_req_write) memory_write_requests++;
     if (mem_wdata_valid && mem_wdata_ready) memory_data_beats++;
     if (record_port_events) begin
       if (s_axi_wvalid && s_axi_wready && s_axi_wlast) w_last_cycles.push_back(cycle);
       if (coh_dat_rx_valid && !coh_dat_rx_flit[257]) owner_flit_cycles.push_back(cycle);
+      if (coh_snp_tx_valid) begin
+        snoop_flits.push_back(coh_snp_tx_flit);
+        snoop_cycles.push_back(cycle);
+      end
+
+      // the mesh stop drives an update flit in the cycle before
+      if (coh_req_rx_valid) update_flit_cycles.push_back(cycle - 1);
+      if (coh_rsp_tx_valid) begin : acknowledgment
+        update_t answered;
+        answered.opcode = mesh.updates[coh_rsp_tx_flit[27:20]].opcode;
+        answered.socket = mesh.updates[coh_rsp_tx_flit[27:20]].socket;
+        answered.line   = mesh.updates[coh_rsp_tx_flit[27:20]].line;
+        acknowledged.push_back(answered);
+        acknowledged_cycles.push_back(cycle);
+      end
     end
   end
 
   task automatic record_events(bit on);
     w_last_cycles.delete();
     owner_flit_cycles.delete();
+    snoop_flits.delete();
+    snoop_cycles.delete();
+    update_flit_cycles.delete();
+    acknowledged.delete();
+    acknowledged_cycles.delete();
     record_port_events = on;
   endtask
+
+  // cycle of the UpdAck of the update, or -1
+  function automatic longint acknowledgment_cycle(logic [3:0] opcode, int socket, line_t line);
+    foreach (acknowledged[i])
+      if (acknowledged[i].opcode == opcode && acknowledged[i].socket == socket && acknowledged[i].line == line)
+        return acknowledged_cycles[i];
+    return -1;
+  endfunction
 
   // the first W burst of the recorded ones ended in the cycle of the first Data flit
   function automatic bit last_w_beat_met_owner_data();
@@ -1380,6 +1414,265 @@ module io_home_agent_tb;
     end
   endtask
 
+  // ==========================================================================
+  // Eviction turn
+  // ==========================================================================
+
+  localparam int TURN_BOUND = 3000;
+
+  // first cycle from the given one whose update flit evicts the way, or -1
+  function automatic longint victim_cycle(longint from, int way);
+    for (longint planned = from; planned < from + 2 * LFSR_PERIOD; planned++)
+      if (predicted_victim(planned) == way) return planned;
+    return -1;
+  endfunction
+
+  // The mesh stop drives the flit in the planned cycle.
+  task automatic update_in_cycle(longint planned, logic [3:0] opcode, int socket, line_t line);
+    while (cycle + 1 < planned) @(posedge clk);
+    #(period_ns * 0.25);
+    update(opcode, socket, line);
+  endtask
+
+  function automatic bit flits_as_planned(longint planned [$]);
+    if (update_flit_cycles.size() != planned.size()) return 0;
+    foreach (planned[i]) if (update_flit_cycles[i] != planned[i]) return 0;
+    return 1;
+  endfunction
+
+  // Eight lines fill an empty set from way 0, one sharer each.
+  line_t set_lines [WAYS];
+
+  task automatic fill_set(logic [7:0] set, logic [29:0] tag_base, int victim_way, int victim_socket);
+    for (int way = 0; way < WAYS; way++) begin
+      set_lines[way] = make_line(tag_base + way, set);
+      update(UPDATE_ADD_SHARER, way == victim_way ? victim_socket : (victim_socket + 1 + way) % SOCKETS, set_lines[way]);
+    end
+    wait_idle();
+  endtask
+
+  // A full write snoops exactly the sharers that the directory holds, and
+  // no socket may keep its copy through it.
+  task automatic write_over_lines(line_t lines [$], string what);
+    foreach (lines[i]) send(full_write(8'h5B, lines[i]));
+    wait_idle();
+    foreach (lines[i])
+      for (int s = 0; s < SOCKETS; s++)
+        if (holds(s, lines[i])) fail($sformatf("%s: socket %0d kept line %h through a write", what, s, lines[i]));
+  endtask
+
+  // U1 allocates in a full set and evicts line V, which socket a alone
+  // shares. A RemoveSharer of a and an AddSharer of b on V follow, each 1
+  // to 4 cycles after the one before, and U2 allocates in the set 8 cycles
+  // later. The AddSharer misses once V is empty and waits for the eviction
+  // turn, which must not hold back an eviction parked behind it.
+  task automatic eviction_behind_waiting_update();
+    line_t      victim;
+    line_t      first_line;
+    line_t      second_line;
+    line_t      lines [$];
+    logic [7:0] set;
+    longint     planned [$];
+    longint     first_ack;
+    longint     remove_ack;
+    longint     join_ack;
+    longint     second_ack;
+    int         way;
+    int         remover;
+    int         joiner;
+    int         first_socket;
+    int         second_socket;
+    int         earlier;
+    bit         drained;
+    string      what;
+
+    same_line_updates = 1;
+    for (int spacing = 0; spacing < 16; spacing++) begin
+      set           = 8'h20 + spacing;
+      way           = spacing % WAYS;
+      remover       = spacing % SOCKETS;
+      joiner        = (remover + 3) % SOCKETS;
+      first_socket  = (remover + 1) % SOCKETS;
+      second_socket = (remover + 5) % SOCKETS;
+      fill_set(set, 30'h900, way, remover);
+      victim      = set_lines[way];
+      first_line  = make_line(30'h908, set);
+      second_line = make_line(30'h909, set);
+      what = $sformatf("eviction of line %h in way %0d, RemoveSharer %0d and AddSharer %0d cycles after the update",
+                       victim, way, 1 + spacing / 4, 2 + spacing / 4 + spacing % 4);
+
+      // U1, A, B and U2
+      planned.delete();
+      planned.push_back(victim_cycle(cycle + 2, way));
+      if (planned[0] < 0) begin
+        fail($sformatf("%s: no cycle of the fitted LFSR phases names way %0d", what, way));
+        break;
+      end
+      planned.push_back(planned[0] + 1 + spacing / 4);
+      planned.push_back(planned[1] + 1 + spacing % 4);
+      planned.push_back(planned[2] + 8);
+      earlier = updates_done;
+      record_events(1);
+      update_in_cycle(planned[0], UPDATE_ADD_SHARER, first_socket, first_line);
+      update_in_cycle(planned[1], UPDATE_REMOVE_SHARER, remover, victim);
+      update_in_cycle(planned[2], UPDATE_ADD_SHARER, joiner, victim);
+      update_in_cycle(planned[3], UPDATE_ADD_SHARER, second_socket, second_line);
+      wait_idle_within(TURN_BOUND - (cycle - planned[0]), drained);
+      if (!drained) begin
+        same_line_updates = 0;
+        record_events(0);
+        recover_hung_agent($sformatf("%s: %0d of 4 updates done %0d cycles after the first flit",
+                                     what, updates_done - earlier, TURN_BOUND));
+        return;
+      end
+      if (!flits_as_planned(planned))
+        fail($sformatf("%s: update flits left in cycles %p, planned %p", what, update_flit_cycles, planned));
+
+      // UpdAck order on the line and in the turn
+      first_ack  = acknowledgment_cycle(UPDATE_ADD_SHARER, first_socket, first_line);
+      remove_ack = acknowledgment_cycle(UPDATE_REMOVE_SHARER, remover, victim);
+      join_ack   = acknowledgment_cycle(UPDATE_ADD_SHARER, joiner, victim);
+      second_ack = acknowledgment_cycle(UPDATE_ADD_SHARER, second_socket, second_line);
+      if (first_ack < 0 || remove_ack < 0 || join_ack < 0 || second_ack < 0)
+        fail($sformatf("%s: UpdAck cycles %0d, %0d, %0d and %0d, expected one for every update",
+                       what, first_ack, remove_ack, join_ack, second_ack));
+      else if (join_ack < remove_ack)
+        fail($sformatf("%s: the AddSharer of line %h was acknowledged before the RemoveSharer ahead of it", what, victim));
+      else if (join_ack < first_ack || second_ack < first_ack)
+        fail($sformatf("%s: an update was acknowledged ahead of the one holding the eviction turn", what));
+
+      // U1 evicts V and no other line
+      foreach (snoop_flits[i])
+        if (set_of(snoop_flits[i][49:10]) == set && snoop_flits[i][49:10] != victim && snoop_cycles[i] <= first_ack)
+          fail($sformatf("%s: line %h snooped in cycle %0d, before the UpdAck of line %h in cycle %0d",
+                         what, snoop_flits[i][49:10], snoop_cycles[i], first_line, first_ack));
+
+      if (sharers_of(victim) != 8'h01 << joiner || !holds(joiner, victim))
+        fail($sformatf("%s: line %h is shared by %b, expected socket %0d alone", what, victim, sharers_of(victim), joiner));
+      if (lines_in_set(set) != WAYS)
+        fail($sformatf("%s: %0d lines of set %h have sharers, expected %0d", what, lines_in_set(set), set, WAYS));
+      record_events(0);
+
+      // directory against the model
+      lines.delete();
+      foreach (set_lines[w]) lines.push_back(set_lines[w]);
+      lines.push_back(first_line);
+      lines.push_back(second_line);
+      write_over_lines(lines, what);
+    end
+    same_line_updates = 0;
+  endtask
+
+  // A SetOwner of socket s on line V, which sockets a and b share, hits
+  // and snoops a and b. An AddSharer 1 to 3 cycles later evicts V, so the
+  // eviction waits behind the SetOwner and must then snoop the owner that
+  // the directory holds, whose dirty data only the eviction can save.
+  task automatic eviction_after_owner_change();
+    line_t      victim;
+    line_t      fresh;
+    line_t      lines [$];
+    line_data_t value;
+    logic [7:0] set;
+    logic [7:0] invalidated;
+    logic [3:0] opcode;
+    longint     planned [$];
+    longint     stored;
+    int         way;
+    int         first;
+    int         second;
+    int         owner;
+    int         socket;
+    int         evictions;
+    bit         drained;
+    string      what;
+
+    for (int spacing = 0; spacing < 3; spacing++) begin
+      set    = 8'h30 + spacing;
+      way    = (spacing * 3 + 1) % WAYS;
+      first  = spacing;
+      second = (spacing + 2) % SOCKETS;
+      owner  = (spacing + 5) % SOCKETS;
+      fill_set(set, 30'h940, way, first);
+      victim = set_lines[way];
+      fresh  = make_line(30'h948, set);
+      update(UPDATE_ADD_SHARER, second, victim);
+      wait_idle();
+      what = $sformatf("eviction of line %h in way %0d, %0d cycles after a SetOwner of socket %0d over sockets %0d and %0d",
+                       victim, way, 1 + spacing, owner, first, second);
+
+      // SetOwner, then the AddSharer that evicts V
+      planned.delete();
+      planned.push_back(victim_cycle(cycle + 3 + spacing, way));
+      if (planned[0] < 0) begin
+        fail($sformatf("%s: no cycle of the fitted LFSR phases names way %0d", what, way));
+        break;
+      end
+      planned.push_front(planned[0] - 1 - spacing);
+      record_events(1);
+      update_in_cycle(planned[0], UPDATE_SET_OWNER, owner, victim);
+      update_in_cycle(planned[1], UPDATE_ADD_SHARER, (owner + 1) % SOCKETS, fresh);
+
+      // the new owner stores into V once its grant has landed
+      stored = -1;
+      while (stored < 0 && cycle < planned[0] + TURN_BOUND) begin
+        @(posedge clk);
+        if (copy_of(owner, victim).valid) begin
+          owner_store(victim);
+          if (copy_of(owner, victim).dirty) stored = cycle;
+        end
+      end
+      value = coherent_value(victim);
+      wait_idle_within(TURN_BOUND - (cycle - planned[0]), drained);
+      if (!drained) begin
+        record_events(0);
+        recover_hung_agent($sformatf("%s: traffic still outstanding %0d cycles after the SetOwner", what, TURN_BOUND));
+        return;
+      end
+      if (!flits_as_planned(planned))
+        fail($sformatf("%s: update flits left in cycles %p, planned %p", what, update_flit_cycles, planned));
+      if (stored < 0) fail($sformatf("%s: socket %0d never held line %h dirty after its grant", what, owner, victim));
+
+      // the AddSharer evicts V and no other line
+      foreach (snoop_flits[i])
+        if (set_of(snoop_flits[i][49:10]) == set && snoop_flits[i][49:10] != victim)
+          fail($sformatf("%s: line %h snooped in cycle %0d, expected the eviction to take line %h",
+                         what, snoop_flits[i][49:10], snoop_cycles[i], victim));
+
+      // SnpInv to a and b, then SnpInvData to s alone
+      invalidated = 8'h00;
+      evictions   = 0;
+      foreach (snoop_flits[i]) begin
+        if (snoop_flits[i][49:10] != victim) continue;
+        opcode = snoop_flits[i][63:60];
+        socket = snoop_flits[i][59:57];
+        if ((socket == first || socket == second) && opcode == SNOOP_INV && !invalidated[socket])
+          invalidated[socket] = 1'b1;
+        else if (socket == owner && opcode == SNOOP_INV_DATA && snoop_cycles[i] > stored)
+          evictions++;
+        else
+          fail($sformatf("%s: snoop opcode %0d to socket %0d in cycle %0d, owner store in cycle %0d",
+                         what, opcode, socket, snoop_cycles[i], stored));
+      end
+      if (invalidated != ((8'h01 << first) | (8'h01 << second)))
+        fail($sformatf("%s: the SetOwner invalidated sockets %b", what, invalidated));
+      if (evictions != 1)
+        fail($sformatf("%s: %0d SnpInvData to socket %0d after its store, expected one from the eviction", what, evictions, owner));
+      if (memory_line(victim) != value)
+        fail($sformatf("%s: memory does not hold the dirty data of socket %0d", what, owner));
+      if (holds_any(victim)) fail($sformatf("%s: a socket still holds line %h after its eviction", what, victim));
+      record_events(0);
+
+      // the owner's data from memory
+      send(line_read(8'h5C, victim));
+      wait_idle();
+
+      lines.delete();
+      foreach (set_lines[w]) lines.push_back(set_lines[w]);
+      lines.push_back(fresh);
+      write_over_lines(lines, what);
+    end
+  endtask
+
   // Sibling updates must not hold AXI requests off. Each request is
   // answered within AXI_ANSWER_BOUND cycles of its valid, and each update
   // acknowledged within UPDATE_ACK_BOUND cycles of its flit.
@@ -1714,6 +2007,10 @@ module io_home_agent_tb;
     check_victims(8'h5A, 100);
     evict_behind_tails(8'h5A);
 
+    // the eviction turn against updates of the victim line
+    eviction_behind_waiting_update();
+    eviction_after_owner_change();
+
     // AXI requests among streams of updates
     evicting_updates_against_axi();
     sharer_updates_against_axi();
@@ -1723,6 +2020,121 @@ module io_home_agent_tb;
   // ==========================================================================
   // Run ecc
   // ==========================================================================
+
+  // The victim's way is armed with a double error, so the eviction's
+  // invalidating write poisons it. The update must then take another way
+  // through a further eviction, and every snoop to the set after the
+  // first is a SnpInvData to all eight sockets.
+  task automatic poisoned_freed_way();
+    localparam logic [7:0] SET    = 8'hA1;
+    localparam int         WAY    = 5;
+    localparam int         SHARER = 2;
+    localparam int         JOINER = 6;
+
+    line_t       victim;
+    line_t       fresh;
+    line_t       line;
+    logic [7:0]  reached [line_t];
+    logic [31:0] value;
+    longint      planned;
+    longint      flits [$];
+    int          further;
+    bit          drained;
+    bit          snooped;
+
+    check_victims(8'hA0, 16);
+    fill_set(SET, 30'h960, WAY, SHARER);
+    victim = set_lines[WAY];
+    fresh  = make_line(30'h968, SET);
+    expect_count(REG_ECC_UE_COUNT, 0, "ECC_UE_COUNT before the injection into the victim's way");
+    apb_expect(REG_POISON, 32'h0, 32'h1);
+
+    // double error armed for the victim's way, pending until its next write
+    apb_write(REG_ECC_INJECT, (WAY << 8) | (9 << 2) | 2 | 1);
+    run_cycles(60);
+    apb_expect(REG_ECC_INJECT, (WAY << 8) | (9 << 2) | 2 | 1, 32'h7FF);
+
+    planned = victim_cycle(cycle + 2, WAY);
+    if (planned < 0) begin
+      fail($sformatf("no cycle of the fitted LFSR phases names way %0d", WAY));
+      return;
+    end
+    record_events(1);
+    update_in_cycle(planned, UPDATE_ADD_SHARER, JOINER, fresh);
+
+    // The model takes the set as poisoned from the victim's SnpInv on,
+    // because the poisoning write follows that snoop's answer.
+    snooped = 0;
+    while (!snooped && cycle < planned + TURN_BOUND) begin
+      @(posedge clk);
+      foreach (snoop_flits[i]) if (snoop_flits[i][49:10] == victim) snooped = 1;
+    end
+    if (!snooped) begin
+      record_events(0);
+      recover_hung_agent($sformatf("update of line %h in full set %h: no snoop of the victim line %h within %0d cycles",
+                                   fresh, SET, victim, TURN_BOUND));
+      return;
+    end
+    poisoned_set[SET] = 1;
+    wait_idle_within(TURN_BOUND - (cycle - planned), drained);
+    if (!drained) begin
+      record_events(0);
+      recover_hung_agent($sformatf("update of line %h over a poisoned freed way: traffic still outstanding %0d cycles after its flit",
+                                   fresh, TURN_BOUND));
+      return;
+    end
+    flits.push_back(planned);
+    if (!flits_as_planned(flits))
+      fail($sformatf("update flit of line %h left in cycles %p, planned %0d", fresh, update_flit_cycles, planned));
+
+    // seven usable ways, so a further line must have left the set
+    if (acknowledgment_cycle(UPDATE_ADD_SHARER, JOINER, fresh) < 0 || !holds(JOINER, fresh))
+      fail($sformatf("AddSharer of line %h over a poisoned freed way was not granted", fresh));
+    if (lines_in_set(SET) != WAYS - 1)
+      fail($sformatf("AddSharer of line %h left %0d lines with sharers in set %h, whose poisoned way leaves room for %0d",
+                     fresh, lines_in_set(SET), SET, WAYS - 1));
+
+    // SnpInv of the victim, then broadcasts
+    further = 0;
+    foreach (snoop_flits[i]) begin
+      line = snoop_flits[i][49:10];
+      if (i == 0) begin
+        if (line != victim || snoop_flits[i][63:60] != SNOOP_INV || snoop_flits[i][59:57] != SHARER)
+          fail($sformatf("first snoop %h, expected SnpInv of line %h to socket %0d", snoop_flits[i], victim, SHARER));
+        continue;
+      end
+      if (snoop_flits[i][63:60] != SNOOP_INV_DATA || set_of(line) != SET || line == victim)
+        fail($sformatf("snoop %h after the poisoning write, expected SnpInvData for a line of set %h other than %h",
+                       snoop_flits[i], SET, victim));
+      if (!reached.exists(line)) reached[line] = 8'h00;
+      reached[line][snoop_flits[i][59:57]] = 1'b1;
+    end
+    foreach (reached[l]) begin
+      if (reached[l] != 8'hFF)
+        fail($sformatf("line %h of the poisoned set %h was snooped at sockets %b, expected all eight", l, SET, reached[l]));
+      if (l != fresh) further++;
+    end
+    if (!reached.exists(fresh)) fail($sformatf("AddSharer of line %h in the poisoned set %h sent no SnpInvData", fresh, SET));
+    if (further != 1) fail($sformatf("%0d further lines of set %h evicted for line %h, expected one", further, SET, fresh));
+    record_events(0);
+
+    // registers after the poisoning
+    apb_expect(REG_POISON, 32'h1, 32'h1);
+    apb_expect(REG_ECC_INJECT, 32'h0, 32'h1);
+    apb_expect(REG_ECC_UE_LOG, (WAY << 8) | SET, 32'h7FF);
+    run_cycles(100);
+    apb_read(REG_ECC_UE_COUNT, value);
+    if (value == 0) fail("ECC_UE_COUNT reads 0 after lookups of the poisoned way");
+
+    // later requests to the set
+    send(line_read(8'h0C, victim));
+    send(full_write(8'h0D, fresh));
+    foreach (set_lines[w]) if (w != WAY) send(line_read(8'h0E, set_lines[w]));
+    update(UPDATE_ADD_SHARER, 4, make_line(30'h969, SET));
+    wait_idle_within(TURN_BOUND, drained);
+    if (!drained) recover_hung_agent($sformatf("requests to the poisoned set %h still outstanding after %0d cycles", SET, TURN_BOUND));
+  endtask
+
 
   task automatic run_ecc();
     line_t       line;
@@ -1863,6 +2275,14 @@ module io_home_agent_tb;
     end
     send(line_read(8'h08, make_line(30'h842, 8'h61)));
     send(line_read(8'h08, owned_line));
+    wait_idle();
+
+    // a freed way poisoned at the eviction's write, cleared by a core reset
+    poisoned_freed_way();
+    core_reset_pulse(60.0);
+    wait_open();
+    run_cycles(60);
+    apb_expect(REG_POISON, 32'h0, 32'h1);
     finish_run();
   endtask
 

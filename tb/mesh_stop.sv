@@ -404,7 +404,7 @@ module mesh_stop (
           update_t update;
           bit      blocked;
           update  = update_requests[i];
-          blocked = line_busy(update.line);
+          blocked = line_busy(update.line) && !same_line_updates;
           foreach (seen[j]) if (seen[j] == update.line) blocked = 1;
           if (!blocked) begin
             update_requests.delete(i);
