@@ -17,39 +17,42 @@ the APB slave, clocks, resets and test ports leave the south edge. The
 chip sees the block through the views of section 10 and routes over it
 only on the reserved M6 and M7 tracks of section 3.
 
-Every measured figure in this document comes from run R30 unless it is
-marked as another run's (R10, R12, R26 or R27). R30 is the release run
-of release 1.4 (commit dbb472a), ``make signoff`` from a clean clone
-with an empty build folder, and the views and the sign-off were made
-from its final database. Its flow differs from that of R27, the release
-run of release 1.3 (commit 05af9fc), only in the shift-mode constraints,
-which hold ``scan_en`` at 1 on the SE pins of the scan flops instead of
-on its port (section 8.1). This changed the shift-mode hold repair of
-the clock tree stage, and with it every stage after that one, so R30's
-final database differs from R27's. R30 measured the die, the core, the
-number of reserved tracks and the scan chain lengths again and found
-them unchanged. The pin positions, supply straps and track centres of
-sections 1 to 3 were measured on R12 and not again on R30.
+Every measured figure in this document comes from run R32 unless it is
+marked as another run's (R10, R12, R26, R27 or R30). R32 is the release
+run of release 1.5, ``make signoff`` from a clean clone of commit
+3319a71 with an empty build folder, whose repair stage after routing ran
+its third round at commit a3f0bdb. The views and the sign-off were made
+from its final database. Its design differs from that of R30, the
+release run of release 1.4 (commit dbb472a), in five RTL repairs in the
+tracker, the arbiter, the APB registers and the receive links
+(specification, sections 2.3, 4 and 6), and its constraints put the 10%
+derate of section 9 on the SRAM setup and hold checks. Its flow also
+keeps the legalized placement without the detailed placer's improvement
+pass and repairs after routing in up to three rounds. R32's final
+database therefore differs from R30's in every stage. R32 measured the
+die, the core and the number of reserved tracks again and found them
+unchanged, and its scan chains are longer than R30's (section 8). The
+pin positions, supply straps and track centres of sections 1 to 3 were
+measured on R12 and not again on R30 or R32.
 
-The sign-off of R30 ended SIGNOFF PASS with 27 checks passed. Its lock
-check was not applicable, because the clone had no copy of the locked
-limits beside it, so nothing was compared with them in that run. The
-sign-off in release mode on the same build compared them and ended
-SIGNOFF PASS with 29 checks passed (lock 2 of 2, record 21 of 21), so
-the block is signed off by the sign-off command. One item of the
-project's own rule check stays open, so ``make signoff`` itself ends
+The sign-off of R32 ended SIGNOFF PASS with 28 checks passed. Its lock
+check compared the locked limits and passed 2 of 2 items, so the block
+is signed off by the sign-off command. The sign-off in release mode on
+R32's build ended SIGNOFF PASS with 29 checks passed (lock 2 of 2,
+record 21 of 21). One item of
+the project's own rule check stays open, so ``make signoff`` itself ends
 with an error. The item reaches the chip as listed below.
 
 =========================  ===================  ===================================
-item                       limit                R30
+item                       limit                R32
 =========================  ===================  ===================================
-clock trunks below M6      landings only        1,793 wires (914.6 um) beyond
+clock trunks below M6      landings only        1,936 wires (1,012.0 um) beyond
                                                 the landing allowance
 =========================  ===================  ===================================
 
 Setup, hold in both modes, slew and capacitance pass at SS, TT and FF:
-setup +11.8 ps at SS, hold +0.033 ps at FF in both modes (a scan hop
-inside the tracker). Release 1.0 (R12) missed setup by 7.2 ps and
+setup +10.0 ps at SS, hold +3.4 ps at FF in both modes (a scan hop
+inside the snoop engine). Release 1.0 (R12) missed setup by 7.2 ps and
 shift-mode hold by 3.8 ps, because its repair stage after routing had
 stopped.
 
@@ -59,11 +62,11 @@ stopped.
 The outline is a rectangle with its long edge north, fixed by the
 specification, section 10.1. The block is placed in its own orientation
 only (R0, north edge up), so the LEF states no symmetry. Its origin is
-the lower left corner of the die. The outline of R30 is given below,
+the lower left corner of the die. The outline of R32 is given below,
 with the track grid as measured on R12.
 
 ==================  =======================  =====================
-item                R30 (um)                 note
+item                R32 (um)                 note
 ==================  =======================  =====================
 die                 275.940 x 137.970        38,071.4 um2
 core                1.080 to 274.860 (x),    inset 1.08 um (four
@@ -174,10 +177,10 @@ R12 are y = 0.080 + 0.256 k on M6 and x = 0.080 + 0.256 k on M7. Block
 signals use the other tracks that are not reserved, and the power grid's
 stacks land on tracks of index 0 and 2.
 
-In R30 none of the 4,174 trunk wires on M6 and M7 lies off these tracks,
-and none of the 12,256 trunk shapes comes within double spacing of a
-reserved track. The block's rule check still fails on 1,793 trunk wires
-(914.6 um on 219 of the 224 trunk nets) that run below M6 beyond the
+In R32 none of the 4,481 trunk wires on M6 and M7 lies off these tracks,
+and none of the 13,123 trunk shapes comes within double spacing of a
+reserved track. The block's rule check still fails on 1,936 trunk wires
+(1,012.0 um on 230 of the 237 trunk nets) that run below M6 beyond the
 landing allowance of 0.12 um around a tree cell's pin. They lie under
 the LEF's obstructions and do not change what the chip sees, but they
 break the block's own routing rule and are an open item.
@@ -214,8 +217,8 @@ TT      0.70        25 C         power, IR drop, reference
 FF      0.77        0 C          hold
 ======  ==========  ===========  =========================
 
-The power of R30 on the sustained workload (``+test=workload``) at TT
-is 57.5 mW in the sign-off's power check, with the activity of the
+The power of R32 on the sustained workload (``+test=workload``) at TT
+is 58.3 mW in the sign-off's power check, with the activity of the
 bench's run on the routed netlist. The breakdown is given below. The
 macros are taken at their typical Liberty power, so their share and the
 total are estimates.
@@ -223,14 +226,14 @@ total are estimates.
 =======================  ==========
 part                     power (mW)
 =======================  ==========
-internal                 47.15
-switching                6.41
+internal                 47.65
+switching                6.74
 leakage                  1.73
-total                    57.49
-clock network            10.13
-sequential cells         8.82
-combinational cells      2.67
-macros                   35.87
+total                    58.32
+clock network            10.66
+sequential cells         8.99
+combinational cells      2.82
+macros                   35.85
 =======================  ==========
 
 The first three rows are the power that Liberty gives for the cells and
@@ -253,7 +256,7 @@ pad at points 4 um apart along them. The points are generated from the
 strap pitch of the power grid (scripts/bump_sources.py). In R10 the
 array had ten columns and three rows at y = 19.25, 69.25 and 119.25 um,
 which gave 100 feed points on VDD and 125 on VSS. The same array feeds
-R30, from the same strap pitch.
+R32, from the same strap pitch.
 
 4.3 IR drop
 -----------
@@ -269,19 +272,19 @@ section 4.2 and the power of section 4.1 at TT, and it is the one that
 signs the block off. Fed at the block's 26 M9 pin shapes of each net
 instead, the same check reads less than half of that drop. That analysis
 was made on R26's database, which is identical to R27's, and was not
-repeated on R30. The flow's own analysis in the final report takes every
-M9 strap as a source along its length, at SS with the flow's default
-activity. The figures are given below.
+repeated on R30 or R32. The flow's own analysis in the final report
+takes every M9 strap as a source along its length, at SS with the flow's
+default activity. The figures are given below.
 
 ======  ========  ======  =======  ======  ==========================================
 rail    drop (%)  (mV)    power    corner  analysis
 ======  ========  ======  =======  ======  ==========================================
-VDD     1.46      10.2    57.5 mW  TT      sign-off, assumed bumps (R30)
-VSS     1.97      13.8    57.5 mW  TT      sign-off, assumed bumps (R30)
+VDD     1.46      10.2    58.3 mW  TT      sign-off, assumed bumps (R32)
+VSS     1.98      13.9    58.3 mW  TT      sign-off, assumed bumps (R32)
 VDD     0.71      4.96    57.5 mW  TT      sign-off, block pins (R26's database)
 VSS     0.72      5.01    57.5 mW  TT      sign-off, block pins (R26's database)
-VDD     2.79      17.6    106 mW   SS      flow, every M9 strap a source (R30)
-VSS     2.18      13.7    106 mW   SS      flow, every M9 strap a source (R30)
+VDD     2.38      15.0    103 mW   SS      flow, every M9 strap a source (R32)
+VSS     2.04      12.8    103 mW   SS      flow, every M9 strap a source (R32)
 ======  ========  ======  =======  ======  ==========================================
 
 The two sign-off figures differ in the feed and in the database. Under
@@ -290,7 +293,7 @@ the cells between bumps, which the pins, spread along every strap,
 spare. Both find the worst drop at the payload register file in the
 centre of the die (137.97, 68.93 um), midway between the VSS bumps of
 the middle row. The flow's figures are higher although its feed is the
-widest, because it loads the grid with 106 mW, computed at SS with a
+widest, because it loads the grid with 103 mW, computed at SS with a
 default activity on every net rather than the workload's, and because
 its percentage is taken of 0.63 V rather than 0.70 V. It does not report
 where its worst drop lies. The limit of 3% is met with the sign-off's
@@ -303,7 +306,7 @@ Both clocks enter on the south edge, and neither is generated inside the
 block. They are asynchronous to each other. The insertion delays below
 run from the clock pin to the clock pins of the port registers, which
 are the registers and macros that an input reaches or an output leaves.
-They were measured by ``make views`` on R30's extracted parasitics with
+They were measured by ``make views`` on R32's extracted parasitics with
 each corner's Liberty alone, without the sign-off's OCV derates and
 without a driving cell on the clock pins.
 
@@ -311,12 +314,12 @@ without a driving cell on the clock pins.
 clock      port    corner  registers  min     mean    max     period
                                       (ps)    (ps)    (ps)    (ns)
 =========  ======  ======  =========  ======  ======  ======  ======
-core_clk   clk     SS      3,313      204.8   215.7   244.5   1.176
-core_clk   clk     TT      3,313      155.2   165.1   186.1   1.176
-core_clk   clk     FF      3,313      127.1   136.4   153.3   1.176
-apb_clk    pclk    SS      56         64.0    66.0    68.2    10
-apb_clk    pclk    TT      56         47.8    49.7    51.9    10
-apb_clk    pclk    FF      56         38.9    41.0    43.4    10
+core_clk   clk     SS      3,313      209.1   222.3   250.7   1.176
+core_clk   clk     TT      3,313      159.5   169.9   189.9   1.176
+core_clk   clk     FF      3,313      131.3   140.4   156.1   1.176
+apb_clk    pclk    SS      56         68.8    71.6    73.7    10
+apb_clk    pclk    TT      56         52.2    54.9    56.7    10
+apb_clk    pclk    FF      56         43.8    46.4    48.1    10
 =========  ======  ======  =========  ======  ======  ======  ======
 
 The port budgets of section 6 count from the mean clock arrival at the
@@ -325,12 +328,12 @@ partner's clock edge to its registers at the block's mean arrival, the
 chip's delay to the ``clk`` pin plus the mean above. Any offset between
 the two counts against the partner's external delay for setup and
 against the minimum external delay of 0 ps for hold. Inside the block
-the core skew is at most 80 ps (45.3 ps at SS and 30.5 ps at FF in R30),
+the core skew is at most 80 ps (45.7 ps at SS and 29.1 ps at FF in R32),
 and the port registers lie within 5% of the period (58.8 ps) of their
-mean (24.6 ps at SS and 15.5 ps at FF in R30). The block's own skew
-check runs at SS and FF only, so R30 has no TT figure for the core skew.
+mean (24.6 ps at SS and 14.6 ps at FF in R32). The block's own skew
+check runs at SS and FF only, so R32 has no TT figure for the core skew.
 The sign-off's clock check also measures the port registers of
-``core_clk`` at TT in mode ``func`` and gives 18.5 ps.
+``core_clk`` at TT in mode ``func`` and gives 17.9 ps.
 
 6 Port budgets
 ==============
@@ -412,18 +415,18 @@ shift    1             1               10            10
 =======  ============  ==============  ============  =============
 
 The 16 scan chains are of the kit's SDFH flops, stitched by location,
-and never mix clocks. The chains of R30 are listed below, each with the
+and never mix clocks. The chains of R32 are listed below, each with the
 clock that the stitching step reported for it.
 
 =========  =========  ========  ==================  =====================
 chain      clock      flops     input               output
 =========  =========  ========  ==================  =====================
-0 to 14    core_clk   644, 645  ``scan_in[n]``      ``scan_out[n]``
+0 to 14    core_clk   654, 655  ``scan_in[n]``      ``scan_out[n]``
 15         apb_clk    134       ``scan_in[15]``     ``scan_out[15]``
 =========  =========  ========  ==================  =====================
 
-The 16 chains hold 9,804 flops. A flush of all 16 chains through the
-routed netlist of R30 passed, taking 1,322 shift cycles, and traced the
+The 16 chains hold 9,949 flops. A flush of all 16 chains through the
+routed netlist of R32 passed, taking 1,342 shift cycles, and traced the
 chain lengths given above.
 
 8.1 Shift-mode timing
@@ -449,8 +452,8 @@ versions of the constraints. OpenSTA read R27's views (netlist and SPEF)
 as the views check of section 10 does. The sign-off's timing checks
 (``signoff run --only timing``) ran on R27's database, and their rows
 for the constant on the port are those of the R27 sign-off itself. This
-comparison was not repeated on R30, which was built and signed off with
-the constant on the flops only.
+comparison was not repeated on R30 or R32, which were built and signed
+off with the constant on the flops only.
 
 =========  ========  ======  ===============  ==========  =======  ======
 timer      scan_en   corner  unconstrained    scan hops   setup    hold
@@ -473,9 +476,9 @@ unconstrained endpoints, and 219 start at such a flop and end at one
 that is clocked. The sign-off's timer reads the gates without that
 condition and timed every hop with either version. The worst hold of
 ``scan_en`` at a gate's SE pin was 304.7 ps at SS and 166.2 ps at FF in
-both timers (R27). The sign-off of R30 timed all 9,804 hops, with a
-worst shift-mode setup slack of 795.3 ps at SS and a worst shift-mode
-hold slack of 6.3 ps at SS, 4.8 ps at TT and 0.033 ps at FF.
+both timers (R27). The sign-off of R32 timed all 9,949 hops, with a
+worst shift-mode setup slack of 746.8 ps at SS and a worst shift-mode
+hold slack of 18.8 ps at SS, 10.2 ps at TT and 3.4 ps at FF.
 
 A chip team that times the block in mode ``shift`` must check the
 following.
@@ -483,13 +486,13 @@ following.
 * ``scan_en`` is held at 1 on the scan flops' SE pins, as in the block's
   constraints, and no constant reaches the SE or ENA pin of a clock gate.
   A timer built on OpenSTA with the kit's Liberty otherwise loses the
-  1,683 flops behind the gates.
+  flops behind the gates (1,683 on R27).
 * ``check_setup`` reports no unconstrained endpoint and every one of the
-  9,804 SI pins has a setup and a hold slack.
+  9,949 SI pins has a setup and a hold slack.
 * ``scan_en`` reaches the block's pin within the budget above, because it
   is timed to the clock gates.
 * The chip's scan hold is met at FF, where the block's own smallest hold
-  slack in either mode is 0.033 ps (R30).
+  slack in either mode is 3.4 ps (R32).
 
 In mode ``func`` the 16 chain heads (the SI pins fed from
 ``scan_in[0]`` to ``scan_in[15]``) are unconstrained endpoints, because
@@ -556,37 +559,42 @@ nominal latency, and the data arcs lie close to the nominal delays. On
 R10 at SS the model gave about 654 ps from ``clk`` to
 ``coh_dat_rx_credit`` at 5 fF, where the block's own path took 641 ps
 nominal and 673 ps with the sign-off's derates. This comparison was not
-repeated on R12, R18, R26, R27 or R30. The chip therefore applies its
-own OCV derates to the models' arcs. The models list VDD and VSS as
+repeated on R12, R18, R26, R27, R30 or R32. The chip therefore applies
+its own OCV derates to the models' arcs. The models list VDD and VSS as
 plain input pins.
 The SDCs source the sign-off's procedures for the mean clock arrival
 (/opt/signoff/sdc.tcl), which must be present where they are read.
 
-The read-back of R30's views gave the figures below, with the
+The read-back of R32's views gave the figures below, with the
 functional constraints for the netlist and the models' own zero-delay
-constraints for the models. The worst clock-to-output arc of every
-model ends at ``mem_wdata_valid``.
+constraints for the models. The worst clock-to-output arc ends at
+``coh_req_rx_credit`` in the SS model and at ``mem_wdata_valid`` in the
+TT and FF models.
 
 ======  ===============  ===============  ===============  ===========
 corner  model, clock to  model, input     netlist, setup   netlist,
         output (ps)      setup slack      (ps)             hold (ps)
                          (ps)
 ======  ===============  ===============  ===============  ===========
-SS      493.6            691.8            11.8             14.4
-TT      332.3            786.5            203.7            4.8
-FF      238.0            828.7            259.1            0.0
+SS      388.0            714.1            10.0             21.7
+TT      220.2            800.6            246.7            10.2
+FF      135.9            847.8            308.7            3.4
 ======  ===============  ===============  ===============  ===========
 
-The six netlist figures agree with the sign-off of R30 in mode ``func``
-to within 0.1 ps (the sign-off's hold at FF is 0.033 ps). In mode
-``shift`` the views of R30, read with the shift constraints of its own
-flow, leave no endpoint unconstrained and time all 9,804 scan hops at SS
-and FF (section 8.1). The worst shift-mode hold is 5.3 ps at SS and
-0.0 ps at FF, against 6.3 ps and 0.033 ps in the sign-off. At SS both
-timers report the same path, from ``scan_in[13]`` to the SI pin at the
-head of chain 13, but the clock arrival that its input delay counts from
-lies 0.9 ps later in the sign-off. The views are read back in mode ``shift``
-at SS and FF only, so TT was not checked with them in that mode.
+Four of the six netlist figures agree with the sign-off of R32 in mode
+``func`` to within 0.1 ps. The setup slack at TT and FF is 0.7 ps and
+0.2 ps larger than the sign-off's (246.0 ps and 308.5 ps), a difference
+that was not traced. In mode ``shift`` the views of R32, read with the
+shift constraints of its own flow, leave no endpoint unconstrained and
+time all 9,949 scan hops at SS and FF (section 8.1). The worst
+shift-mode hold is 17.3 ps at SS and 3.4 ps at FF, against 18.8 ps and
+3.4 ps in the sign-off. The sign-off's path at SS runs from
+``scan_in[5]`` to the SI pin at the head of chain 5, and the read-back
+does not name its own. On R30 (5.3 ps against 6.3 ps) both timers
+reported the same path at SS, from ``scan_in[13]`` to the head of chain
+13, and the clock arrival that its input delay counts from lay 0.9 ps
+later in the sign-off. The views are read back in mode ``shift`` at SS
+and FF only, so TT was not checked with them in that mode.
 
 The read-back checks the following.
 
@@ -610,15 +618,15 @@ The read-back checks the following.
   these are the 16 chain heads behind ``scan_in``, and each is listed by
   name in the log. Any other endpoint fails the check.
 
-On R30 the LEF linked with 2,369 of 2,369 ports on a pin. The GDS held
+On R32 the LEF linked with 2,369 of 2,369 ports on a pin. The GDS held
 no drawn shape outside the obstructions and pins on any layer, and no
 obstruction or drawn shape on the 539 reserved M6 tracks or the 1,078
-reserved M7 tracks. The supply netlist placed all 416,880 supply pins of
-its 208,440 instances on VDD or VSS, and the SPEF left no loaded driver
+reserved M7 tracks. The supply netlist placed all 429,826 supply pins of
+its 214,913 instances on VDD or VSS, and the SPEF left no loaded driver
 without parasitics.
 
 ``make views-check-bad`` is not part of ``make signoff`` and was not run
-on R30. On a copy of R27's routed database with the present shift
+on R30 or R32. On a copy of R27's routed database with the present shift
 constraints (commit d905561 and after) it saw each of its seven
 read-backs fail on its bad input: an obstruction over reserved M7 tracks
 and a north M5 pin, the abstract without its ``clk`` pin, the slow model

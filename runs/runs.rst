@@ -171,6 +171,21 @@ R31    (21)      32     trunks       n/a       n/a      n/a         77        1,
                         alone
 R31b   (21)      32     trunks       n/a       n/a      n/a         77        622      82,262    53.5
                         alone
+R32a   27222af   32     detailed     n/a       n/a      n/a         n/a       n/a      n/a       n/a
+       (22)             placement,
+                        stopped
+R32    3319a71   32     global       +4.2      0.0      -2.3        30        n/a      84,669    54.3
+       (22)             route,
+                        repaired
+R32    3319a71   32     routed       n/a       n/a      n/a         30        0        84,669    54.3
+R32    3319a71   32     repair,      -25.0     n/a      -1.2        n/a       0        n/a       n/a
+                        round 1
+R32    3319a71   32     repair,      +10.0     n/a      -0.3        n/a       0        n/a       n/a
+                        round 2
+R32    a3f0bdb   32     repair,      +10.0     n/a      +5.0        n/a       0        85,149    54.4
+                        round 3
+R32    a3f0bdb   32     rerouted,    +10.0     0.0      +3.4        30        0        85,149    54.4
+                        GDS
 =====  ========  =====  ===========  ========  =======  ==========  ========  =======  ========  =====
 
 (1) R07's worst path ran from ``presetn`` through the reset bypass to
@@ -322,6 +337,21 @@ check (``runs/trunk_stage_check.sh``) failed on both trunk databases,
 so the chain stopped at step 2 (``runs/trunk_landings_study.rst``,
 section 11).
 
+(22) R32a is ``make signoff`` from a clean clone of commit 27222af (the
+RTL repairs of release 1.5 and the SRAM check derate). It stopped in
+detailed placement, where the improvement pass left one padding
+violation (DPL-0033). R32 is the same from a clean clone of 3319a71,
+which runs the legalizer alone, on 12 threads. Its repair stage read
+-25.0 ps of setup after round 1 and -0.3 ps of hold after round 2, on
+the extracted route, where each round had read a pass on global routes
+before routing. Round 3 came from commit a3f0bdb, which adds that
+round and changes nothing before it: the make was stopped after round
+2, round 3 and its checks were run with ``make eco-round3 eco-checks3``,
+and ``make -o build/io_home_agent/5_route.odb signoff`` then went on
+from the stage's last step. The repair rows give the stage's own checks
+on extracted wires; the rerouted row is the sign-off
+(``runs/r32_release_run.rst``).
+
 The records R01 (trial synthesis), R02 to R05 (placement), R07 (first
 clock tree), R08 (first route and sign-off), R09 (second route), R10
 (repair after routing), R11 (full run with the closure fixes), R12,
@@ -329,6 +359,7 @@ R13 and R15 (release runs), R16 and R17 (repair in two rounds), R18
 and R19 (closing runs), R20 to R25 (closing run and held routes), R26 (closing run), R27
 (release run of release 1.3), R28 and R29 (seventh trunk landing
 method, in the trunk landing study), R30 (release run of release 1.4),
-R31 (the seventh method's chain, in the trunk landing study), S01 to S03 (shared-write attempts), S04
+R31 (the seventh method's chain, in the trunk landing study), R32 (release run of
+release 1.5, and the RTL repairs before it), S01 to S03 (shared-write attempts), S04
 (shared-write figure over the steady state) and the trunk landing study
 give causes and fixes.

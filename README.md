@@ -11,7 +11,7 @@ is one flat hard block in ASAP7 at 850 MHz with twelve SRAM macros.
 
 ![routed block: macros, pin groups, clock trunks](runs/route.png)
 
-The picture is drawn from the routed database of run R30 (`make
+The picture is drawn from the routed database of run R32 (`make
 picture`): the eight directory RAMs along the south edge, the write-data
 pair and the strobe register file in the north-east, the payload
 register file beside the tracker in the centre, the pin groups by
@@ -19,47 +19,49 @@ interface along the north and south edges, and the clock trunks on M6
 and M7 in red.
 
 **Status: SIGNOFF PASS from the sign-off command, with one own check
-open.** The release run of release 1.4 is R30
-(`runs/r30_release_run.rst`): `make signoff CORES=12 FLOW_CORES=12
-SIGNOFF_FLAGS=--record` from a clean clone of commit dbb472a with an
-empty build folder, which ran from synthesis through routing, the
-repair stage after routing, GDS, the sign-off, the own checks and the
-views without a stop. Its sign-off (`runs/r30_signoff.txt`, recorded in
-`runs/signoff.csv`) ended **SIGNOFF PASS** with 27 checks passed: setup
-+11.8 ps at SS, hold +0.03 ps at FF in both modes, no slew or
-capacitance miss, routing, DRC and LVS clean, power 57.5 mW at TT on
-the sustained workload, static IR drop 1.46% on VDD and 1.97% on VSS,
-and every goal met, the shared-write ratio at 1.097. Its lock check did
-not apply, because the clone had no copy of the locked limits beside
-it. The block is signed off by the sign-off command. The work is not
-complete, because the project's rule check still reports 1,793 trunk
+open.** Release 1.5 (`doc/release_notes.rst`) repairs five RTL faults
+of release 1.4 (`runs/r32_rtl_repairs.rst`: a write-back without its
+data, RX_CREDITS fields of zero, sibling updates that starved AXI
+requests, APB reads during a core reset, and an APB reset during the
+core's configuration capture), and times every SRAM input against the
+derated 55 ps of setup and hold. Its release run is R32
+(`runs/r32_release_run.rst`): `make signoff CORES=12 FLOW_CORES=12
+SIGNOFF_FLAGS=--record` from a clean clone of commit 3319a71 with an
+empty build folder, through synthesis, placement, the tree, routing and
+two rounds of the repair stage after routing. The second round left
+hold at -0.3 ps on its extracted route, so commit a3f0bdb added a third
+round, which changes no stage before it, and the run went on from there
+through GDS, the sign-off, the own checks and the views. Its sign-off
+(`runs/r32_signoff.txt`, recorded in `runs/signoff.csv`) ended
+**SIGNOFF PASS** with 28 checks passed, the lock check 2 of 2: setup
++10.0 ps at SS, hold +3.4 ps at FF in both modes, no slew or
+capacitance miss, routing, DRC and LVS clean, power 58.3 mW at TT on
+the sustained workload, static IR drop 1.46% on VDD and 1.98% on VSS,
+and every goal met, the shared-write ratio at 1.097. The worst SRAM
+input keeps +95.7 ps of setup at SS and +7.0 ps of hold at FF against
+55 ps. The block is signed off by the sign-off command. The work is not
+complete, because the project's rule check still reports 1,936 trunk
 wires below M6 beyond the 0.12 um landing allowance, where the
-specification asks for zero (seven methods recorded, `signoff/pending`).
-Every other own check passes. The targets table, the run table and
-`signoff/pending` are written from R30.
+specification asks for zero. That is more than R30's 1,793 on release
+1.4, so this layout did not keep the listed figure (seven methods
+recorded, `signoff/pending`). Every other own check passes. The targets table,
+the run table and `signoff/pending` are written from R32.
 
-`signoff run --release` on R30's build, with its own output folder,
-ended SIGNOFF PASS as well, with 29 checks passed, the lock check 2 of
-2 and the record check 21 of 21 (`runs/r30_signoff.txt`, second part).
-Release 1.4 (`doc/release_notes.rst`) is commit dbb472a, with R30 as
-its release run. Against release 1.3 (commit 05af9fc, R27) it holds
-`scan_en` at 1 on the scan flops' SE pins instead of its port in the
-shift-mode constraints, because OpenSTA with the kit's clock-gate
-Liberty passes no rising edge through a gate whose SE pin is constant
-1 and left 1,902 of the 9,804 scan hops untimed in R27's views. The
-tree stage's shift-mode hold repair reads these constraints, so every
-stage from the tree on differs from R27. The views of R30 time every
-scan hop in mode `shift` (integration notes, sections 8.1 and 10).
+`signoff run --release` on R32's build, from a clone of commit 1a5af55
+beside the locked limits and with its own output folder, ended SIGNOFF
+PASS as well, with 29 checks passed, the lock check 2 of 2 and the
+record check 21 of 21 (`runs/r32_signoff.txt`, second part). Its bench,
+coverage and mutants ran with every directed test of release 1.5.
+Release 1.5 (`doc/release_notes.rst`) is commit 1a5af55, with R32 as
+its release run.
 
-The head of the repository differs from release 1.4 in records and
-trial scripts only. The seventh landing method's steps were chained on
-copies of R30's databases at the flow's 12 threads (run R31, trunk
-landing study, section 11): placing the tree cells on planned via
-stacks again left no trunk pin without a stack, but the trunk session
-confined to holes at the pins failed the new stage check of its
-database (`runs/trunk_stage_check.sh`) with and without the supply kept
-out of the holes, so the chain stopped there and did not enter the
-flow.
+The head of the repository differs from commit a3f0bdb in documents,
+tests and records only: the design review of the admission change and
+three bench tests from it (commit 1a5af55), and the records of R32. The
+trial scripts of the trunk landing study in `runs/` run on R30's
+databases of commit dbb472a, and the shared-write patches S01 to S03
+apply to the RTL of commit dbb472a (S03 no longer applies to the
+repaired RTL). None of them is part of the build or of CI.
 
 ## RTL freeze
 
@@ -85,38 +87,40 @@ Changes after the freeze:
 
 ## Targets
 
-Each figure names its run. Flow and bench figures are from run R30,
-`make signoff` from a clean clone of commit dbb472a with an empty build
-folder, whose sign-off repeated the bench (`runs/runs.rst`,
-`runs/r30_release_run.rst`). Coverage and mutants are from the same
-sign-off, and the placed cells from the repair stage's summary on R30's
+Each figure names its run. Flow and bench figures are from run R32,
+`make signoff` from a clean clone of commit 3319a71 with an empty build
+folder and the repair stage's third round from commit a3f0bdb, whose
+sign-off repeated the bench (`runs/runs.rst`,
+`runs/r32_release_run.rst`). Coverage and mutants are from the same
+sign-off, and the placed cells from the repair stage's summary on R32's
 build.
 
 | target                                   | specification           | measured                        | run        | status  |
 |------------------------------------------|-------------------------|---------------------------------|------------|---------|
-| sign-off                                 | SIGNOFF PASS            | SIGNOFF PASS, 27 checks passed; release run 29 | R30 | met |
-| core clock, setup at SS                  | 1.176 ns (850 MHz)      | +11.8 ps                        | R30        | met     |
-| hold, functional mode, SS, TT and FF     | 10 ps uncertainty       | met at every corner, worst +0.03 ps at FF | R30 | met  |
-| hold and removal, shift mode             | met                     | met at every corner, worst hold +0.03 ps at FF | R30 | met |
-| sustained writes, no sharers             | 2.0 cycles a line       | 2.000                           | R30 bench  | met     |
-| write latency, AW to mem_req_valid       | at most 8 cycles        | 6                               | R30 bench  | met     |
-| shared writes, interval x entries / trip | at most 1.10            | 8.226 x 32 / 240 = 1.097 over the steady state (the earlier window read 1.130) | R30 bench | met |
-| coverage, lines and branches             | at least 90%            | 99.9% and 99.5%                 | R30        | met     |
-| mutants                                  | 26 of 30, 14 of 20      | 30 of 30, 20 of 20              | R30        | met     |
-| RTL comparison of the routed netlist     | pass                    | 7 of 7 items                    | R30        | met     |
-| placed standard cells                    | measured (specification, section 9) | 82,349 with 4,094 hold buffers | R30 | reported |
+| sign-off                                 | SIGNOFF PASS            | SIGNOFF PASS, 28 checks passed; release run 29 | R32 | met |
+| core clock, setup at SS                  | 1.176 ns (850 MHz)      | +10.0 ps                        | R32        | met     |
+| hold, functional mode, SS, TT and FF     | 10 ps uncertainty       | met at every corner, worst +3.4 ps at FF | R32 | met  |
+| hold and removal, shift mode             | met                     | met at every corner, worst hold +3.4 ps at FF | R32 | met |
+| SRAM inputs, setup and hold              | 55 ps each (50 ps derated by 10%) | worst setup +95.7 ps at SS, worst hold +7.0 ps at FF | R32 | met |
+| sustained writes, no sharers             | 2.0 cycles a line       | 2.000                           | R32 bench  | met     |
+| write latency, AW to mem_req_valid       | at most 8 cycles        | 6                               | R32 bench  | met     |
+| shared writes, interval x entries / trip | at most 1.10            | 8.226 x 32 / 240 = 1.097 over the steady state | R32 bench | met |
+| coverage, lines and branches             | at least 90%            | 99.9% and 99.6%                 | R32        | met     |
+| mutants                                  | 26 of 30, 14 of 20      | 30 of 30, 20 of 20              | R32        | met     |
+| RTL comparison of the routed netlist     | pass                    | 7 of 7 items                    | R32        | met     |
+| placed standard cells                    | measured (specification, section 9) | 85,149 with 4,355 hold buffers | R32 | reported |
 | TRACKER_ENTRIES                          | 32 to 48, nearest 50k   | 32                              | R01        | chosen  |
-| outline                                  | 2:1, 37,900 to 38,100 um2 | 275.94 x 137.97 um, 38,071 um2, 53.6% placed | R30 | met |
-| SLVT share                               | at most 28%             | 7.78% of 77,231 cells           | R30        | met     |
-| core skew                                | at most 80 ps           | 45.3 ps SS, 30.5 ps FF          | R30        | met     |
-| port registers from the mean             | within 58.8 ps          | 24.6 ps SS, 15.5 ps FF          | R30        | met     |
-| slew and capacitance                     | 320 ps, Liberty limits  | no pin over at SS, TT or FF     | R30        | met     |
-| port buffers                             | every port              | every port                      | R30        | met     |
-| scan chains                              | 16, flushed             | 16 chains, 9,804 flops flush on the routed netlist | R30 | met |
-| manufacturability rule check             | zero                    | 1,793 trunk wires below M6 beyond the 0.12 um landing allowance; off-track, reserved-track and spacing parts 0 | R30 | open |
-| routing, DRC, LVS                        | no violation            | 0 router violations, sign-off DRC, LVS and routing pass | R30 | met |
-| static IR drop                           | at most 3% a rail       | VDD 1.46% (10.2 mV), VSS 1.97% (13.8 mV) at TT, fed under the assumed bumps; estimate (typical-only macro views) | R30 | met |
-| power, sustained workload, TT            | reported                | 57.5 mW: internal 47.1, switching 6.4, leakage 1.7; clock 10.1, macros 35.9 (estimate, typical-only macro views) | R30 | reported |
+| outline                                  | 2:1, 37,900 to 38,100 um2 | 275.94 x 137.97 um, 38,071 um2, 54.4% placed | R32 | met |
+| SLVT share                               | at most 28%             | 7.19% of 80,031 cells           | R32        | met     |
+| core skew                                | at most 80 ps           | 45.7 ps SS, 29.1 ps FF          | R32        | met     |
+| port registers from the mean             | within 58.8 ps          | 24.6 ps SS, 14.6 ps FF          | R32        | met     |
+| slew and capacitance                     | 320 ps, Liberty limits  | no pin over at SS, TT or FF     | R32        | met     |
+| port buffers                             | every port              | every port                      | R32        | met     |
+| scan chains                              | 16, flushed             | 16 chains, flushed on the routed netlist in 1,342 shift cycles | R32 | met |
+| manufacturability rule check             | zero                    | 1,936 trunk wires below M6 beyond the 0.12 um landing allowance (R30: 1,793); off-track, reserved-track and spacing parts 0 | R32 | open |
+| routing, DRC, LVS                        | no violation            | 0 router violations, sign-off DRC, LVS and routing pass | R32 | met |
+| static IR drop                           | at most 3% a rail       | VDD 1.46% (10.2 mV), VSS 1.98% (13.9 mV) at TT, fed under the assumed bumps; estimate (typical-only macro views) | R32 | met |
+| power, sustained workload, TT            | reported                | 58.3 mW (estimate, typical-only macro views) | R32 | reported |
 
 ## Closed and open
 
@@ -131,20 +135,24 @@ with the designed floorplan, reserved tracks, padding, a power grid with
 macro straps and no halo, sixteen scan chains, clock gates as leaf
 drivers, the feed-net split, scan-port buffers and shift-mode hold in the
 tree stage, trunks held to M6 and M7, repair on global routes, the
-repair stage after routing on extracted wires, the hand-off views (`make
-views`, run again on R30) and the integration notes
-(`doc/integration.rst`, R30's figures, release 1.4). On R30 the sign-off
-passes every check that applies: design, bench, coverage, mutants,
+repair stage after routing on extracted wires in up to three rounds, the
+hand-off views (`make views`, run again on R32) and the integration notes
+(`doc/integration.rst`, R32's figures, release 1.5). On R32 the sign-off
+passes every check that applies: lock, design, bench, coverage, mutants,
 gate-level simulation, size, equivalence, the RTL comparison, structure,
 crossings, placement, macros, grid, routing, DRC, LVS, corners,
 parasitics, slack, electrical, power, IR drop, clocks, constraints,
-exceptions and goals (SIGNOFF PASS, 27 checks), and its release run
-passes the lock and record checks as well. The project's own checks
+exceptions and goals (SIGNOFF PASS, 28 checks), and its release run
+passes the record check as well. The project's own checks
 each failed once on a bad input (`make own-checks-bad`, `make
 report-bad-inputs`), and so did the bench's steadiness test of the
-shared-write figure (`runs/s04_shared_write_window.rst`). On R30 the
-skew, SLVT, utilization, scan flush and four-state checks pass, and the
-rule check passes every item but the landings.
+shared-write figure (`runs/s04_shared_write_window.rst`). The
+four-state check fails without a synthesized netlist, as it must
+(`runs/r32_rtl_repairs.rst`, commit 27222af). On R32 the skew, SLVT,
+utilization, scan flush and four-state checks pass, and the rule check
+passes every item but the landings. The five RTL faults of release 1.4
+each have a directed test that fails on that RTL and passes on the
+repaired one (`runs/r32_rtl_repairs.rst`).
 
 Open, with its figure in `signoff/pending`: the rule check's trunk
 landings below M6 longer than 0.12 um, which seven methods have missed
@@ -152,7 +160,7 @@ landings below M6 longer than 0.12 um, which seven methods have missed
 `runs/r26_closing_run.rst`: R18 3,667, R20 1,873, the held signal route
 R21d 643 before repair after routing but failing the sign-off in R23, M5
 blocked for the trunk route R24 556 on the trunks alone, R26 and R27
-1,852 and R30 1,793 on the final block, the landings routed again after
+1,852, R30 1,793 and R32 1,936 on the final block, the landings routed again after
 the repair stage, which did not converge, and the tree cells placed on
 planned via stacks with the trunk route confined to holes at the pins,
 R28 94 on the trunks alone, short of the zero that its test asks before
@@ -160,9 +168,11 @@ the signal route). The same study's hold of the trunks through the
 signal route with keep-out obstructions (R29c) kept every trunk and
 passed the sign-off's routing and DRC checks, which R23's hold failed.
 Chained at 12 threads on R30's databases (R31), the steps stopped at the
-trunk session, whose database failed its stage check. Until the rule
-check reports zero the deliverable is not complete, although the
-sign-off command passes.
+trunk session, whose database failed its stage check. R32, the first
+layout of the repaired RTL, did not keep R30's figure: its tree has 237
+trunk nets where R30's had 224, and its route left 1,936 long landings
+on 230 of them, where R30 left 1,793 on 219. Until the rule check reports zero the deliverable is
+not complete, although the sign-off command passes.
 
 There is one level, so flat timing across levels does not apply.
 
@@ -170,7 +180,7 @@ There is one level, so flat timing across levels does not apply.
 
 - The repair stage after routing changes kept nets besides the nets it
   repairs (361 of 78,316 in the one round of R26 and of R27, 362 of
-  78,278 in R30), because the detailed
+  78,278 in R30, and 524, 31 and 5 in the three rounds of R32), because the detailed
   router tears up its neighbours in every window that it repairs. The
   stage prints the count in its route log (`eco route round1: ... kept
   nets changed`) and lists the nets in
@@ -191,18 +201,19 @@ There is one level, so flat timing across levels does not apply.
   session to 1,872 (R19b) and 1,873 (R20). Holding the trunks (R21d)
   kept all of them but failed the sign-off in the same way (R23). With
   M5 blocked outside the pin windows the trunk session leaves 556 (R24),
-  and the final block of R26 and R27 still has 1,852 (R30 1,793). With
+  and the final block of R26 and R27 still has 1,852 (R30 1,793, R32
+  1,936). With
   every tree cell on a planned via stack and the trunk route confined
   to holes at the pins it leaves 94 (R28, 6 threads) or 174 (R31, 12
   threads, supply kept out of the holes), with violations against the
   blockages that the router cannot clear and shapes off the index-1
   tracks.
-- The worst hold path of R30, the scan hop from `tracker.update_line[21]`
-  to `tracker.update_line[38]`, meets its target at FF with 0.03 ps to
-  spare in both modes (R27: +3.2 ps). The repair stage repairs hold to
-  its own target (its check read +0.1 ps) and no further, so another
-  draw of the route may miss by a few picoseconds, and a chip team that
-  adds a hold margin of its own will see this path first.
+- The worst hold path of R32, the scan hop from `snoops.active[11]` to
+  `snoops.data_job[11]`, meets its target at FF with 3.4 ps to spare in
+  both modes (R30: +0.03 ps). The repair stage repairs hold to its own
+  target of 5 ps on extracted wires and no further, so another draw of
+  the route may come closer, and a chip team that adds a hold margin of
+  its own will see the scan hops first.
 - The repair stage judges the nets it changes on global routes. In R16,
   R17 and R18 that left 11 slew misses on one tracker net after the
   route, which only the second round mended, and in R32 round 1 read
@@ -219,8 +230,10 @@ There is one level, so flat timing across levels does not apply.
 - Copying each clock gate into every leaf cluster made 711 gates out of
   32 in R12 and R26 (specification, section 8). In R26 and R27 the
   enable of entry 17, with 45 loads, was the worst setup path (+8.6
-  ps); in R30 the worst runs from `snoops.data_entry[1]` to
-  `memory.hold_data[0][244]` (+11.8 ps).
+  ps); in R30 the worst ran from `snoops.data_entry[1]` to
+  `memory.hold_data[0][244]` (+11.8 ps), and in R32 it runs from
+  `tracker.step[30][2]` through the eviction's line check to
+  `tracker.tail[25]` (+10.0 ps).
 - The port test of the repair stage took a port that drives a hold delay
   cell for a bare port and buffered 102 of them in R12's repair stage.
   It now accepts a buffer or a hold cell (R13 buffered none).
@@ -307,4 +320,8 @@ min for the repair stage, 24 min for the sign-off and 20 min for the own
 checks and the views. R30's took 3 h 22 min on 12 threads beside trial
 routes of 12 and 3 threads: 1 h 53 min to the routed database (signal
 route 54.5 min), 32 min for the repair stage, 7 min for fill and GDS,
-27 min for the sign-off and 22 min for the own checks and the views.
+27 min for the sign-off and 22 min for the own checks and the views. R32's took 1 h 40 min to the routed database (signal route 53.6 min),
+34 min for the repair stage's first two rounds, 15 min for its third,
+5 min for fill and GDS, 25 min for the sign-off and 14 min for the own
+checks and the views, on 12 threads beside bench runs of 3 and 4 threads, with
+a stop between the second and third rounds.
