@@ -311,3 +311,11 @@ The models leave out the following.
   write's clear.
 * Memory and snoop latencies, which the models treat as any number of
   cycles, and the AXI B and R channels, which are always ready.
+* The admission rules and the eviction entry's order of release 1.5
+  (specification, sections 2.3 and 6). The pipeline model takes one
+  offered request a cycle, so it has no turns between updates and AXI
+  requests and no limit on the entries that updates hold, and its
+  updates wait for the eviction entry as they did before release 1.5.
+  The queue of waiting updates and the reserved set were not
+  model-checked. They are covered by the bench (``+test=sibling``) and by the
+  design review's third table only.

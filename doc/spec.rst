@@ -461,8 +461,8 @@ request. When a sibling update and an AXI request both wait for a new
 request's slot and a free entry, they take turns, and AW and AR take
 turns among the AXI requests. Updates hold at most TRACKER_ENTRIES/2
 entries, and an update beyond that waits in the coh_req rx buffer, so
-the other entries are left to AXI requests. The ordering bounds that
-follow are given in the interface document, section 6.
+the other entries are left to AXI requests. The bounds that follow from
+these rules are given in the interface document, section 6.
 
 The conflict decision is fixed at one cycle. To meet it the free entry is
 chosen a cycle ahead, each entry keeps a tail bit for its line, and the

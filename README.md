@@ -271,7 +271,9 @@ There is one level, so flat timing across levels does not apply.
   mixed the two domains would still pass it; Verilator is two-state, so
   unknowns show only as mismatches there.
 - The protocol models leave out reset, credits, ECC and more than one AXI
-  ID in the pipeline model (`doc/protocol_models.rst`).
+  ID in the pipeline model (`doc/protocol_models.rst`). They predate the
+  admission turns and the eviction entry's queue of release 1.5, which
+  were not model-checked; the bench and the design review cover them.
 
 ## Tools
 
