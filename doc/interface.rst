@@ -417,8 +417,9 @@ minimum. An access to an unmapped address gets pslverr, and an address
 that is not a multiple of 4 is unmapped. Bits that the map does not list
 read as zero, and writes to them are ignored. A write to an RO or RC
 register completes without pslverr and has no effect, so an RC register
-is not cleared by it. A read waits for the core only as an RC read
-does, below. A write to CTRL, RX_CREDITS or ECC_INJECT waits while the
+is not cleared by it. Apart from the reload after an APB reset
+(specification, section 4.2), a read waits for the core only as an RC
+read does, below. A write to CTRL, RX_CREDITS or ECC_INJECT waits while the
 previous configuration transfer is in flight, which is one handshake,
 or until the core's release during a core reset. The map is listed
 below.
