@@ -417,12 +417,13 @@ minimum. An access to an unmapped address gets pslverr, and an address
 that is not a multiple of 4 is unmapped. Bits that the map does not list
 read as zero, and writes to them are ignored. A write to an RO or RC
 register completes without pslverr and has no effect, so an RC register
-is not cleared by it. Apart from the reload after an APB reset
+is not cleared by it. Apart from the reload after an APB reset alone
 (specification, section 4.2), a read waits for the core only as an RC
-read does, below. A write to CTRL, RX_CREDITS or ECC_INJECT waits while the
-previous configuration transfer is in flight, which is one handshake,
-or until the core's release during a core reset. The map is listed
-below.
+read does, below. Outside a core reset, a write to CTRL, RX_CREDITS or
+ECC_INJECT waits while the previous configuration transfer is in
+flight, which is one handshake. During a core reset no access waits for
+the core, and every one is answered with the usual wait states. The map
+is listed below.
 
 =======  ==============  ====  ==========  ===================================
 offset   name            type  reset       fields
@@ -462,9 +463,10 @@ then makes one of its own, so it takes 10 to 11 ``pclk`` cycles in all
 open, an RC read is answered from the last snapshot taken before the
 reset, with the usual wait states and without a handshake, and it does
 not clear that copy, so repeated reads in that time return the same
-count. After an APB reset in that time the port answers only once the
-core has left its reset and one handshake has reloaded the copies, which
-then read zero.
+count. After an APB reset during the core reset the copies read zero at
+once. After an APB reset between the core's release and the opening the
+port answers once one handshake has reloaded the copies, which then read
+zero as well.
 
 CTRL.axi_enable low holds ``s_axi_awready`` and ``s_axi_arready`` low.
 Transactions already admitted complete, and their W beats are still
@@ -538,12 +540,14 @@ credits and back-pressure       No flit is sent without a credit. A held
 responses after a core reset    Dropped, during the drain without a count
                                 and afterwards by the epoch and counted in
                                 STALE_COUNT (specification, section 4.1).
-APB during a core reset         Reads are answered from the APB registers
-                                with the usual wait states. Writes to
-                                CTRL and RX_CREDITS reach the core at its
-                                fetch. STATUS reads 0. The counters, logs
-                                and POISON keep the last snapshot and read
-                                zero once the ports open.
+APB during a core reset         Every access is answered with the usual
+                                wait states. Reads come from the APB
+                                registers. The core holds the values of
+                                CTRL and RX_CREDITS written last before its
+                                ports open. STATUS reads 0. The counters,
+                                logs and POISON keep the last snapshot and
+                                read zero once the ports open, or at once
+                                after an APB reset.
 unsupported shapes              SLVERR in its ID's order. No line compare,
                                 no memory or snoop traffic.
 ==============================  ==============================================

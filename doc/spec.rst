@@ -368,15 +368,21 @@ RX_CREDITS, the counters, the logs, POISON and STATUS reload, and an
 injection that is pending in the core keeps ECC_INJECT.arm set until it
 is applied. When the core holds no copy (its own reset or fetch is in
 progress), the reload is skipped, the APB registers keep their reset
-values and the core's fetch takes those. The handshake that finds this
-out needs the core out of reset, so during a core reset ``apb_pready``
-stays low until the core's release and one handshake after it.
+values and the core's fetch takes those, except a configuration word
+whose transfer is in flight at the APB reset. The core can still take
+it within its release, and both sides then hold that word. During a
+core reset the APB side sees the core's reset through its own
+synchronizer, so it skips the reload at once and answers without a
+handshake. After the core's release one handshake finds out whether the
+core holds a copy.
 
 4.3 Both resets
 ---------------
 
 Reset values apply everywhere, including the epoch bit and the
-drain-finished flag. The two resets count as asserted together whenever
+drain-finished flag, except a configuration word whose transfer is in
+flight at the APB reset. The core can still take it within its release,
+and both sides then hold that word. The two resets count as asserted together whenever
 both synchronized resets are low at one ``clk`` edge. That includes an
 APB reset asserted within the core synchronizer's two-cycle release
 after ``rst_n`` rises, and a core reset asserted within two ``clk``
@@ -510,8 +516,10 @@ maximum delay of one core period with its hold check removed, because
 the handshake holds the data stable for at least two destination cycles
 and only the skew between its bits matters. An APB reset leaves the held
 configuration word and the status clear bits unchanged until their
-handshake has returned to idle, so the data stays stable through it. There is no clock mux and no
-generated clock.
+handshake has returned to idle, so the data stays stable through it.
+The configuration registers are copied into that word only when a
+transfer starts, so an APB write never changes a word that the core
+may be sampling. There is no clock mux and no generated clock.
 
 Clock gates are instantiated through the clock_gate wrapper around the
 kit's ICG cell, with the test enable tied to ``scan_en``. Scan uses the
@@ -940,6 +948,14 @@ no.  case                       run and stimulus                 decided by
                                 stale responses counted before   counts once; after a core reset
                                 it while the core is not reset   the read completes without pslverr
                                                                  and the count reads 0
+10   APB accesses during a      +test=apb_reset, seed 1: an APB  every access answered within 11
+     core reset                 reset 4 ns into a 2 us core      ``pclk`` cycles while ``rst_n`` is
+                                reset, then a read of CTRL in    low; each register reads its reset
+                                the first ``pclk`` cycle after   value, and the agent opens with
+                                it and of every other register;  the reset credits; after the
+                                +test=core_reset, seed 1:        writes the registers read the
+                                writes of CTRL, RX_CREDITS and   values written and the agent
+                                ECC_INJECT in a 2 us core reset  opens with 3, 7 and 3 credits
 ===  =========================  ===============================  ==================================
 
 Every case passes on the current RTL. The checks of +test=reset_sweep

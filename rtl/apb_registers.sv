@@ -95,6 +95,8 @@ module apb_registers (
   logic  status_held;
   logic  core_down;
 
+  logic  reload_reset;
+
   assign config_idle = !config_request && !config_acknowledge;
   assign config_start = config_idle && config_dirty && loaded;
   assign inject_in_flight = inject_request || (config_inject && !config_idle);
@@ -105,6 +107,10 @@ module apb_registers (
   assign config_held = config_request || config_acknowledge;
   assign status_held = status_request || status_acknowledge;
 
+  // After an APB reset during a core reset the core holds no copy, so the
+  // registers keep their reset values and answer without a reload.
+  assign reload_reset = !loaded && !core_rst_n_apb;
+
   // ==========================================================================
   // Transfer completion
   // ==========================================================================
@@ -113,14 +119,17 @@ module apb_registers (
   logic  write_config;
 
   // An APB reset alone leaves the core copy in force, so nothing is answered
-  // before the first snapshot has reloaded the registers from it.
+  // before the first snapshot has reloaded the registers from it. A
+  // transfer started during a core reset stays in flight until the core's
+  // release, so a configuration write waits for one only while the core
+  // can acknowledge it, and a later transfer carries the new values.
   always_comb begin
     complete = 1'b0;
     if (access && loaded) begin
       if (!mapped)
         complete = 1'b1;
       else if (apb_pwrite && config_register)
-        complete = config_idle;
+        complete = config_idle || !core_rst_n_apb;
       else if (!apb_pwrite && (read_clear != 3'd0))
         complete = clear_done || core_down;
       else
@@ -134,6 +143,11 @@ module apb_registers (
   // Registers
   // ==========================================================================
 
+  logic [1:0]  register_ctrl;
+  logic [11:0] register_rx_credits;
+  logic        register_inject_double;
+  logic [5:0]  register_inject_bit;
+  logic [2:0]  register_inject_way;
   logic        inject_arm;
   logic [15:0] ce_count;
   logic [10:0] ce_log;
@@ -146,11 +160,18 @@ module apb_registers (
 
   assign core_down = !core_ready;
 
-  // The core may still take a word whose request is up, or whose request
-  // the synchronizer still shows, so an APB reset leaves the held words
-  // alone until their handshake has returned to idle.
+  // The registers are copied into the transfer word when a transfer starts,
+  // so writes never touch a word that the core may be sampling. The core
+  // may still take a word whose request is up, or whose request the
+  // synchronizer still shows, so an APB reset leaves the held word alone
+  // until its handshake has returned to idle.
   always_ff @(posedge pclk) begin
     if (!apb_rst_n) begin
+      register_ctrl <= 2'b11;
+      register_rx_credits <= 12'h844;
+      register_inject_double <= 1'b0;
+      register_inject_bit <= 6'd0;
+      register_inject_way <= 3'd0;
       if (!config_held) begin
         config_ctrl <= 2'b11;
         config_rx_credits <= 12'h844;
@@ -175,7 +196,12 @@ module apb_registers (
       // configuration transfer
       if (config_start) begin
         config_request <= 1'b1;
+        config_ctrl <= register_ctrl;
+        config_rx_credits <= register_rx_credits;
         config_inject <= inject_request;
+        config_inject_double <= register_inject_double;
+        config_inject_bit <= register_inject_bit;
+        config_inject_way <= register_inject_way;
         inject_request <= 1'b0;
         config_dirty <= 1'b0;
       end else if (config_request && config_acknowledge) begin
@@ -196,16 +222,18 @@ module apb_registers (
         if (!status_cfg_valid)
           config_dirty <= 1'b1;
         if (!loaded && status_cfg_valid) begin
-          config_ctrl <= status_ctrl;
-          config_rx_credits <= status_rx_credits;
+          register_ctrl <= status_ctrl;
+          register_rx_credits <= status_rx_credits;
           inject_arm <= status_inject[0];
-          config_inject_double <= status_inject[1];
-          config_inject_bit <= status_inject[7:2];
-          config_inject_way <= status_inject[10:8];
+          register_inject_double <= status_inject[1];
+          register_inject_bit <= status_inject[7:2];
+          register_inject_way <= status_inject[10:8];
         end else if (status_fresh && !status_inject[0]) begin
           inject_arm <= 1'b0;
         end
       end
+      if (reload_reset)
+        loaded <= 1'b1;
       if (complete)
         clear_done <= 1'b0;
 
@@ -218,21 +246,21 @@ module apb_registers (
       if (write_config)
         config_dirty <= 1'b1;
       if (write_config && (word == CTRL) && apb_pstrb[0])
-        config_ctrl <= apb_pwdata[1:0];
+        register_ctrl <= apb_pwdata[1:0];
       if (write_config && (word == RX_CREDITS)) begin
         if (apb_pstrb[0])
-          config_rx_credits[3:0] <= apb_pwdata[3:0];
+          register_rx_credits[3:0] <= apb_pwdata[3:0];
         if (apb_pstrb[1])
-          config_rx_credits[7:4] <= apb_pwdata[11:8];
+          register_rx_credits[7:4] <= apb_pwdata[11:8];
         if (apb_pstrb[2])
-          config_rx_credits[11:8] <= apb_pwdata[19:16];
+          register_rx_credits[11:8] <= apb_pwdata[19:16];
       end
       if (write_config && (word == ECC_INJECT) && apb_pstrb[0]) begin
-        config_inject_double <= apb_pwdata[1];
-        config_inject_bit <= apb_pwdata[7:2];
+        register_inject_double <= apb_pwdata[1];
+        register_inject_bit <= apb_pwdata[7:2];
       end
       if (write_config && (word == ECC_INJECT) && apb_pstrb[1])
-        config_inject_way <= apb_pwdata[10:8];
+        register_inject_way <= apb_pwdata[10:8];
 
       // Arm stays set until a snapshot taken after delivery shows the
       // injection applied. Writing zero cannot withdraw a delivered one.
@@ -254,6 +282,13 @@ module apb_registers (
       ue_log <= status_ue_log;
       stale_count <= status_stale_count;
       poison <= status_poison;
+    end else if (reload_reset) begin
+      ce_count <= 16'd0;
+      ce_log <= 11'd0;
+      ue_count <= 16'd0;
+      ue_log <= 11'd0;
+      stale_count <= 16'd0;
+      poison <= 1'b0;
     end
   end
 
@@ -281,10 +316,10 @@ module apb_registers (
   always_comb begin
     read_data = 32'd0;
     case (word)
-      CTRL:         read_data[1:0] = config_ctrl;
+      CTRL:         read_data[1:0] = register_ctrl;
       STATUS:       read_data[1:0] = {config_synced, core_ready};
-      RX_CREDITS:   read_data = {12'd0, config_rx_credits[11:8], 4'd0, config_rx_credits[7:4], 4'd0, config_rx_credits[3:0]};
-      ECC_INJECT:   read_data[10:0] = {config_inject_way, config_inject_bit, config_inject_double, inject_arm};
+      RX_CREDITS:   read_data = {12'd0, register_rx_credits[11:8], 4'd0, register_rx_credits[7:4], 4'd0, register_rx_credits[3:0]};
+      ECC_INJECT:   read_data[10:0] = {register_inject_way, register_inject_bit, register_inject_double, inject_arm};
       ECC_CE_COUNT: read_data[15:0] = ce_count;
       ECC_CE_LOG:   read_data[10:0] = ce_log;
       ECC_UE_COUNT: read_data[15:0] = ue_count;

@@ -435,10 +435,36 @@ module io_home_agent_tb;
   // Register access
   // ==========================================================================
 
+  localparam logic [11:0] CONFIG_REGISTERS [3] = '{REG_CTRL, REG_RX_CREDITS, REG_ECC_INJECT};
+
+  function automatic string register_name(logic [11:0] offset);
+    case (offset)
+      REG_CTRL:         return "CTRL";
+      REG_STATUS:       return "STATUS";
+      REG_RX_CREDITS:   return "RX_CREDITS";
+      REG_ECC_INJECT:   return "ECC_INJECT";
+      REG_ECC_CE_COUNT: return "ECC_CE_COUNT";
+      REG_ECC_CE_LOG:   return "ECC_CE_LOG";
+      REG_ECC_UE_COUNT: return "ECC_UE_COUNT";
+      REG_ECC_UE_LOG:   return "ECC_UE_LOG";
+      REG_STALE_COUNT:  return "STALE_COUNT";
+      REG_POISON:       return "POISON";
+      default:          return $sformatf("offset %h", offset);
+    endcase
+  endfunction
+
+  // RX_CREDITS as the agent holds it after a completed write
+  function automatic void track_rx_credits(apb_access_t result);
+    logic [31:0] mask;
+    mask = register_write_mask(result.address);
+    if (result.write && !result.aborted && !result.error && result.address == REG_RX_CREDITS)
+      for (int b = 0; b < 4; b++)
+        if (result.strobe[b]) configured_rx_credits[b * 8 +: 8] = result.data[b * 8 +: 8] & mask[b * 8 +: 8];
+  endfunction
+
   task automatic apb_transfer(bit write, logic [11:0] address, logic [31:0] data, logic [3:0] strobe,
                               output apb_access_t result);
     apb_access_t access;
-    logic [31:0] mask;
     access.write     = write;
     access.address   = address;
     access.data      = data;
@@ -449,10 +475,7 @@ module io_home_agent_tb;
     apb_requests.push_back(access);
     while (apb_results.size() == 0) @(posedge clk);
     result = apb_results.pop_front();
-    mask = register_write_mask(address);
-    if (write && !result.aborted && !result.error && address == REG_RX_CREDITS)
-      for (int b = 0; b < 4; b++)
-        if (strobe[b]) configured_rx_credits[b * 8 +: 8] = data[b * 8 +: 8] & mask[b * 8 +: 8];
+    track_rx_credits(result);
   endtask
 
   task automatic apb_write(logic [11:0] address, logic [31:0] data);
@@ -2632,11 +2655,146 @@ module io_home_agent_tb;
     apb_expect(REG_POISON, 32'h0, 32'h1);
   endtask
 
+  // The longest access of the map is an RC read, 10 to 11 pclk cycles from
+  // its first cycle to its last (io_home_agent interface, section 5). A
+  // configuration write behind one in flight needs 3 pclk and one handshake
+  // of 46 ns, which is less. Every access in a core reset must end within
+  // this bound, because the master that releases rst_n may be waiting.
+  localparam int ANSWER_PCLK_MAX = 11;
+
+  // An access that outlasts the bound is still waited for, at most until
+  // the ports must have opened, to report how long it held the bus.
+  task automatic access_in_core_reset(bit write, logic [11:0] address, logic [31:0] data,
+                                      output apb_access_t result, output bit in_reset);
+    string  what;
+    longint first_cycle;
+    longint released;
+    int     pclk_cycles;
+
+    what = write ? $sformatf("%s write of %h in the core reset", register_name(address), data)
+                 : $sformatf("%s read in the core reset", register_name(address));
+    apb_issue(write, address, data);
+    do @(posedge pclk); while (!apb_psel);
+    first_cycle = cycle;
+    released    = -1;
+    pclk_cycles = 1;
+    while (apb_results.size() == 0) begin
+      @(posedge pclk);
+      #0.1;
+      pclk_cycles++;
+      if (rst_n && released < 0) released = cycle;
+      if (pclk_cycles == ANSWER_PCLK_MAX && apb_results.size() == 0) begin
+        if (!rst_n)
+          fail($sformatf("%s: apb_pready still low %0d pclk cycles into the access with rst_n still low, so the access waits for the core's release",
+                         what, ANSWER_PCLK_MAX));
+        else
+          fail($sformatf("%s: apb_pready still low %0d pclk cycles into the access", what, ANSWER_PCLK_MAX));
+      end
+      if (released >= 0 && cycle - released > OPEN_CYCLES_MAX) begin
+        fail($sformatf("%s: still unanswered %0d clk cycles after rst_n rose, so the APB bus hangs", what, cycle - released));
+        $finish;
+      end
+    end
+    result   = apb_results.pop_front();
+    in_reset = !rst_n;
+    track_rx_credits(result);
+
+    if (pclk_cycles > ANSWER_PCLK_MAX) begin
+      if (in_reset)
+        fail($sformatf("%s: apb_pready low for %0d clk cycles, %0d pclk cycles in all, expected at most %0d pclk cycles",
+                       what, cycle - first_cycle, pclk_cycles, ANSWER_PCLK_MAX));
+      else
+        fail($sformatf("%s: apb_pready low for %0d clk cycles, %0d pclk cycles in all, until %0d clk cycles after rst_n rose, expected at most %0d pclk cycles",
+                       what, cycle - first_cycle, pclk_cycles,
+                       cycle - (core_release_cycle > first_cycle ? core_release_cycle : released), ANSWER_PCLK_MAX));
+    end
+    if (result.error) fail($sformatf("%s answered with pslverr", what));
+  endtask
+
+  // Configuration written in a core reset completes at once, each write
+  // behind the one before, and the core's fetch takes the values written
+  // last. Arm stays clear, so ECC_INJECT holds a way and bit without an
+  // injection.
+  task automatic config_writes_during_core_reset();
+    localparam real         CORE_RESET_NS      = 2000.0;
+    localparam logic [31:0] WRITTEN_CTRL       = 32'h0000_0003;
+    localparam logic [31:0] WRITTEN_RX_CREDITS = 32'h0007_0303;
+    localparam logic [31:0] WRITTEN_INJECT     = (6 << 8) | (17 << 2);
+
+    logic [31:0] written [3];
+    logic [31:0] value;
+    apb_access_t result;
+    bit          in_reset;
+    int          writes_made;
+    int          req_pulses;
+    int          rsp_pulses;
+    int          dat_pulses;
+    int          req_expected;
+    int          rsp_expected;
+    int          dat_expected;
+    string       what;
+
+    what    = "configuration writes during a core reset";
+    written = '{WRITTEN_CTRL, WRITTEN_RX_CREDITS, WRITTEN_INJECT};
+    fork
+      begin
+        assert_core_reset();
+        #(CORE_RESET_NS);
+        release_core_reset();
+        count_initial_credits(req_pulses, rsp_pulses, dat_pulses);
+      end
+
+      // three writes, then their read-back
+      begin
+        wait (!rst_n);
+        in_reset    = 1;
+        writes_made = 0;
+        for (int step = 0; step < 6; step++) begin
+          logic [11:0] address;
+          address = CONFIG_REGISTERS[step % 3];
+          if (!in_reset) begin
+            fail($sformatf("%s: the core reset ended before the %s %s", what, register_name(address), step < 3 ? "write" : "read"));
+            break;
+          end
+          access_in_core_reset(step < 3, address, written[step % 3], result, in_reset);
+          if (step < 3) writes_made++;
+          if (step >= 3 && result.read_data != written[step % 3])
+            fail($sformatf("%s reads %h in the core reset, expected the written %h", register_name(address), result.read_data, written[step % 3]));
+        end
+      end
+    join
+
+    // the fetch took the values written last
+    req_expected = credit_limit(WRITTEN_RX_CREDITS[3:0], REQ_RX_BUFFER);
+    rsp_expected = credit_limit(WRITTEN_RX_CREDITS[19:16], RSP_RX_BUFFER);
+    dat_expected = credit_limit(WRITTEN_RX_CREDITS[11:8], DAT_RX_BUFFER);
+    if (req_pulses != req_expected || rsp_pulses != rsp_expected || dat_pulses != dat_expected)
+      fail($sformatf("%0d coh_req, %0d coh_rsp and %0d coh_dat rx credits after %s, expected the written fields %0d, %0d and %0d",
+                     req_pulses, rsp_pulses, dat_pulses, what, req_expected, rsp_expected, dat_expected));
+    wait_open();
+    wait_config_synced(1, what);
+    for (int i = 0; i < writes_made; i++) begin
+      apb_read(CONFIG_REGISTERS[i], value);
+      if (value != written[i])
+        fail($sformatf("%s reads %h after %s, expected the written %h",
+                       register_name(CONFIG_REGISTERS[i]), value, what, written[i]));
+    end
+
+    // configuration of the rest of the run
+    apb_write(REG_ECC_INJECT, 32'h0);
+    apb_write(REG_RX_CREDITS, RX_CREDITS_RESET);
+    wait_config_synced(1, "the ECC_INJECT and RX_CREDITS writes after the core reset");
+    wait_idle();
+  endtask
+
   task automatic run_core_reset();
     logic [31:0] value;
     line_t       line;
 
     power_on();
+
+    // configuration written in a core reset
+    config_writes_during_core_reset();
 
     // zero credit fields stand for the buffer sizes
     zero_credit_fields();
@@ -2837,8 +2995,6 @@ module io_home_agent_tb;
   // An APB reset inside a core reset, with no handshake in flight, finds
   // no copy in the core to reload from. The registers must return to their
   // reset values, and the core's fetch takes those.
-  localparam logic [11:0] CONFIG_REGISTERS [3] = '{REG_CTRL, REG_RX_CREDITS, REG_ECC_INJECT};
-
   task automatic apb_reset_inside_core_reset();
     localparam logic [31:0] HELD_CTRL       = 32'h0000_0000;
     localparam logic [31:0] HELD_RX_CREDITS = 32'h0005_0302;
@@ -2886,11 +3042,71 @@ module io_home_agent_tb;
     wait_idle();
   endtask
 
+  // An APB reset early in a long core reset leaves the core without a copy
+  // to reload from. Every register must then answer at once with its reset
+  // value, while rst_n is still low.
+  task automatic apb_reset_during_core_reset();
+    localparam real CORE_RESET_NS = 2000.0;
+
+    apb_access_t result;
+    bit          in_reset;
+    int          req_pulses;
+    int          rsp_pulses;
+    int          dat_pulses;
+    string       what;
+
+    what = "an APB reset during a core reset";
+    fork
+      begin
+        assert_core_reset();
+        #(CORE_RESET_NS);
+        configured_rx_credits = RX_CREDITS_RESET;
+        release_core_reset();
+        count_initial_credits(req_pulses, rsp_pulses, dat_pulses);
+      end
+      begin
+        wait (!rst_n);
+        apb_reset_pulse(RESET_MIN_NS);
+      end
+
+      // CTRL read queued in the APB reset, then the rest of the map
+      begin
+        wait (!rst_n);
+        wait (!presetn);
+        access_in_core_reset(0, REG_CTRL, 32'h0, result, in_reset);
+        if (result.read_data != CTRL_RESET)
+          fail($sformatf("CTRL reads %h in the core reset after %s, expected the reset value %h", result.read_data, what, CTRL_RESET));
+        for (int offset = REG_STATUS; offset <= REG_POISON; offset += 4) begin
+          if (!in_reset) begin
+            fail($sformatf("%s: the core reset ended before the %s read", what, register_name(offset)));
+            break;
+          end
+          access_in_core_reset(0, offset, 32'h0, result, in_reset);
+          if (result.read_data != register_reset_value(offset))
+            fail($sformatf("%s reads %h in the core reset after %s, expected the reset value %h",
+                           register_name(offset), result.read_data, what, register_reset_value(offset)));
+        end
+      end
+    join
+
+    // opening with the reset configuration
+    if (req_pulses != REQ_RX_BUFFER || rsp_pulses != RSP_RX_BUFFER || dat_pulses != DAT_RX_BUFFER)
+      fail($sformatf("%0d coh_req, %0d coh_rsp and %0d coh_dat rx credits after %s, expected the reset fields %0d, %0d and %0d",
+                     req_pulses, rsp_pulses, dat_pulses, what, REQ_RX_BUFFER, RSP_RX_BUFFER, DAT_RX_BUFFER));
+    wait_open();
+    wait_config_synced(1, what);
+    wait_idle();
+  endtask
+
   task automatic run_apb_reset();
     apb_access_t result;
     int          sent;
 
     power_on();
+
+    // APB reset during a core reset: reset values at once
+    apb_reset_during_core_reset();
+
     apb_write(REG_RX_CREDITS, 32'h0006_0303);
     apb_write(REG_CTRL, 32'h3);
     run_cycles(40);

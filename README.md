@@ -253,13 +253,12 @@ There is one level, so flat timing across levels does not apply.
   data. Icarus cannot build the bench (associative arrays of structs).
 - The directory counts an ECC error at every lookup that sees it, so the
   counters count lookups, not distinct errors.
-- Two APB accesses can still wait for the core. After an APB reset during
-  a core reset, `apb_pready` stays low until the core's release and one
-  status handshake, because the reload that finds the core without a
-  copy needs that handshake. A write to CTRL, RX_CREDITS or ECC_INJECT
-  while a configuration transfer is in flight waits for it, during a
-  core reset until the core's release (interface, section 5). Neither
-  is covered by a test.
+- Outside a core reset, a write to CTRL, RX_CREDITS or ECC_INJECT while a
+  configuration transfer is in flight still waits for that one
+  handshake, and a read after an APB reset alone waits for the reload
+  (interface, section 5). During a core reset no access waits for the
+  core (tests `apb_reset_during_core_reset` and
+  `config_writes_during_core_reset`).
 - An RC read from the assertion of `rst_n` until the ports open returns
   the last snapshot without clearing it, so repeated reads in that time
   return the same count.
