@@ -73,7 +73,7 @@ CTS_INPUTS = $(FLOW_STAMPS)/legal.sha flow/backend.mk flow/clock_tree.tcl \
   constraints/io_home_agent.sdc constraints/io_home_agent_shift.sdc
 
 ROUTE_INPUTS = $(FLOW_STAMPS)/cts.sha flow/route_layers.tcl flow/route_repair.tcl flow/route_rule.tcl \
-  flow/trunk_guides.tcl flow/route_trunks.tcl
+  flow/trunk_guides.tcl flow/route_trunks.tcl flow/route_signals.tcl flow/trunk_hold.tcl
 
 ECO_INPUTS = $(FLOW_STAMPS)/route.sha flow/eco_extract.tcl flow/eco_repair.tcl flow/eco_route.tcl flow/eco_check.tcl \
   flow/extract_rc.tcl \
@@ -103,7 +103,7 @@ $(FLOW_STAMPS)/cts.sha: FORCE $(FLOW_BUILD)/3_place.odb
 	$(call flow_stamp,$(CTS_INPUTS),)
 
 $(FLOW_STAMPS)/route.sha: FORCE $(FLOW_BUILD)/4_cts.odb
-	$(call flow_stamp,$(ROUTE_INPUTS),)
+	$(call flow_stamp,$(ROUTE_INPUTS),$(TRUNK_END_ITER) $(SIGNAL_END_ITER))
 
 $(FLOW_STAMPS)/eco.sha: FORCE $(FLOW_BUILD)/5_2_route.odb
 	$(call flow_stamp,$(ECO_INPUTS),)
@@ -191,21 +191,30 @@ $(FLOW_BUILD)/4_cts.odb: $(FLOW_STAMPS)/cts.sha
 route: $(FLOW_BUILD)/5_2_route.odb
 
 # $(call trunk_step,STEP,INPUT,OUTPUT): the trunks' access points, then
-# their route with the landings held in bands. The signal route reads
-# the routed trunks from 5_1_grt.odb.
+# their route with the landings held in bands.
 TRUNK_END_ITER ?= 8
 define trunk_step
 	TRUNK_STEP=$(1) TRUNK_INPUT=$(2) TRUNK_OUTPUT=$(3) TRUNK_END_ITER=$(TRUNK_END_ITER) $(ORFS_BACKEND) run \
 	  RUN_SCRIPT=$(CURDIR)/flow/route_trunks.tcl RUN_LOG_NAME_STEM=5_1_trunks_$(1)
 endef
 
+# The signal route holds every trunk fixed with keep-outs around it,
+# because routed freely it moved trunk wires near their pins again (R32:
+# 565 long landings after the trunk session, 1,936 after the signal
+# route). Its access points come from a session of their own with the
+# keep-outs in place.
+SIGNAL_END_ITER ?= 30
+
 $(FLOW_BUILD)/5_2_route.odb: $(FLOW_STAMPS)/route.sha
 	$(ORFS_BACKEND) do-5_1_grt
 	$(call flow_summary,grt,5_1_grt.odb,5_1_grt.sdc)
 	cp $(FLOW_BUILD)/5_1_grt.odb $(FLOW_BUILD)/5_1_1_grt_global.odb
 	$(call trunk_step,access,5_1_1_grt_global.odb,5_1_2_trunk_access.odb)
-	$(call trunk_step,route,5_1_2_trunk_access.odb,5_1_grt.odb)
-	$(ORFS_BACKEND) PRE_DETAIL_ROUTE_TCL=$(CURDIR)/flow/route_rule.tcl do-5_2_route
+	$(call trunk_step,route,5_1_2_trunk_access.odb,5_1_3_trunk_route.odb)
+	SIGNAL_STEP=access SIGNAL_INPUT=5_1_3_trunk_route.odb SIGNAL_OUTPUT=5_1_grt.odb $(ORFS_BACKEND) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/route_signals.tcl RUN_LOG_NAME_STEM=5_1_signal_access
+	$(ORFS_BACKEND) PRE_DETAIL_ROUTE_TCL=$(CURDIR)/flow/route_signals.tcl \
+	  DETAILED_ROUTE_END_ITERATION=$(SIGNAL_END_ITER) do-5_2_route
 
 # $(call eco_step,SCRIPT,LOG,INPUT,OUTPUT,MODE,SDC[,SPEF]): one session on
 # the routed database

@@ -1,5 +1,5 @@
 # ============================================================================
-# trunk_signal_route.tcl         signal route with the trunks held
+# route_signals.tcl              signal route with the trunks held
 # ============================================================================
 
 # The access step runs in a session of its own (SIGNAL_STEP=access), and
@@ -11,8 +11,8 @@ if {$signal_access} {
   read_db $::env(RESULTS_DIR)/$::env(SIGNAL_INPUT)
   set_thread_count $::env(NUM_CORES)
 }
-source [file dirname [info script]]/../flow/route_rule.tcl
-source [file dirname [info script]]/trunk_wire_hold.tcl
+source [file dirname [info script]]/route_rule.tcl
+source [file dirname [info script]]/trunk_hold.tcl
 set tech [ord::get_db_tech]
 
 # ----------------------------------------------------------------------------

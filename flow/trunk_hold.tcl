@@ -1,5 +1,5 @@
 # ============================================================================
-# trunk_wire_hold.tcl            routed nets held fixed with keep-outs
+# trunk_hold.tcl                 routed nets held fixed with keep-outs
 # ============================================================================
 
 # The detailed router's repair passes tear up and route again any net
