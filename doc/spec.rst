@@ -956,6 +956,12 @@ no.  case                       run and stimulus                 decided by
                                 +test=core_reset, seed 1:        writes the registers read the
                                 writes of CTRL, RX_CREDITS and   values written and the agent
                                 ECC_INJECT in a 2 us core reset  opens with 3, 7 and 3 credits
+11   APB reset in the core's    +test=apb_reset, seed 1: a       the core took the word in flight:
+     release with a             51 ns core reset with a write    RX_CREDITS reads 0x00010101 and
+     configuration word in      of RX_CREDITS = 0x00010101 in    the agent opens with 1, 1 and 1
+     flight                     it, then ``presetn`` low for     credits, ECC_INJECT keeps its way
+                                51 ns from 1.0 ns after          and bit, CTRL reads its reset
+                                ``rst_n`` rises                  value, epoch cleared
 ===  =========================  ===============================  ==================================
 
 Every case passes on the current RTL. The checks of +test=reset_sweep

@@ -2992,6 +2992,109 @@ module io_home_agent_tb;
     wait_idle();
   endtask
 
+  // An APB reset asserted 1.0 ns after rst_n rises counts as asserted
+  // together with the core reset, yet the RX_CREDITS write made in the core
+  // reset is still in flight. The core takes that word within its release,
+  // so both sides hold it, with the ECC_INJECT way and bit written before.
+  // rst_n rises 1.1 to 2.3 ns before pclk edge T, where the APB reset takes
+  // effect ahead of the core's third clk edge.
+  task automatic apb_reset_in_core_release();
+    localparam logic [31:0] HELD_INJECT     = (5 << 8) | (9 << 2);
+    localparam logic [31:0] HELD_RX_CREDITS = 32'h0001_0101;
+
+    realtime     target;
+    realtime     asserted;
+    realtime     taken;
+    realtime     edges [3];
+    logic [31:0] value;
+    apb_access_t result;
+    bit          in_reset;
+    int          req_pulses;
+    int          rsp_pulses;
+    int          dat_pulses;
+    int          req_expected;
+    int          rsp_expected;
+    int          dat_expected;
+    string       what;
+
+    what = "an APB reset 1.0 ns after the release of a core reset, with an RX_CREDITS write in flight";
+
+    // Arm stays clear, so the way stays in ECC_INJECT with no injection.
+    apb_write(REG_ECC_INJECT, HELD_INJECT);
+    wait_config_synced(1, "the ECC_INJECT write");
+
+    // core reset of the minimum length, placed against pclk edge T
+    @(posedge pclk);
+    target = $realtime + 80.0;
+    while ($realtime + 1.3 * period_ns + RESET_MIN_NS < target - 2.3) @(posedge clk);
+    fork
+      begin
+        assert_core_reset();
+        #(RESET_MIN_NS);
+        release_core_reset();
+        for (int k = 0; k < 3; k++) begin
+          @(posedge clk);
+          edges[k] = $realtime;
+        end
+        count_initial_credits(req_pulses, rsp_pulses, dat_pulses);
+      end
+
+      // RX_CREDITS write answered inside the core reset
+      begin
+        wait (!rst_n);
+        access_in_core_reset(1, REG_RX_CREDITS, HELD_RX_CREDITS, result, in_reset);
+        if (!in_reset)
+          fail($sformatf("%s: the RX_CREDITS write %s only after rst_n rose", what, result.aborted ? "was aborted" : "completed"));
+      end
+
+      // APB reset inside the core synchronizer's release
+      begin
+        wait (!rst_n);
+        wait (rst_n);
+        #1.0;
+        asserted = $realtime;
+        presetn  = 1'b0;
+        @(posedge pclk);
+        taken = $realtime;
+        #(asserted + RESET_MIN_NS - $realtime);
+        presetn = 1'b1;
+      end
+    join
+    if (!(edges[0] < taken && taken < edges[2]))
+      fail($sformatf("%s: APB reset took effect at %0.3f ns, clk edges after the release at %0.3f, %0.3f and %0.3f ns",
+                     what, taken, edges[0], edges[1], edges[2]));
+
+    // the word in flight, on both sides
+    req_expected = credit_limit(HELD_RX_CREDITS[3:0], REQ_RX_BUFFER);
+    rsp_expected = credit_limit(HELD_RX_CREDITS[19:16], RSP_RX_BUFFER);
+    dat_expected = credit_limit(HELD_RX_CREDITS[11:8], DAT_RX_BUFFER);
+    if (req_pulses != req_expected || rsp_pulses != rsp_expected || dat_pulses != dat_expected)
+      fail($sformatf("%0d coh_req, %0d coh_rsp and %0d coh_dat rx credits after %s, expected the written fields %0d, %0d and %0d",
+                     req_pulses, rsp_pulses, dat_pulses, what, req_expected, rsp_expected, dat_expected));
+    wait_open();
+    apb_read(REG_RX_CREDITS, value);
+    if (value != HELD_RX_CREDITS)
+      fail($sformatf("RX_CREDITS reads %h after %s, expected the word in flight %h", value, what, HELD_RX_CREDITS));
+    apb_read(REG_ECC_INJECT, value);
+    if (value != HELD_INJECT)
+      fail($sformatf("ECC_INJECT reads %h after %s, expected the way and bit written before %h", value, what, HELD_INJECT));
+    apb_read(REG_CTRL, value);
+    if (value != CTRL_RESET)
+      fail($sformatf("CTRL reads %h after %s, expected the reset value %h", value, what, CTRL_RESET));
+    wait_config_synced(1, what);
+
+    // The scoreboard clears the expected epoch for the two resets together,
+    // and the tags of this traffic are checked against it.
+    check_enables(CTRL_RESET, 30'hC3A, what);
+
+    // configuration of the rest of the run
+    apb_write(REG_ECC_INJECT, 32'h0);
+    apb_write(REG_RX_CREDITS, RX_CREDITS_RESET);
+    apb_write(REG_CTRL, CTRL_RESET);
+    wait_config_synced(1, "the ECC_INJECT, RX_CREDITS and CTRL writes");
+    wait_idle();
+  endtask
+
   // An APB reset inside a core reset, with no handshake in flight, finds
   // no copy in the core to reload from. The registers must return to their
   // reset values, and the core's fetch takes those.
@@ -3174,6 +3277,9 @@ module io_home_agent_tb;
     // APB reset while the core takes a configuration held over its reset
     apb_reset_at_fetch(0, 32'h1);
     apb_reset_at_fetch(3, CTRL_RESET);
+
+    // APB reset in the core's release: the word in flight on both sides
+    apb_reset_in_core_release();
 
     // APB reset inside a core reset: reset values
     apb_reset_inside_core_reset();
