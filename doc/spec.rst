@@ -868,9 +868,11 @@ or receive credit while the core is in reset or before its ports open,
 no valid output after the first ``clk`` edge of a core reset, ports open
 within the bounds of section 4.1 after a core reset alone, tags of the
 expected epoch, and ``apb_pready`` low during an APB reset. A run is named by its
-``+test=`` value. A run without ``+seed=`` uses seed 1, and every run
-starts from random register and RAM contents (random initialization,
-seed 1).
+``+test=`` value. A run without ``+seed=`` uses seed 1. On the RTL
+every run starts with every register and RAM at zero, which is
+Verilator's default initialization. The sign-off's gate-level runs on
+the synthesized and final netlists start from three random states and
+from all ones.
 
 The bench check of the sign-off takes at most twelve runs, and the other
 runs fill them, so +test=reset_sweep is declared as an extra bench of

@@ -111,8 +111,15 @@ and since the epoch was already 0 before it, it cannot tell a design
 that keeps the epoch from one that clears it.
 
 Seeds other than the sign-off's were tried once on that clone: the
-apb_reset run passes with ``+seed=2`` to ``11``. With
-``+verilator+seed+5``, ``7`` or ``9`` every run tried stops at 1 ns,
-because assertions in conflict_tracker and directory_pipeline, gated by
-the synchronized core reset, fire before the first reset has taken
-effect. That is listed as a known weakness of the bench.
+apb_reset run passes with ``+seed=2`` to ``11``. The bench binary of
+``make test`` on 0cea74f was then run by hand. Its runs give the same
+output with and without ``+verilator+rand+reset+0``, so the RTL runs
+start with every register at zero, and the workload run passes with
+``+verilator+seed+5``, ``7`` and ``9`` as with ``1``. With random
+initialization (``+verilator+rand+reset+2``, or ``+1`` for all ones) the
+workload and ecc runs tried stop at 1 ns, because assertions in
+conflict_tracker (line 1694) and directory_pipeline (line 580), gated
+by the synchronized core reset, fire on random state before the first
+reset has taken effect. The specification's section 14 stated random
+initialization for every run and now states what the runs do; the
+assertions are listed as a known weakness of the bench.

@@ -251,10 +251,11 @@ There is one level, so flat timing across levels does not apply.
 - The bench accepts a read that matches any value its line held between
   the AR handshake and the first R beat, so it is not cycle-exact on read
   data. Icarus cannot build the bench (associative arrays of structs).
-- The bench passes with Verilator's random initialization at the
-  sign-off's seed 1 only as far as it was tried: with
-  `+verilator+seed+5`, `7` or `9` every run tried stops at 1 ns, because
-  RTL assertions in conflict_tracker and directory_pipeline, gated by the
+- The bench's RTL runs start with every register at zero (Verilator's
+  default initialization), and only the gate-level runs of the sign-off
+  start from random states. With random initialization on the RTL
+  (`+verilator+rand+reset+2`) the runs tried stop at 1 ns, because RTL
+  assertions in conflict_tracker and directory_pipeline, gated by the
   synchronized core reset, fire on random state before the first reset
   takes effect (`runs/r33_apb_core_reset.rst`).
 - The directory counts an ECC error at every lookup that sees it, so the
