@@ -124,7 +124,10 @@ puts "eco $mode: $port_buffers port buffers"
 # repair_design judges a kept net by its global-route estimate, and so
 # left slew misses that its extracted wire shows (R15: a BUFx2 driving 11
 # flops at 346 ps). The drivers of those misses are sized up along the
-# buffer ladder, up to three times.
+# buffer ladder, up to three times. A scan flop that drives such a net
+# steps up its own ladder, which the dont-use list hides from repair (R33:
+# an SDFHx1 in the tracker drove a wire buffer at 369.9 ps through three
+# rounds).
 proc slew_violators {} {
   sta::redirect_string_begin
   report_check_types -max_slew -max_capacitance -violators
@@ -138,8 +141,10 @@ proc slew_violators {} {
 }
 
 proc upsize_slew_drivers {} {
-  set ladder {BUFx2 BUFx3 BUFx4f BUFx6f BUFx8 BUFx12f BUFx16f BUFx24}
+  set buffers {BUFx2 BUFx3 BUFx4f BUFx6f BUFx8 BUFx12f BUFx16f BUFx24}
+  set flops {SDFHx1 SDFHx2 SDFHx3 SDFHx4}
   set resized 0
+  set seen {}
   foreach name [slew_violators] {
     set iterm [sta::sta_to_db_pin [get_pins $name]]
     set driver {}
@@ -152,9 +157,19 @@ proc upsize_slew_drivers {} {
       puts "eco: no driver for the slew miss at $name"
       continue
     }
+
+    # one step a pass for a driver with several missing loads
+    if {[dict exists $seen [$driver getName]]} {
+      continue
+    }
+    dict set seen [$driver getName] 1
     set master [[$driver getMaster] getName]
-    if {![regexp {^(BUF[^_]*|HB[^_]*)_ASAP7_75t_(\w+)$} $master -> size flavour]} {
-      puts "eco: slew miss at $name, driver [$driver getName] ($master) is no buffer"
+    if {[regexp {^(SDFHx[0-9])_ASAP7_75t_(\w+)$} $master -> size flavour]} {
+      set ladder $flops
+    } elseif {[regexp {^(BUF[^_]*|HB[^_]*)_ASAP7_75t_(\w+)$} $master -> size flavour]} {
+      set ladder $buffers
+    } else {
+      puts "eco: slew miss at $name, driver [$driver getName] ($master) is no buffer or scan flop"
       continue
     }
     set step [lsearch $ladder $size]
