@@ -18,7 +18,12 @@ chip sees the block through the views of section 10 and routes over it
 only on the reserved M6 and M7 tracks of section 3.
 
 Every measured figure in this document comes from run R32 unless it is
-marked as another run's (R10, R12, R26, R27 or R30). R32 is the release
+marked as another run's (R10, R12, R26, R27 or R30). The layout of
+release 1.6, run R33b (``runs/r33_release_run.rst``), has not been
+measured for this document: its sign-off, timing, skew, power and IR
+figures are given in the README and the release notes, and its views
+were built and read back by ``make views``, but the sections below keep
+R32's figures. R32 is the release
 run of release 1.5, ``make signoff`` from a clean clone of commit
 3319a71 with an empty build folder, whose repair stage after routing ran
 its third round at commit a3f0bdb. The views and the sign-off were made

@@ -1,13 +1,116 @@
 ..
    ===========================================================================
-   release_notes.rst           io_home_agent releases 1.0 to 1.5
+   release_notes.rst           io_home_agent releases 1.0 to 1.6
    ===========================================================================
 
 =================================
 io_home_agent release notes
 =================================
 
-1 Release 1.5
+1 Release 1.6
+=============
+
+Release 1.6 of the io_home_agent is commit 2b5e9be. The sign-off command
+passes it: the sign-off of its layout ended SIGNOFF PASS. Two items of
+the project's own checks stay open (section 1.2), so the block is signed
+off by the command but the deliverable is not complete. Its layout does
+not come from one clean make at one commit (section 1.2).
+
+Against release 1.5 the RTL repairs two APB waits during a core reset,
+each with a directed test that fails on release 1.5 and passes on 1.6
+(``runs/r33_apb_core_reset.rst``):
+
+- after an APB reset during a core reset, every access waited for the
+  core's release and one handshake;
+- during a core reset, a configuration write waited for the transfer
+  that an earlier write had started, until the core's release.
+
+CTRL, RX_CREDITS and ECC_INJECT are now registers of their own, copied
+into the configuration word when a transfer starts, and the APB side
+answers from its reset values at once when it sees the core in reset. A
+third test covers an APB reset inside the core's release with a word in
+flight (specification, section 4.3). The flow holds every clock trunk
+fixed with keep-outs through the signal route, so the trunk session's
+landings reach the final block, and the repair stage sizes up a scan
+flop that drives a slew miss.
+
+The layout ran in two parts (``runs/r33_release_run.rst``). R33 was
+``make signoff CORES=12 FLOW_CORES=12 SIGNOFF_FLAGS=--record`` from a
+clean clone of a5f97f5 with an empty build folder. Its repair stage
+left eight slew misses at a scan flop that it could not size, and the
+make was stopped in the third round. R33b was the same make in a clean
+clone of 2b5e9be on a copy of R33's build. Only the repair stage's stamp
+had changed, so it ran the repair stage in three rounds, fill, GDS, the
+sign-off, the own checks and the views:
+
+- ``signoff run --record`` (the make's sign-off): SIGNOFF PASS, 28
+  checks passed, the lock check 2 of 2 (``runs/r33_signoff.txt``).
+- ``signoff run --release`` on the same build, from a clone of 2b5e9be:
+  @RELEASE@ (``runs/r33_signoff.txt``, second part).
+
+1.1 Checks passed
+-----------------
+
+The sign-off of R33b passes the checks listed below.
+
+========================  =====================================================
+check                     what passed
+========================  =====================================================
+lock, design              locked limits unchanged, design description
+bench, coverage,          16 of 16 bench items, 99.9% of lines and 99.6% of
+mutants                   branches, 30 of 30 and 20 of 20 mutants caught
+gatesim, equiv, rtl       gate-level simulation, equivalence of synthesis, RTL
+                          comparison of the routed netlist (7 of 7)
+structure, crossings      netlist structure, clock-domain crossings
+placement, macros, grid   placement, macro views, power grid connection
+routing, drc, lvs         routing, the kit's rules, layout against netlist
+corners, parasitics       corner set, extraction
+slack, electrical         setup +14.3 ps at SS, hold +4.3 ps at FF in both
+                          modes, no slew, capacitance or fanout miss
+power                     58.4 mW at TT on the sustained workload (estimate,
+                          typical-only macro views)
+ir                        1.46% on VDD and 1.97% on VSS at TT, fed under the
+                          assumed bumps (estimate, as for power)
+clocks, sdc, constrained  clock tree, port skew, constraints and exceptions
+exceptions
+goals                     write interval 2.0, write latency 6, shared-write
+                          ratio 1.097, die area 38,071 um2
+========================  =====================================================
+
+Of the project's own checks, the skew (46.1 ps at SS, 31.0 ps at FF),
+SLVT share (7.56%), scan flush and four-state reset checks pass, the
+utilization check misses one item and the rule check misses one item.
+The worst SRAM input keeps +83.3 ps of setup at SS and +6.3 ps of hold
+at FF against the derated 55 ps.
+
+1.2 Open items
+--------------
+
+The open items are listed below with their figures and causes.
+
+=======================  ==========================  =====================================
+item                     figure (run)                cause
+=======================  ==========================  =====================================
+trunk landings (rule     593 wires below M6 beyond   the trunk session lands from the M6
+check)                   0.12 um (R33b), the best    track its route arrives on; the
+                         so far (R30 1,793)          signal route now keeps them
+outline utilization      51.08% of the core against  the RTL repairs after the freeze
+(own check)              50% +-1 (R33b)              grew the synthesized cells, and the
+                                                     outline stays fixed
+one clean make           R33 stopped in the repair   the repair stage could not size a
+                         stage, R33b reran it on     scan flop; a clean make at 2b5e9be
+                         R33's build                 was not run
+=======================  ==========================  =====================================
+
+1.3 Views delivered
+-------------------
+
+``make views`` built the views of section 7.3 from R33b's final
+database and read each back with the tool that will use it. The
+integration notes (``doc/integration.rst``) still give R32's clock,
+model, power and IR figures; R33b's are in the README and above.
+
+2 Release 1.5
 =============
 
 Release 1.5 of the io_home_agent is commit 1a5af55. Its design and flow
@@ -15,7 +118,7 @@ are those of commit a3f0bdb, and its bench adds the tests that the
 design review of the change asked for. The sign-off command passes it:
 the release run's sign-off and its release bars both ended SIGNOFF
 PASS. One item of the project's own rule check stays open (section
-1.2), so the block is signed off by the command but the deliverable is
+2.2), so the block is signed off by the command but the deliverable is
 not complete.
 
 Against release 1.4 the RTL repairs five faults, each with a directed
@@ -55,7 +158,7 @@ own checks and the views:
   check 21 of 21, with the bench of 1a5af55 (``runs/r32_signoff.txt``,
   second part).
 
-1.1 Checks passed
+2.1 Checks passed
 -----------------
 
 The sign-off of R32 passes the checks listed below.
@@ -91,7 +194,7 @@ pass, and the rule check misses one item. The worst SRAM input keeps
 +95.7 ps of setup at SS and +7.0 ps of hold at FF against the derated
 55 ps.
 
-1.2 Open items
+2.2 Open items
 --------------
 
 The open item is listed below with its best figure and its cause.
@@ -109,10 +212,10 @@ a core reset the port answers only after the core's release, and a
 configuration write waits for a transfer in flight (interface document,
 section 5). The README lists them with the other known weaknesses.
 
-1.3 Views delivered
+2.3 Views delivered
 -------------------
 
-``make views`` built the views of section 6.3 from R32's final database,
+``make views`` built the views of section 7.3 from R32's final database,
 one timing view a session and corner, and read each back with the tool
 that will use it. In mode ``shift`` they time 9,949 of 9,949 scan hops
 at SS and FF, and in mode ``func`` the only unconstrained endpoints are
@@ -120,13 +223,13 @@ the 16 chain heads behind the cut scan inputs. The integration notes
 (``doc/integration.rst``) give R32's clock, model, power and IR figures
 where R32's outputs hold them.
 
-2 Release 1.4
+3 Release 1.4
 =============
 
 Release 1.4 of the io_home_agent is the design and flow of commit
 dbb472a. The sign-off command passes it: the release run's sign-off
 and its release bars both ended SIGNOFF PASS. One item of the project's
-own rule check stays open (section 2.2), so the block is signed off by
+own rule check stays open (section 3.2), so the block is signed off by
 the command but the deliverable is not complete.
 
 The release run (R30, ``runs/r30_release_run.rst``) was ``make
@@ -152,7 +255,7 @@ The database differs from R27's in every stage from the tree stage on.
 Setup at SS went from +8.6 to +11.8 ps, the worst hold at FF from +3.2
 to +0.03 ps, and the long trunk landings from 1,852 to 1,793.
 
-2.1 Checks passed
+3.1 Checks passed
 -----------------
 
 The sign-off of R30 passes the checks listed below.
@@ -189,7 +292,7 @@ pass, and the rule check misses one item. The worst hold path, a scan
 hop inside the tracker, meets its target with 0.03 ps to spare, so a
 chip team that adds hold margin of its own will see it first.
 
-2.2 Open items
+3.2 Open items
 --------------
 
 The open item is listed below with its best figure and its cause.
@@ -209,21 +312,21 @@ The repair stage after routing changed 362 kept nets besides the ones it
 repaired. That is a property of the router, not a target, and the
 README says what it means for a later metal-only change.
 
-2.3 Views delivered
+3.3 Views delivered
 -------------------
 
-``make views`` built the views of section 6.3 from R30's final database,
+``make views`` built the views of section 7.3 from R30's final database,
 one timing view a session and corner, and read each back with the tool
 that will use it. The integration notes (``doc/integration.rst``) give
 R30's clock, model, power and IR figures.
 
-3 Release 1.3
+4 Release 1.3
 =============
 
 Release 1.3 of the io_home_agent is the design and flow of commit
 05af9fc. The sign-off command passes it: the release run's sign-off
 and its release bars both ended SIGNOFF PASS. One item of the project's
-own rule check stays open (section 3.2), so the block is signed off by
+own rule check stays open (section 4.2), so the block is signed off by
 the command but the deliverable is not complete.
 
 The release run (R27, ``runs/r27_release_run.rst``) was ``make
@@ -247,7 +350,7 @@ the shared-write figure over whole periods of the steady state
 (specification, section 14.1), which gives 1.097 on the same RTL where
 the earlier window gave 1.130.
 
-3.1 Checks passed
+4.1 Checks passed
 -----------------
 
 The sign-off of R27 passes the checks listed below.
@@ -281,7 +384,7 @@ Of the project's own checks, the skew (45.8 ps at SS, 31.9 ps at FF),
 SLVT share (7.62%), utilization, scan flush and four-state reset checks
 pass, and the rule check misses one item.
 
-3.2 Open items
+4.2 Open items
 --------------
 
 The open item is listed below with its best figure and its cause.
@@ -299,20 +402,20 @@ The repair stage after routing changed 361 kept nets besides the ones it
 repaired. That is a property of the router, not a target, and the
 README says what it means for a later metal-only change.
 
-3.3 Views delivered
+4.3 Views delivered
 -------------------
 
-``make views`` built the views of section 6.3 from R27's final database,
+``make views`` built the views of section 7.3 from R27's final database,
 one timing view a session and corner, and read each back with the tool
 that will use it. The integration notes (``doc/integration.rst``) give
 R27's clock, model, power and IR figures.
 
-4 Release 1.2
+5 Release 1.2
 =============
 
 Release 1.2 of the io_home_agent is the design and flow of commit
 6db2e8d. It is **not signed off**: the release run's sign-off ended
-SIGNOFF OPEN, the release bars fail on the open items of section 4.2,
+SIGNOFF OPEN, the release bars fail on the open items of section 5.2,
 and those items remain open.
 
 The release run (R26, ``runs/r26_closing_run.rst``) was ``make
@@ -337,7 +440,7 @@ after routing needed one round instead of two and changed 361 kept
 nets (R18 491 and 5 in its two rounds), and setup at SS went from +19.3 to +8.6 ps, with
 hold at FF from +1.7 to +3.2 ps.
 
-4.1 Checks passed
+5.1 Checks passed
 -----------------
 
 The sign-off of R26 passes the checks listed below.
@@ -363,7 +466,7 @@ as well. Of the project's own checks, the skew (45.8 ps at SS, 31.9 ps
 at FF), SLVT share (7.62%), utilization, scan flush and four-state reset
 checks pass, and the rule check misses one item.
 
-4.2 Open items
+5.2 Open items
 --------------
 
 Each open item is listed below with its best figure and its cause.
@@ -385,20 +488,20 @@ route                                                every net in a window that 
                                                      a violation
 =======================  ==========================  =====================================
 
-4.3 Views delivered
+5.3 Views delivered
 -------------------
 
-``make views`` built the views of section 6.3 from R26's final database,
+``make views`` built the views of section 7.3 from R26's final database,
 one timing view a session and corner, and read each back with the tool
 that will use it. The integration notes (``doc/integration.rst``) give
 R26's clock and model figures.
 
-5 Release 1.1
+6 Release 1.1
 =============
 
 Release 1.1 of the io_home_agent is the design and flow of commit
 cf9c759. It is **not signed off**: the release run's sign-off ended
-SIGNOFF OPEN, the release bars fail on the open items of section 5.2, and
+SIGNOFF OPEN, the release bars fail on the open items of section 6.2, and
 those items remain open.
 
 The release run (R18, ``runs/r18_r19_closing_runs.rst``) was ``make
@@ -421,7 +524,7 @@ shift-mode hold from -3.8 ps to +1.7 ps at FF and the slew misses from
 through. The routed database up to detailed routing is the same as
 R12's.
 
-5.1 Checks passed
+6.1 Checks passed
 -----------------
 
 The sign-off of R18 passes the checks listed below.
@@ -447,7 +550,7 @@ as well. Of the project's own checks, the skew (47.1 ps at SS, 33.4 ps
 at FF), SLVT share (7.64%), utilization, scan flush and four-state reset
 checks pass, and the rule check misses one item.
 
-5.2 Open items
+6.2 Open items
 --------------
 
 Each open item is listed below with its best figure and its cause.
@@ -461,20 +564,20 @@ power, IR drop           not run by the sign-off;    the limits then gave each r
 trunk landings (rule     3,667 wires below M6        the router's choice of track and access
 check)                   beyond 0.12 um (R18)        point, which guides only steer; the
                                                      trunk session after the release
-                                                     commit is recorded in section 5.4
+                                                     commit is recorded in section 6.4
 shared-write goal        1.109 (S03 patch; the RTL   the cycles of an entry's life outside
                          gives 1.130)                the round trip are port registers, a
                                                      timing fix and the pipeline
 =======================  ==========================  =====================================
 
-5.3 Views delivered
+6.3 Views delivered
 -------------------
 
-``make views`` built the views of section 6.3 from R18's final database
+``make views`` built the views of section 7.3 from R18's final database
 and read each back with the tool that will use it. The integration notes
 (``doc/integration.rst``) give R18's clock and model figures.
 
-5.4 Runs after release 1.1
+6.4 Runs after release 1.1
 --------------------------
 
 The head of the project routes the trunks alone before the signals
@@ -485,16 +588,16 @@ crashed writing the signal route back (``runs/r18_r19_closing_runs.rst``).
 The rule that caused it is fixed in the trunk session. Routed again
 that way (R19b), the block reached no router violation, with 1,872 long
 trunk landings against R18's 3,667. The repair stage after routing and
-the sign-off have not run on it. Release 1.2 (section 4) was cut
+the sign-off have not run on it. Release 1.2 (section 5) was cut
 from commit 6db2e8d, after the held routes of R21 to R23 had been tried
 and taken out again (``runs/r20_r22_held_routes.rst``).
 
-6 Release 1.0
+7 Release 1.0
 =============
 
 Release 1.0 of the io_home_agent is the design and flow of commit
 e7b5b56. It is **not signed off**: the release run's sign-off ended
-SIGNOFF FAIL, and the items of section 6.2 are open.
+SIGNOFF FAIL, and the items of section 7.2 are open.
 
 The release run (R12, ``runs/r12_release_run.rst``) was ``make signoff``
 from a clean clone of e7b5b56 with an empty build folder, on 12
@@ -518,7 +621,7 @@ A later run of ``make signoff`` from a clean clone of commit 5a7f438
 past R12's router error, but was stopped in the repair stage's route
 before any sign-off, so release 1.0 stays at e7b5b56 with R12's results.
 
-6.1 Checks passed
+7.1 Checks passed
 -----------------
 
 The sign-off of R12 passes the checks listed below.
@@ -541,7 +644,7 @@ The checks of clocks, constraints (sdc, constrained) and exceptions pass
 as well, and at the release run the record check passes with every
 figure within the record.
 
-6.2 Open items
+7.2 Open items
 --------------
 
 Each open item is listed below with its best figure and its cause.
@@ -569,7 +672,7 @@ shared-write goal        1.109 (S03 patch; the RTL   the cycles of an entry's li
                                                      timing fix and the pipeline
 =======================  ==========================  =====================================
 
-6.3 Views delivered
+7.3 Views delivered
 -------------------
 
 ``make views`` builds the views below from the final database and reads
@@ -593,7 +696,7 @@ The integration notes (``doc/integration.rst``) give the pins, tracks,
 supplies, clocks, resets and scan chains of the block with R12's
 figures.
 
-6.4 Runs after release 1.0
+7.4 Runs after release 1.0
 --------------------------
 
 The runs below, between releases 1.0 and 1.1, changed the repair stage

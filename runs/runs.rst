@@ -186,6 +186,27 @@ R32    a3f0bdb   32     repair,      +10.0     n/a      +5.0        n/a       0 
                         round 3
 R32    a3f0bdb   32     rerouted,    +10.0     0.0      +3.4        30        0        85,149    54.4
                         GDS
+R33a   (23)      32     signal       n/a       n/a      n/a         30        2        84,669    54.3
+                        route, held
+                        trunks
+R33    a5f97f5   32     global       +34.8     0.0      -11.9       75        n/a      85,844    54.6
+       (24)             route,
+                        repaired
+R33    a5f97f5   32     routed,      n/a       n/a      n/a         75        19       85,844    54.6
+                        held trunks
+R33    a5f97f5   32     repair,      +0.9      n/a      +1.7        n/a       0        n/a       n/a
+                        round 1
+R33    a5f97f5   32     repair,      -0.8      n/a      +5.0        n/a       0        n/a       n/a
+                        round 2,
+                        stopped
+R33b   2b5e9be   32     repair,      +14.1     n/a      +1.6        n/a       0        n/a       n/a
+       (24)             round 1
+R33b   2b5e9be   32     repair,      +6.8      n/a      +5.0        n/a       0        n/a       n/a
+                        round 2
+R33b   2b5e9be   32     repair,      +14.3     n/a      +5.0        n/a       0        86,190    54.6
+                        round 3
+R33b   2b5e9be   32     rerouted,    +14.3     0.0      +4.3        75        0        86,190    54.6
+                        GDS
 =====  ========  =====  ===========  ========  =======  ==========  ========  =======  ========  =====
 
 (1) R07's worst path ran from ``presetn`` through the reset bypass to
@@ -352,6 +373,29 @@ from the stage's last step. The repair rows give the stage's own checks
 on extracted wires; the rerouted row is the sign-off
 (``runs/r32_release_run.rst``).
 
+(23) R33a is the signal route of commit a5f97f5, with every trunk held
+fixed and keep-outs around it, run on a copy of R32's trunk database
+(``5_1_grt.odb`` of R32, commit 3319a71) on 12 threads: the access
+session, then ``do-5_2_route`` with 30 passes. The DRC column is the
+router's count after its last pass, both M2 spacing against a keep-out.
+All 322 held nets came back with their wires unchanged, and the rule
+check on its database reads 565 long landings (190.1 um on 189 nets),
+the trunk session's own figure, against 1,936 after R32's signal route
+(``runs/r33_release_run.rst``).
+
+(24) R33 is ``make signoff`` from a clean clone of commit a5f97f5 with an
+empty build folder, on 12 threads, with the held signal route. Its
+routed row's DRC is the router's count after its 30th pass (17 against
+a keep-out, 2 shorts that the repair route cleared). Its repair stage
+left eight slew misses on one net driven by a scan flop through two
+rounds, which the stage could not size, and the make was stopped in
+round 3. R33b reran the repair stage and everything after it at commit
+2b5e9be, which sizes such flops, on a copy of R33's build: the stamps
+of the earlier stages matched, so synthesis through the signal route
+are R33's. A clean make at 2b5e9be was not run. The repair rows give
+the stage's own checks on extracted wires; the rerouted row is the
+sign-off (``runs/r33_release_run.rst``).
+
 The records R01 (trial synthesis), R02 to R05 (placement), R07 (first
 clock tree), R08 (first route and sign-off), R09 (second route), R10
 (repair after routing), R11 (full run with the closure fixes), R12,
@@ -360,6 +404,7 @@ and R19 (closing runs), R20 to R25 (closing run and held routes), R26 (closing r
 (release run of release 1.3), R28 and R29 (seventh trunk landing
 method, in the trunk landing study), R30 (release run of release 1.4),
 R31 (the seventh method's chain, in the trunk landing study), R32 (release run of
-release 1.5, and the RTL repairs before it), S01 to S03 (shared-write attempts), S04
+release 1.5, and the RTL repairs before it), R33 and R33b (release run of
+release 1.6, and the APB repair before it), S01 to S03 (shared-write attempts), S04
 (shared-write figure over the steady state) and the trunk landing study
 give causes and fixes.

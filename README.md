@@ -11,57 +11,56 @@ is one flat hard block in ASAP7 at 850 MHz with twelve SRAM macros.
 
 ![routed block: macros, pin groups, clock trunks](runs/route.png)
 
-The picture is drawn from the routed database of run R32 (`make
+The picture is drawn from the routed database of run R33b (`make
 picture`): the eight directory RAMs along the south edge, the write-data
 pair and the strobe register file in the north-east, the payload
 register file beside the tracker in the centre, the pin groups by
 interface along the north and south edges, and the clock trunks on M6
 and M7 in red.
 
-**Status: SIGNOFF PASS from the sign-off command, with one own check
-open.** Release 1.5 (`doc/release_notes.rst`) repairs five RTL faults
-of release 1.4 (`runs/r32_rtl_repairs.rst`: a write-back without its
-data, RX_CREDITS fields of zero, sibling updates that starved AXI
-requests, APB reads during a core reset, and an APB reset during the
-core's configuration capture), and times every SRAM input against the
-derated 55 ps of setup and hold. Its release run is R32
-(`runs/r32_release_run.rst`): `make signoff CORES=12 FLOW_CORES=12
-SIGNOFF_FLAGS=--record` from a clean clone of commit 3319a71 with an
-empty build folder, through synthesis, placement, the tree, routing and
-two rounds of the repair stage after routing. The second round left
-hold at -0.3 ps on its extracted route, so commit a3f0bdb added a third
-round, which changes no stage before it, and the run went on from there
-through GDS, the sign-off, the own checks and the views. Its sign-off
-(`runs/r32_signoff.txt`, recorded in `runs/signoff.csv`) ended
+**Status: SIGNOFF PASS from the sign-off command, with two own checks
+open, and not from one clean make.** Release 1.6 (`doc/release_notes.rst`)
+is commit 2b5e9be. It repairs two APB waits of release 1.5 during a core
+reset (`runs/r33_apb_core_reset.rst`), holds the clock trunks fixed
+through the signal route, and lets the repair stage size a scan flop
+that drives a slew miss. Its layout is R33 and R33b
+(`runs/r33_release_run.rst`). R33 is `make signoff CORES=12
+FLOW_CORES=12 SIGNOFF_FLAGS=--record` from a clean clone of commit
+a5f97f5 with an empty build folder. It ran through the signal route and
+two rounds of the repair stage, which left eight slew misses on one net
+that the stage could not size, and was stopped. R33b is the same make in
+a clean clone of 2b5e9be on a copy of R33's build: only the repair
+stage's stamp changed, so it reran the repair stage in three rounds and
+everything after it, through GDS, the sign-off, the own checks and the
+views. A clean make at one commit, which the requirements ask for, was
+therefore not run for this release. The sign-off of R33b
+(`runs/r33_signoff.txt`, recorded in `runs/signoff.csv`) ended
 **SIGNOFF PASS** with 28 checks passed, the lock check 2 of 2: setup
-+10.0 ps at SS, hold +3.4 ps at FF in both modes, no slew or
-capacitance miss, routing, DRC and LVS clean, power 58.3 mW at TT on
-the sustained workload, static IR drop 1.46% on VDD and 1.98% on VSS,
++14.3 ps at SS, hold +4.3 ps at FF in both modes, no slew or
+capacitance miss, routing, DRC and LVS clean, power 58.4 mW at TT on
+the sustained workload, static IR drop 1.46% on VDD and 1.97% on VSS,
 and every goal met, the shared-write ratio at 1.097. The worst SRAM
-input keeps +95.7 ps of setup at SS and +7.0 ps of hold at FF against
-55 ps. The block is signed off by the sign-off command. The work is not
-complete, because the project's rule check still reports 1,936 trunk
-wires below M6 beyond the 0.12 um landing allowance, where the
-specification asks for zero. That is more than R30's 1,793 on release
-1.4, so this layout did not keep the listed figure (seven methods
-recorded, `signoff/pending`). Every other own check passes. The targets table,
-the run table and `signoff/pending` are written from R32.
+input keeps +83.3 ps of setup at SS and +6.3 ps of hold at FF against
+55 ps. The project's rule check reports 593 trunk wires below M6 beyond
+the 0.12 um landing allowance, where the specification asks for zero;
+that is the best figure so far (R30 1,793, R32 1,936), because the
+signal route no longer moves the trunks. The utilization check misses
+by 0.08 points: the synthesized cells and the macros take 51.08% of the
+core that was fixed at RTL freeze for 50% +-1. Every other own check
+passes. The targets table, the run table and `signoff/pending` are
+written from R33b.
 
-`signoff run --release` on R32's build, from a clone of commit 1a5af55
-beside the locked limits and with its own output folder, ended SIGNOFF
-PASS as well, with 29 checks passed, the lock check 2 of 2 and the
-record check 21 of 21 (`runs/r32_signoff.txt`, second part). Its bench,
-coverage and mutants ran with every directed test of release 1.5.
-Release 1.5 (`doc/release_notes.rst`) is commit 1a5af55, with R32 as
-its release run.
+`signoff run --release` on R33b's build, from a clone of commit 2b5e9be
+beside the locked limits and with its own output folder, is recorded in
+`runs/r33_signoff.txt`, second part.
 
-The head of the repository differs from commit a3f0bdb in documents,
-tests and records only: the design review of the admission change and
-three bench tests from it (commit 1a5af55), and the records of R32. The
-trial scripts of the trunk landing study in `runs/` run on R30's
-databases of commit dbb472a, and the shared-write patches S01 to S03
-apply to the RTL of commit dbb472a (S03 no longer applies to the
-repaired RTL). None of them is part of the build or of CI.
+The head of the repository differs from commit 2b5e9be in records and
+documents only. The trial scripts of the trunk landing study in `runs/`
+run on R30's databases of commit dbb472a, and the shared-write patches
+S01 to S03 apply to the RTL of commit dbb472a (S03 no longer applies to
+the repaired RTL). None of them is part of the build or of CI. The two
+scripts of the study's held signal route are now part of the flow
+(`flow/trunk_hold.tcl`, `flow/route_signals.tcl`).
 
 ## RTL freeze
 
@@ -84,43 +83,46 @@ Changes after the freeze:
 | Sibling updates and AXI requests take turns for a new request's slot, updates hold at most TRACKER_ENTRIES/2 entries, and updates that need the eviction entry take it in arrival order with their set reserved. | failing tests `evicting_updates_against_axi` and `sharer_updates_against_axi` (sibling run): AXI requests unanswered while updates kept arriving, one UpdAck 9,547 cycles after its flit | as above |
 | From the assertion of `rst_n` until the ports open, the APB copies of the counters, logs and POISON keep their last snapshot, and RC reads are answered from them without a handshake. | failing tests `stale_count_in_core_reset` and `ecc_logs_in_core_reset` (core_reset run): an RC read stalled through the reset and returned 0, the logs read 0 before the opening | as above |
 | An APB reset leaves the held configuration word and the status clear bits unchanged until their handshake is idle. | failing test `apb_reset_at_fetch` (apb_reset run): the core took the word that the APB reset was rewriting | as above |
+| CTRL, RX_CREDITS and ECC_INJECT are registers of their own, copied into the configuration word when a transfer starts, and during a core reset the APB side skips the reload at once and answers from its reset values. | failing tests `apb_reset_during_core_reset` (apb_reset run) and `config_writes_during_core_reset` (core_reset run): accesses in a core reset held `apb_pready` low for 198 and 202 pclk cycles, until after the core's release | `make test` at commit 0cea74f (`runs/r33_apb_core_reset.rst`): lock, design, bench (16 of 16), coverage, mutants pass, no survivor; figures unchanged |
 
 ## Targets
 
-Each figure names its run. Flow and bench figures are from run R32,
-`make signoff` from a clean clone of commit 3319a71 with an empty build
-folder and the repair stage's third round from commit a3f0bdb, whose
-sign-off repeated the bench (`runs/runs.rst`,
-`runs/r32_release_run.rst`). Coverage and mutants are from the same
-sign-off, and the placed cells from the repair stage's summary on R32's
+Each figure names its run. Flow and bench figures are from run R33b,
+`make signoff` in a clean clone of commit 2b5e9be on a copy of R33's
+build, whose stages through the signal route came from a clean make at
+commit a5f97f5, and whose sign-off repeated the bench (`runs/runs.rst`,
+`runs/r33_release_run.rst`). Coverage and mutants are from the same
+sign-off, and the placed cells from the repair stage's summary on R33b's
 build.
 
 | target                                   | specification           | measured                        | run        | status  |
 |------------------------------------------|-------------------------|---------------------------------|------------|---------|
-| sign-off                                 | SIGNOFF PASS            | SIGNOFF PASS, 28 checks passed; release run 29 | R32 | met |
-| core clock, setup at SS                  | 1.176 ns (850 MHz)      | +10.0 ps                        | R32        | met     |
-| hold, functional mode, SS, TT and FF     | 10 ps uncertainty       | met at every corner, worst +3.4 ps at FF | R32 | met  |
-| hold and removal, shift mode             | met                     | met at every corner, worst hold +3.4 ps at FF | R32 | met |
-| SRAM inputs, setup and hold              | 55 ps each (50 ps derated by 10%) | worst setup +95.7 ps at SS, worst hold +7.0 ps at FF | R32 | met |
-| sustained writes, no sharers             | 2.0 cycles a line       | 2.000                           | R32 bench  | met     |
-| write latency, AW to mem_req_valid       | at most 8 cycles        | 6                               | R32 bench  | met     |
-| shared writes, interval x entries / trip | at most 1.10            | 8.226 x 32 / 240 = 1.097 over the steady state | R32 bench | met |
-| coverage, lines and branches             | at least 90%            | 99.9% and 99.6%                 | R32        | met     |
-| mutants                                  | 26 of 30, 14 of 20      | 30 of 30, 20 of 20              | R32        | met     |
-| RTL comparison of the routed netlist     | pass                    | 7 of 7 items                    | R32        | met     |
-| placed standard cells                    | measured (specification, section 9) | 85,149 with 4,355 hold buffers | R32 | reported |
+| sign-off                                 | SIGNOFF PASS            | SIGNOFF PASS, 28 checks passed  | R33b       | met     |
+| one clean `make signoff` at one commit   | required                | R33 stopped in the repair stage; R33b reran it on R33's build | R33, R33b | open |
+| core clock, setup at SS                  | 1.176 ns (850 MHz)      | +14.3 ps                        | R33b       | met     |
+| hold, functional mode, SS, TT and FF     | 10 ps uncertainty       | met at every corner, worst +4.3 ps at FF | R33b | met |
+| hold and removal, shift mode             | met                     | met at every corner, worst hold +4.3 ps at FF | R33b | met |
+| SRAM inputs, setup and hold              | 55 ps each (50 ps derated by 10%) | worst setup +83.3 ps at SS, worst hold +6.3 ps at FF | R33b | met |
+| sustained writes, no sharers             | 2.0 cycles a line       | 2.000                           | R33b bench | met     |
+| write latency, AW to mem_req_valid       | at most 8 cycles        | 6                               | R33b bench | met     |
+| shared writes, interval x entries / trip | at most 1.10            | 8.226 x 32 / 240 = 1.097 over the steady state | R33b bench | met |
+| coverage, lines and branches             | at least 90%            | 99.9% and 99.6%                 | R33b       | met     |
+| mutants                                  | 26 of 30, 14 of 20      | 30 of 30, 20 of 20              | R33b       | met     |
+| RTL comparison of the routed netlist     | pass                    | 7 of 7 items                    | R33b       | met     |
+| placed standard cells                    | measured (specification, section 9) | 86,190 with 5,085 hold buffers | R33b | reported |
 | TRACKER_ENTRIES                          | 32 to 48, nearest 50k   | 32                              | R01        | chosen  |
-| outline                                  | 2:1, 37,900 to 38,100 um2 | 275.94 x 137.97 um, 38,071 um2, 54.4% placed | R32 | met |
-| SLVT share                               | at most 28%             | 7.19% of 80,031 cells           | R32        | met     |
-| core skew                                | at most 80 ps           | 45.7 ps SS, 29.1 ps FF          | R32        | met     |
-| port registers from the mean             | within 58.8 ps          | 24.6 ps SS, 14.6 ps FF          | R32        | met     |
-| slew and capacitance                     | 320 ps, Liberty limits  | no pin over at SS, TT or FF     | R32        | met     |
-| port buffers                             | every port              | every port                      | R32        | met     |
-| scan chains                              | 16, flushed             | 16 chains, flushed on the routed netlist in 1,342 shift cycles | R32 | met |
-| manufacturability rule check             | zero                    | 1,936 trunk wires below M6 beyond the 0.12 um landing allowance (R30: 1,793); off-track, reserved-track and spacing parts 0 | R32 | open |
-| routing, DRC, LVS                        | no violation            | 0 router violations, sign-off DRC, LVS and routing pass | R32 | met |
-| static IR drop                           | at most 3% a rail       | VDD 1.46% (10.2 mV), VSS 1.98% (13.9 mV) at TT, fed under the assumed bumps; estimate (typical-only macro views) | R32 | met |
-| power, sustained workload, TT            | reported                | 58.3 mW (estimate, typical-only macro views) | R32 | reported |
+| outline                                  | 2:1, 37,900 to 38,100 um2 | 275.94 x 137.97 um, 38,071 um2, 54.6% placed | R33b | met |
+| outline utilization of the synthesized cells | 50% +-1 (own check) | 51.08%                          | R33b       | open    |
+| SLVT share                               | at most 28%             | 7.56% of 81,072 cells           | R33b       | met     |
+| core skew                                | at most 80 ps           | 46.1 ps SS, 31.0 ps FF          | R33b       | met     |
+| port registers from the mean             | within 58.8 ps          | 22.8 ps SS, 16.6 ps FF          | R33b       | met     |
+| slew and capacitance                     | 320 ps, Liberty limits  | no pin over at SS, TT or FF     | R33b       | met     |
+| port buffers                             | every port              | every port                      | R33b       | met     |
+| scan chains                              | 16, flushed             | 16 chains, flushed on the routed netlist in 1,342 shift cycles | R33b | met |
+| manufacturability rule check             | zero                    | 593 trunk wires below M6 beyond the 0.12 um landing allowance (R30: 1,793, R32: 1,936); off-track, reserved-track and spacing parts 0 | R33b | open |
+| routing, DRC, LVS                        | no violation            | 0 router violations, sign-off DRC, LVS and routing pass | R33b | met |
+| static IR drop                           | at most 3% a rail       | VDD 1.46% (10.2 mV), VSS 1.97% (13.8 mV) at TT, fed under the assumed bumps; estimate (typical-only macro views) | R33b | met |
+| power, sustained workload, TT            | reported                | 58.4 mW (estimate, typical-only macro views) | R33b | reported |
 
 ## Closed and open
 
@@ -134,45 +136,47 @@ section 14), the four-state reset check, the flow from synthesis to GDS
 with the designed floorplan, reserved tracks, padding, a power grid with
 macro straps and no halo, sixteen scan chains, clock gates as leaf
 drivers, the feed-net split, scan-port buffers and shift-mode hold in the
-tree stage, trunks held to M6 and M7, repair on global routes, the
-repair stage after routing on extracted wires in up to three rounds, the
-hand-off views (`make views`, run again on R32) and the integration notes
-(`doc/integration.rst`, R32's figures, release 1.5). On R32 the sign-off
+tree stage, trunks held to M6 and M7 and held fixed through the signal
+route, repair on global routes, the repair stage after routing on
+extracted wires in up to three rounds, the hand-off views (`make views`,
+run again on R33b) and the integration notes (`doc/integration.rst`,
+R32's figures, release 1.5). On R33b the sign-off
 passes every check that applies: lock, design, bench, coverage, mutants,
 gate-level simulation, size, equivalence, the RTL comparison, structure,
 crossings, placement, macros, grid, routing, DRC, LVS, corners,
 parasitics, slack, electrical, power, IR drop, clocks, constraints,
-exceptions and goals (SIGNOFF PASS, 28 checks), and its release run
-passes the record check as well. The project's own checks
+exceptions and goals (SIGNOFF PASS, 28 checks). The project's own checks
 each failed once on a bad input (`make own-checks-bad`, `make
 report-bad-inputs`), and so did the bench's steadiness test of the
 shared-write figure (`runs/s04_shared_write_window.rst`). The
 four-state check fails without a synthesized netlist, as it must
-(`runs/r32_rtl_repairs.rst`, commit 27222af). On R32 the skew, SLVT,
-utilization, scan flush and four-state checks pass, and the rule check
-passes every item but the landings. The five RTL faults of release 1.4
+(`runs/r32_rtl_repairs.rst`, commit 27222af). On R33b the skew, SLVT,
+scan flush and four-state checks pass, the utilization check misses
+one item and the rule check passes every item but the landings. The
+five RTL faults of release 1.4 and the two APB waits of release 1.5
 each have a directed test that fails on that RTL and passes on the
-repaired one (`runs/r32_rtl_repairs.rst`).
+repaired one (`runs/r32_rtl_repairs.rst`, `runs/r33_apb_core_reset.rst`).
 
 Open, with its figure in `signoff/pending`: the rule check's trunk
-landings below M6 longer than 0.12 um, which seven methods have missed
-(`runs/trunk_landings_study.rst`, `runs/r20_r22_held_routes.rst`,
+landings below M6 longer than 0.12 um, 593 on R33b, and the
+utilization check's 51.08% against 50% +-1. Seven methods missed zero
+before (`runs/trunk_landings_study.rst`, `runs/r20_r22_held_routes.rst`,
 `runs/r26_closing_run.rst`: R18 3,667, R20 1,873, the held signal route
 R21d 643 before repair after routing but failing the sign-off in R23, M5
 blocked for the trunk route R24 556 on the trunks alone, R26 and R27
-1,852, R30 1,793 and R32 1,936 on the final block, the landings routed again after
-the repair stage, which did not converge, and the tree cells placed on
-planned via stacks with the trunk route confined to holes at the pins,
-R28 94 on the trunks alone, short of the zero that its test asks before
-the signal route). The same study's hold of the trunks through the
-signal route with keep-out obstructions (R29c) kept every trunk and
-passed the sign-off's routing and DRC checks, which R23's hold failed.
-Chained at 12 threads on R30's databases (R31), the steps stopped at the
-trunk session, whose database failed its stage check. R32, the first
-layout of the repaired RTL, did not keep R30's figure: its tree has 237
-trunk nets where R30's had 224, and its route left 1,936 long landings
-on 230 of them, where R30 left 1,793 on 219. Until the rule check reports zero the deliverable is
-not complete, although the sign-off command passes.
+1,852, R30 1,793 and R32 1,936 on the final block, the landings routed
+again after the repair stage, which did not converge, and the tree cells
+placed on planned via stacks with the trunk route confined to holes at
+the pins, R28 94 on the trunks alone). The eighth, the study's hold of
+the trunks through the signal route with keep-out obstructions (R29c),
+is now in the flow: R32's stage databases showed that its free signal
+route had raised the trunk session's 565 long landings to 1,936, and
+with the hold R33 kept the trunk session's 578 and R33b ended at 593.
+What is left comes from the trunk session itself. Also open: one clean
+`make signoff` at the release commit, since R33b reran the repair stage
+and everything after it on R33's build. Until the rule check reports
+zero the deliverable is not complete, although the sign-off command
+passes.
 
 There is one level, so flat timing across levels does not apply.
 
@@ -180,7 +184,8 @@ There is one level, so flat timing across levels does not apply.
 
 - The repair stage after routing changes kept nets besides the nets it
   repairs (361 of 78,316 in the one round of R26 and of R27, 362 of
-  78,278 in R30, and 524, 31 and 5 in the three rounds of R32), because the detailed
+  78,278 in R30, 524, 31 and 5 in the three rounds of R32, and 579, 29 and 0
+  in those of R33b), because the detailed
   router tears up its neighbours in every window that it repairs. The
   stage prints the count in its route log (`eco route round1: ... kept
   nets changed`) and lists the nets in
@@ -196,21 +201,26 @@ There is one level, so flat timing across levels does not apply.
 
 ## Known weaknesses
 
-- The signal route after the trunk session changes trunks (290 of 316
-  in R19b), which raised the long landings from 643 after the trunk
-  session to 1,872 (R19b) and 1,873 (R20). Holding the trunks (R21d)
-  kept all of them but failed the sign-off in the same way (R23). With
-  M5 blocked outside the pin windows the trunk session leaves 556 (R24),
-  and the final block of R26 and R27 still has 1,852 (R30 1,793, R32
-  1,936). With
+- The signal route holds every trunk fixed with keep-outs around it, so
+  the trunk session's own landings decide the rule check (578 in R33,
+  593 on R33b's final block). Its route ends after 30 passes with
+  markers against the keep-outs and, in R33, two shorts between signal
+  nets, which the repair stage's route cleared; the stage does not fail
+  on them by itself, so a signal route that left a real violation
+  would reach the sign-off's routing check. The repair stage changed a
+  few trunk landings on R33b (578 to 593). Before the hold, the free
+  signal route raised the long landings from 643 after the trunk
+  session to 1,872 (R19b) and 1,873 (R20), and from 565 to 1,936 in
+  R32. With
   every tree cell on a planned via stack and the trunk route confined
   to holes at the pins it leaves 94 (R28, 6 threads) or 174 (R31, 12
   threads, supply kept out of the holes), with violations against the
   blockages that the router cannot clear and shapes off the index-1
   tracks.
-- The worst hold path of R32, the scan hop from `snoops.active[11]` to
-  `snoops.data_job[11]`, meets its target at FF with 3.4 ps to spare in
-  both modes (R30: +0.03 ps). The repair stage repairs hold to its own
+- The worst hold path of R33b, the scan hop from
+  `tracker.entry_fields[14].line_field[27]` to `replays.slots[0][2]`,
+  meets its target at FF with 4.3 ps to spare in both modes (R32: +3.4
+  ps, R30: +0.03 ps). The repair stage repairs hold to its own
   target of 5 ps on extracted wires and no further, so another draw of
   the route may come closer, and a chip team that adds a hold margin of
   its own will see the scan hops first.
@@ -218,8 +228,10 @@ There is one level, so flat timing across levels does not apply.
   R17 and R18 that left 11 slew misses on one tracker net after the
   route, which only the second round mended, and in R32 round 1 read
   +14.6 ps of setup where its route gave -25.0 ps, and round 2 read +5.0
-  ps of hold where its route gave -0.3 ps. A miss left after the third
-  round would reach the sign-off, as the stage makes no fourth.
+  ps of hold where its route gave -0.3 ps. In R33b round 2 sized up the
+  driver of a long net and its route then read 361.8 ps of slew where
+  round 1's had read 322.3 ps; round 3 mended it. A miss left after the
+  third round would reach the sign-off, as the stage makes no fourth.
 - The detailed router crashed writing back its wires (signal 11 in
   `dbWireEncoder::newPath`) twice where nets that already carried wires
   had a rule on M2 to M7 only: kept trunks in the repair route (R16's
@@ -231,9 +243,10 @@ There is one level, so flat timing across levels does not apply.
   32 in R12 and R26 (specification, section 8). In R26 and R27 the
   enable of entry 17, with 45 loads, was the worst setup path (+8.6
   ps); in R30 the worst ran from `snoops.data_entry[1]` to
-  `memory.hold_data[0][244]` (+11.8 ps), and in R32 it runs from
+  `memory.hold_data[0][244]` (+11.8 ps), in R32 from
   `tracker.step[30][2]` through the eviction's line check to
-  `tracker.tail[25]` (+10.0 ps).
+  `tracker.tail[25]` (+10.0 ps), and in R33b from `tracker.valid[31]` to
+  `tracker.started[27]` (+14.3 ps).
 - The port test of the repair stage took a port that drives a hold delay
   cell for a bare port and buffered 102 of them in R12's repair stage.
   It now accepts a buffer or a hold cell (R13 buffered none).
@@ -332,4 +345,8 @@ route 54.5 min), 32 min for the repair stage, 7 min for fill and GDS,
 34 min for the repair stage's first two rounds, 15 min for its third,
 5 min for fill and GDS, 25 min for the sign-off and 14 min for the own
 checks and the views, on 12 threads beside bench runs of 3 and 4 threads, with
-a stop between the second and third rounds.
+a stop between the second and third rounds. R33's took 2 h 01 min to the
+routed database (trunk route 15.8 min, signal route 49.5 min with the
+trunks held), and R33b's repair stage took 62 min for three rounds,
+then 5 min for fill and GDS, 28 min for the sign-off and about 15 min
+for the own checks and the views.
