@@ -46,7 +46,8 @@ sign-off, the own checks and the views:
 - ``signoff run --record`` (the make's sign-off): SIGNOFF PASS, 28
   checks passed, the lock check 2 of 2 (``runs/r33_signoff.txt``).
 - ``signoff run --release`` on the same build, from a clone of 2b5e9be:
-  @RELEASE@ (``runs/r33_signoff.txt``, second part).
+  SIGNOFF PASS, 29 checks passed, the lock check 2 of 2 and the
+  record check 21 of 21, with the bench of 2b5e9be (``runs/r33_signoff.txt``, second part).
 
 1.1 Checks passed
 -----------------

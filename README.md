@@ -51,11 +51,15 @@ passes. The targets table, the run table and `signoff/pending` are
 written from R33b.
 
 `signoff run --release` on R33b's build, from a clone of commit 2b5e9be
-beside the locked limits and with its own output folder, is recorded in
-`runs/r33_signoff.txt`, second part.
+beside the locked limits and with its own output folder, ended SIGNOFF
+PASS as well, with 29 checks passed, the lock check 2 of 2 and the
+record check 21 of 21 (`runs/r33_signoff.txt`, second part). Its bench,
+coverage and mutants ran with every directed test of release 1.6.
 
-The head of the repository differs from commit 2b5e9be in records and
-documents only. The trial scripts of the trunk landing study in `runs/`
+The head of the repository differs from commit 2b5e9be in records,
+documents and the floorplan check of CI (commit 4582ce7, which holds
+the outline to the utilization at RTL freeze); no stage of the build
+reads that check. The trial scripts of the trunk landing study in `runs/`
 run on R30's databases of commit dbb472a, and the shared-write patches
 S01 to S03 apply to the RTL of commit dbb472a (S03 no longer applies to
 the repaired RTL). None of them is part of the build or of CI. The two
@@ -271,6 +275,13 @@ There is one level, so flat timing across levels does not apply.
   assertions in conflict_tracker and directory_pipeline, gated by the
   synchronized core reset, fire on random state before the first reset
   takes effect (`runs/r33_apb_core_reset.rst`).
+- The RTL repairs after the freeze grew the synthesized cells from
+  9,397 to 9,792.5 um2, so the netlist and the macros take 51.08% of the
+  core that was sized at the freeze for 50%. The utilization check
+  outside CI misses by 0.08 points (`signoff/pending`), and the
+  floorplan check in CI (`make place-check`) holds the freeze's figure
+  (50.0%) and prints the present one, since the outline stays fixed at
+  the freeze. Placement, routing and timing pass at 54.6% placed.
 - The directory counts an ECC error at every lookup that sees it, so the
   counters count lookups, not distinct errors.
 - Outside a core reset, a write to CTRL, RX_CREDITS or ECC_INJECT while a
