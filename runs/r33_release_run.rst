@@ -255,5 +255,6 @@ runs.
   signal route are R33's at a5f97f5.
 - The integration notes were not measured again on R33b; they keep
   R32's figures.
-- The first repair round of R33b changed a few trunk landings (578 to
-  593); which trunks and why was not traced.
+- The repair stage of R33b changed a few trunk landings (578 after the
+  trunk session, 593 on the final database); which round, which trunks
+  and why was not traced.

@@ -47,7 +47,9 @@ that is the best figure so far (R30 1,793, R32 1,936), because the
 signal route no longer moves the trunks. The utilization check misses
 by 0.08 points: the synthesized cells and the macros take 51.08% of the
 core that was fixed at RTL freeze for 50% +-1. Every other own check
-passes. The targets table, the run table and `signoff/pending` are
+passes, and `make signoff` ends with an error status for those two
+misses. The block is signed off by the sign-off command, but the work
+is not complete while the rule check is not at zero. The targets table, the run table and `signoff/pending` are
 written from R33b.
 
 `signoff run --release` on R33b's build, from a clone of commit 2b5e9be
