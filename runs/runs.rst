@@ -207,6 +207,19 @@ R33b   2b5e9be   32     repair,      +14.3     n/a      +5.0        n/a       0 
                         round 3
 R33b   2b5e9be   32     rerouted,    +14.3     0.0      +4.3        75        0        86,190    54.6
                         GDS
+R34    8eecc08   32     global       +34.8     0.0      -11.9       75        n/a      85,844    54.6
+       (25)             route,
+                        repaired
+R34    8eecc08   32     routed,      n/a       n/a      n/a         75        19       85,844    54.6
+                        held trunks
+R34    8eecc08   32     repair,      +14.1     n/a      +1.6        n/a       0        n/a       n/a
+                        round 1
+R34    8eecc08   32     repair,      +6.8      n/a      +5.0        n/a       0        n/a       n/a
+                        round 2
+R34    8eecc08   32     repair,      +14.3     n/a      +5.0        n/a       0        86,190    54.6
+                        round 3
+R34    8eecc08   32     rerouted,    +14.3     0.0      +4.3        75        0        86,190    54.6
+                        GDS
 =====  ========  =====  ===========  ========  =======  ==========  ========  =======  ========  =====
 
 (1) R07's worst path ran from ``presetn`` through the reset bypass to
@@ -396,6 +409,14 @@ are R33's. A clean make at 2b5e9be was not run. The repair rows give
 the stage's own checks on extracted wires; the rerouted row is the
 sign-off (``runs/r33_release_run.rst``).
 
+(25) R34 is ``make signoff`` from a clean clone of commit 8eecc08 with an
+empty build folder, on 12 threads, run once without a stop. Commit
+8eecc08 differs from 2b5e9be in records, documents and the floorplan
+check of CI, which no stage of the make reads. Every stage repeated R33
+through the signal route and R33b from the repair stage on, and the
+final database and netlist are identical to R33b's
+(``runs/r34_release_run.rst``).
+
 The records R01 (trial synthesis), R02 to R05 (placement), R07 (first
 clock tree), R08 (first route and sign-off), R09 (second route), R10
 (repair after routing), R11 (full run with the closure fixes), R12,
@@ -405,6 +426,7 @@ and R19 (closing runs), R20 to R25 (closing run and held routes), R26 (closing r
 method, in the trunk landing study), R30 (release run of release 1.4),
 R31 (the seventh method's chain, in the trunk landing study), R32 (release run of
 release 1.5, and the RTL repairs before it), R33 and R33b (release run of
-release 1.6, and the APB repair before it), S01 to S03 (shared-write attempts), S04
+release 1.6, and the APB repair before it), R34 (clean make of release
+1.6), S01 to S03 (shared-write attempts), S04
 (shared-write figure over the steady state) and the trunk landing study
 give causes and fixes.
