@@ -17,49 +17,43 @@ the APB slave, clocks, resets and test ports leave the south edge. The
 chip sees the block through the views of section 10 and routes over it
 only on the reserved M6 and M7 tracks of section 3.
 
-Every measured figure in this document comes from run R32 unless it is
-marked as another run's (R10, R12, R26, R27 or R30). The layout of
-release 1.6, run R33b (``runs/r33_release_run.rst``), has not been
-measured for this document: its sign-off, timing, skew, power and IR
-figures are given in the README and the release notes, and its views
-were built and read back by ``make views``, but the sections below keep
-R32's figures. R32 is the release
-run of release 1.5, ``make signoff`` from a clean clone of commit
-3319a71 with an empty build folder, whose repair stage after routing ran
-its third round at commit a3f0bdb. The views and the sign-off were made
-from its final database. Its design differs from that of R30, the
-release run of release 1.4 (commit dbb472a), in five RTL repairs in the
-tracker, the arbiter, the APB registers and the receive links
-(specification, sections 2.3, 4 and 6), and its constraints put the 10%
-derate of section 9 on the SRAM setup and hold checks. Its flow also
-keeps the legalized placement without the detailed placer's improvement
-pass and repairs after routing in up to three rounds. R32's final
-database therefore differs from R30's in every stage. R32 measured the
-die, the core and the number of reserved tracks again and found them
-unchanged, and its scan chains are longer than R30's (section 8). The
-pin positions, supply straps and track centres of sections 1 to 3 were
-measured on R12 and not again on R30 or R32.
+Every measured figure in this document comes from run R34 unless it is
+marked as another run's (R10, R12, R26, R27 or R30). R34 is the layout
+of release 1.6, ``make signoff CORES=12 FLOW_CORES=12
+SIGNOFF_FLAGS=--record`` from a clean clone of commit 8eecc08 with an
+empty build folder, and the views and the sign-off were made from its
+final database. Against release 1.5 (run R32) three changes reach the
+layout. The APB registers answer every access during a core reset
+(commit 2742a92), the signal route holds every clock trunk fixed
+(commit a5f97f5), and the repair stage after routing sizes up a scan
+flop that drives a slew miss (commit 2b5e9be). R34 measured the die, the
+core and the number of reserved tracks again and found them unchanged.
+The pin positions, supply straps and track centres of sections 1 to 3
+were measured on R12 and not again.
 
-The sign-off of R32 ended SIGNOFF PASS with 28 checks passed. Its lock
+The sign-off of R34 ended SIGNOFF PASS with 28 checks passed. Its lock
 check compared the locked limits and passed 2 of 2 items, so the block
 is signed off by the sign-off command. The sign-off in release mode on
-R32's build ended SIGNOFF PASS with 29 checks passed (lock 2 of 2,
-record 21 of 21). One item of
-the project's own rule check stays open, so ``make signoff`` itself ends
-with an error. The item reaches the chip as listed below.
+R34's build ended SIGNOFF PASS with 29 checks passed (lock 2 of 2,
+record 21 of 21). Two items of the project's own checks stay open, so
+``make signoff`` itself ends with an error. They are listed below.
+Neither changes the outline, pins or open tracks that the chip sees,
+because the outline stays as fixed at RTL freeze and the trunk wires
+lie under the LEF's obstructions (section 3).
 
 =========================  ===================  ===================================
-item                       limit                R32
+item                       limit                R34
 =========================  ===================  ===================================
-clock trunks below M6      landings only        1,936 wires (1,012.0 um) beyond
+clock trunks below M6      landings only        593 wires (186.2 um) beyond
                                                 the landing allowance
+outline utilization        50% +-1              51.08% (synthesized cells and
+                                                macros over the core)
 =========================  ===================  ===================================
 
-Setup, hold in both modes, slew and capacitance pass at SS, TT and FF:
-setup +10.0 ps at SS, hold +3.4 ps at FF in both modes (a scan hop
-inside the snoop engine). Release 1.0 (R12) missed setup by 7.2 ps and
-shift-mode hold by 3.8 ps, because its repair stage after routing had
-stopped.
+Setup, hold in both modes, slew and capacitance pass at SS, TT and FF.
+The worst setup slack is +14.3 ps at SS. The worst hold slack in both
+modes is +4.3 ps at FF, on a scan hop from the tracker into the replay
+queue.
 
 1.1 Outline
 -----------
@@ -67,11 +61,11 @@ stopped.
 The outline is a rectangle with its long edge north, fixed by the
 specification, section 10.1. The block is placed in its own orientation
 only (R0, north edge up), so the LEF states no symmetry. Its origin is
-the lower left corner of the die. The outline of R32 is given below,
+the lower left corner of the die. The outline of R34 is given below,
 with the track grid as measured on R12.
 
 ==================  =======================  =====================
-item                R32 (um)                 note
+item                R34 (um)                 note
 ==================  =======================  =====================
 die                 275.940 x 137.970        38,071.4 um2
 core                1.080 to 274.860 (x),    inset 1.08 um (four
@@ -182,10 +176,10 @@ R12 are y = 0.080 + 0.256 k on M6 and x = 0.080 + 0.256 k on M7. Block
 signals use the other tracks that are not reserved, and the power grid's
 stacks land on tracks of index 0 and 2.
 
-In R32 none of the 4,481 trunk wires on M6 and M7 lies off these tracks,
-and none of the 13,123 trunk shapes comes within double spacing of a
-reserved track. The block's rule check still fails on 1,936 trunk wires
-(1,012.0 um on 230 of the 237 trunk nets) that run below M6 beyond the
+In R34 none of the 5,456 trunk wires on M6 and M7 lies off these tracks,
+and none of the 15,775 trunk shapes comes within double spacing of a
+reserved track. The block's rule check still fails on 593 trunk wires
+(186.2 um on 195 of the 247 trunk nets) that run below M6 beyond the
 landing allowance of 0.12 um around a tree cell's pin. They lie under
 the LEF's obstructions and do not change what the chip sees, but they
 break the block's own routing rule and are an open item.
@@ -222,8 +216,8 @@ TT      0.70        25 C         power, IR drop, reference
 FF      0.77        0 C          hold
 ======  ==========  ===========  =========================
 
-The power of R32 on the sustained workload (``+test=workload``) at TT
-is 58.3 mW in the sign-off's power check, with the activity of the
+The power of R34 on the sustained workload (``+test=workload``) at TT
+is 58.4 mW in the sign-off's power check, with the activity of the
 bench's run on the routed netlist. The breakdown is given below. The
 macros are taken at their typical Liberty power, so their share and the
 total are estimates.
@@ -231,14 +225,14 @@ total are estimates.
 =======================  ==========
 part                     power (mW)
 =======================  ==========
-internal                 47.65
-switching                6.74
+internal                 47.71
+switching                6.75
 leakage                  1.73
-total                    58.32
-clock network            10.66
-sequential cells         8.99
-combinational cells      2.82
-macros                   35.85
+total                    58.39
+clock network            10.74
+sequential cells         8.98
+combinational cells      2.80
+macros                   35.87
 =======================  ==========
 
 The first three rows are the power that Liberty gives for the cells and
@@ -261,7 +255,7 @@ pad at points 4 um apart along them. The points are generated from the
 strap pitch of the power grid (scripts/bump_sources.py). In R10 the
 array had ten columns and three rows at y = 19.25, 69.25 and 119.25 um,
 which gave 100 feed points on VDD and 125 on VSS. The same array feeds
-R32, from the same strap pitch.
+R34, from the same strap pitch.
 
 4.3 IR drop
 -----------
@@ -277,19 +271,19 @@ section 4.2 and the power of section 4.1 at TT, and it is the one that
 signs the block off. Fed at the block's 26 M9 pin shapes of each net
 instead, the same check reads less than half of that drop. That analysis
 was made on R26's database, which is identical to R27's, and was not
-repeated on R30 or R32. The flow's own analysis in the final report
+repeated on later runs. The flow's own analysis in the final report
 takes every M9 strap as a source along its length, at SS with the flow's
 default activity. The figures are given below.
 
 ======  ========  ======  =======  ======  ==========================================
 rail    drop (%)  (mV)    power    corner  analysis
 ======  ========  ======  =======  ======  ==========================================
-VDD     1.46      10.2    58.3 mW  TT      sign-off, assumed bumps (R32)
-VSS     1.98      13.9    58.3 mW  TT      sign-off, assumed bumps (R32)
+VDD     1.46      10.2    58.4 mW  TT      sign-off, assumed bumps (R34)
+VSS     1.97      13.8    58.4 mW  TT      sign-off, assumed bumps (R34)
 VDD     0.71      4.96    57.5 mW  TT      sign-off, block pins (R26's database)
 VSS     0.72      5.01    57.5 mW  TT      sign-off, block pins (R26's database)
-VDD     2.38      15.0    103 mW   SS      flow, every M9 strap a source (R32)
-VSS     2.04      12.8    103 mW   SS      flow, every M9 strap a source (R32)
+VDD     3.01      19.0    106 mW   SS      flow, every M9 strap a source (R34)
+VSS     3.45      21.7    106 mW   SS      flow, every M9 strap a source (R34)
 ======  ========  ======  =======  ======  ==========================================
 
 The two sign-off figures differ in the feed and in the database. Under
@@ -298,11 +292,12 @@ the cells between bumps, which the pins, spread along every strap,
 spare. Both find the worst drop at the payload register file in the
 centre of the die (137.97, 68.93 um), midway between the VSS bumps of
 the middle row. The flow's figures are higher although its feed is the
-widest, because it loads the grid with 103 mW, computed at SS with a
+widest, because it loads the grid with 106 mW, computed at SS with a
 default activity on every net rather than the workload's, and because
 its percentage is taken of 0.63 V rather than 0.70 V. It does not report
 where its worst drop lies. The limit of 3% is met with the sign-off's
-feed on both rails.
+feed on both rails. The flow's own analysis, which does not sign the
+block off, exceeds it on both.
 
 5 Clocks
 ========
@@ -311,7 +306,7 @@ Both clocks enter on the south edge, and neither is generated inside the
 block. They are asynchronous to each other. The insertion delays below
 run from the clock pin to the clock pins of the port registers, which
 are the registers and macros that an input reaches or an output leaves.
-They were measured by ``make views`` on R32's extracted parasitics with
+They were measured by ``make views`` on R34's extracted parasitics with
 each corner's Liberty alone, without the sign-off's OCV derates and
 without a driving cell on the clock pins.
 
@@ -319,12 +314,12 @@ without a driving cell on the clock pins.
 clock      port    corner  registers  min     mean    max     period
                                       (ps)    (ps)    (ps)    (ns)
 =========  ======  ======  =========  ======  ======  ======  ======
-core_clk   clk     SS      3,313      209.1   222.3   250.7   1.176
-core_clk   clk     TT      3,313      159.5   169.9   189.9   1.176
-core_clk   clk     FF      3,313      131.3   140.4   156.1   1.176
-apb_clk    pclk    SS      56         68.8    71.6    73.7    10
-apb_clk    pclk    TT      56         52.2    54.9    56.7    10
-apb_clk    pclk    FF      56         43.8    46.4    48.1    10
+core_clk   clk     SS      3,313      196.0   210.6   237.3   1.176
+core_clk   clk     TT      3,313      150.1   162.1   182.5   1.176
+core_clk   clk     FF      3,313      123.5   134.4   152.1   1.176
+apb_clk    pclk    SS      56         64.1    65.5    66.7    10
+apb_clk    pclk    TT      56         47.9    49.2    50.5    10
+apb_clk    pclk    FF      56         39.0    40.3    41.7    10
 =========  ======  ======  =========  ======  ======  ======  ======
 
 The port budgets of section 6 count from the mean clock arrival at the
@@ -333,12 +328,12 @@ partner's clock edge to its registers at the block's mean arrival, the
 chip's delay to the ``clk`` pin plus the mean above. Any offset between
 the two counts against the partner's external delay for setup and
 against the minimum external delay of 0 ps for hold. Inside the block
-the core skew is at most 80 ps (45.7 ps at SS and 29.1 ps at FF in R32),
+the core skew is at most 80 ps (46.1 ps at SS and 31.0 ps at FF in R34),
 and the port registers lie within 5% of the period (58.8 ps) of their
-mean (24.6 ps at SS and 14.6 ps at FF in R32). The block's own skew
-check runs at SS and FF only, so R32 has no TT figure for the core skew.
+mean (22.8 ps at SS and 16.6 ps at FF in R34). The block's own skew
+check runs at SS and FF only, so R34 has no TT figure for the core skew.
 The sign-off's clock check also measures the port registers of
-``core_clk`` at TT in mode ``func`` and gives 17.9 ps.
+``core_clk`` at TT in mode ``func`` and gives 18.5 ps.
 
 6 Port budgets
 ==============
@@ -420,18 +415,18 @@ shift    1             1               10            10
 =======  ============  ==============  ============  =============
 
 The 16 scan chains are of the kit's SDFH flops, stitched by location,
-and never mix clocks. The chains of R32 are listed below, each with the
+and never mix clocks. The chains of R34 are listed below, each with the
 clock that the stitching step reported for it.
 
 =========  =========  ========  ==================  =====================
 chain      clock      flops     input               output
 =========  =========  ========  ==================  =====================
 0 to 14    core_clk   654, 655  ``scan_in[n]``      ``scan_out[n]``
-15         apb_clk    134       ``scan_in[15]``     ``scan_out[15]``
+15         apb_clk    158       ``scan_in[15]``     ``scan_out[15]``
 =========  =========  ========  ==================  =====================
 
-The 16 chains hold 9,949 flops. A flush of all 16 chains through the
-routed netlist of R32 passed, taking 1,342 shift cycles, and traced the
+The 16 chains hold 9,972 flops. A flush of all 16 chains through the
+routed netlist of R34 passed, taking 1,342 shift cycles, and traced the
 chain lengths given above.
 
 8.1 Shift-mode timing
@@ -457,7 +452,7 @@ versions of the constraints. OpenSTA read R27's views (netlist and SPEF)
 as the views check of section 10 does. The sign-off's timing checks
 (``signoff run --only timing``) ran on R27's database, and their rows
 for the constant on the port are those of the R27 sign-off itself. This
-comparison was not repeated on R30 or R32, which were built and signed
+comparison was not repeated on later runs, which were built and signed
 off with the constant on the flops only.
 
 =========  ========  ======  ===============  ==========  =======  ======
@@ -481,9 +476,9 @@ unconstrained endpoints, and 219 start at such a flop and end at one
 that is clocked. The sign-off's timer reads the gates without that
 condition and timed every hop with either version. The worst hold of
 ``scan_en`` at a gate's SE pin was 304.7 ps at SS and 166.2 ps at FF in
-both timers (R27). The sign-off of R32 timed all 9,949 hops, with a
-worst shift-mode setup slack of 746.8 ps at SS and a worst shift-mode
-hold slack of 18.8 ps at SS, 10.2 ps at TT and 3.4 ps at FF.
+both timers (R27). The sign-off of R34 timed all 9,972 hops, with a
+worst shift-mode setup slack of 630.5 ps at SS and a worst shift-mode
+hold slack of 16.6 ps at SS, 9.5 ps at TT and 4.3 ps at FF.
 
 A chip team that times the block in mode ``shift`` must check the
 following.
@@ -493,11 +488,11 @@ following.
   A timer built on OpenSTA with the kit's Liberty otherwise loses the
   flops behind the gates (1,683 on R27).
 * ``check_setup`` reports no unconstrained endpoint and every one of the
-  9,949 SI pins has a setup and a hold slack.
+  9,972 SI pins has a setup and a hold slack.
 * ``scan_en`` reaches the block's pin within the budget above, because it
   is timed to the clock gates.
 * The chip's scan hold is met at FF, where the block's own smallest hold
-  slack in either mode is 3.4 ps (R32).
+  slack in either mode is 4.3 ps (R34).
 
 In mode ``func`` the 16 chain heads (the SI pins fed from
 ``scan_in[0]`` to ``scan_in[15]``) are unconstrained endpoints, because
@@ -564,16 +559,15 @@ nominal latency, and the data arcs lie close to the nominal delays. On
 R10 at SS the model gave about 654 ps from ``clk`` to
 ``coh_dat_rx_credit`` at 5 fF, where the block's own path took 641 ps
 nominal and 673 ps with the sign-off's derates. This comparison was not
-repeated on R12, R18, R26, R27, R30 or R32. The chip therefore applies
-its own OCV derates to the models' arcs. The models list VDD and VSS as
-plain input pins.
+repeated on later runs. The chip therefore applies its own OCV derates
+to the models' arcs. The models list VDD and VSS as plain input pins.
 The SDCs source the sign-off's procedures for the mean clock arrival
 (/opt/signoff/sdc.tcl), which must be present where they are read.
 
-The read-back of R32's views gave the figures below, with the
+The read-back of R34's views gave the figures below, with the
 functional constraints for the netlist and the models' own zero-delay
 constraints for the models. The worst clock-to-output arc ends at
-``coh_req_rx_credit`` in the SS model and at ``mem_wdata_valid`` in the
+``mem_req_valid`` in the SS model and at ``mem_wdata_valid`` in the
 TT and FF models.
 
 ======  ===============  ===============  ===============  ===========
@@ -581,20 +575,20 @@ corner  model, clock to  model, input     netlist, setup   netlist,
         output (ps)      setup slack      (ps)             hold (ps)
                          (ps)
 ======  ===============  ===============  ===============  ===========
-SS      388.0            714.1            10.0             21.7
-TT      220.2            800.6            246.7            10.2
-FF      135.9            847.8            308.7            3.4
+SS      498.7            658.0            14.3             18.5
+TT      320.1            736.3            175.9            9.5
+FF      222.1            775.0            237.1            4.3
 ======  ===============  ===============  ===============  ===========
 
-Four of the six netlist figures agree with the sign-off of R32 in mode
-``func`` to within 0.1 ps. The setup slack at TT and FF is 0.7 ps and
-0.2 ps larger than the sign-off's (246.0 ps and 308.5 ps), a difference
-that was not traced. In mode ``shift`` the views of R32, read with the
+Four of the six netlist figures agree with the sign-off of R34 in mode
+``func`` to within 0.1 ps. The setup slack at TT and FF is 0.9 ps and
+0.7 ps larger than the sign-off's (175.0 ps and 236.4 ps), a difference
+that was not traced. In mode ``shift`` the views of R34, read with the
 shift constraints of its own flow, leave no endpoint unconstrained and
-time all 9,949 scan hops at SS and FF (section 8.1). The worst
-shift-mode hold is 17.3 ps at SS and 3.4 ps at FF, against 18.8 ps and
-3.4 ps in the sign-off. The sign-off's path at SS runs from
-``scan_in[5]`` to the SI pin at the head of chain 5, and the read-back
+time all 9,972 scan hops at SS and FF (section 8.1). The worst
+shift-mode hold is 16.7 ps at SS and 4.3 ps at FF, against 16.6 ps and
+4.3 ps in the sign-off. The sign-off's path at SS runs from
+``scan_in[6]`` to the SI pin at the head of chain 6, and the read-back
 does not name its own. On R30 (5.3 ps against 6.3 ps) both timers
 reported the same path at SS, from ``scan_in[13]`` to the head of chain
 13, and the clock arrival that its input delay counts from lay 0.9 ps
@@ -623,17 +617,17 @@ The read-back checks the following.
   these are the 16 chain heads behind ``scan_in``, and each is listed by
   name in the log. Any other endpoint fails the check.
 
-On R32 the LEF linked with 2,369 of 2,369 ports on a pin. The GDS held
+On R34 the LEF linked with 2,369 of 2,369 ports on a pin. The GDS held
 no drawn shape outside the obstructions and pins on any layer, and no
 obstruction or drawn shape on the 539 reserved M6 tracks or the 1,078
-reserved M7 tracks. The supply netlist placed all 429,826 supply pins of
-its 214,913 instances on VDD or VSS, and the SPEF left no loaded driver
+reserved M7 tracks. The supply netlist placed all 431,370 supply pins of
+its 215,685 instances on VDD or VSS, and the SPEF left no loaded driver
 without parasitics.
 
 ``make views-check-bad`` is not part of ``make signoff`` and was not run
-on R30 or R32. On a copy of R27's routed database with the present shift
-constraints (commit d905561 and after) it saw each of its seven
-read-backs fail on its bad input: an obstruction over reserved M7 tracks
+on R30 or later runs. On a copy of R27's routed database with the
+present shift constraints (commit d905561 and after) it saw each of its
+seven read-backs fail on its bad input: an obstruction over reserved M7 tracks
 and a north M5 pin, the abstract without its ``clk`` pin, the slow model
 delivered as the fast one, the SPEF without its first net, a VSS pin
 tied to VDD in the supply netlist, ``scan_en`` held at its port in mode

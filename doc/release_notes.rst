@@ -11,10 +11,10 @@ io_home_agent release notes
 =============
 
 Release 1.6 of the io_home_agent is commit 2b5e9be. The sign-off command
-passes it: the sign-off of its layout ended SIGNOFF PASS. Two items of
-the project's own checks stay open (section 1.2), so the block is signed
-off by the command but the deliverable is not complete. Its layout does
-not come from one clean make at one commit (section 1.2).
+passes it: the sign-off of its layout ended SIGNOFF PASS, from one clean
+make. Two items of the project's own checks stay open (section 1.2), so
+the block is signed off by the command but the deliverable is not
+complete.
 
 Against release 1.5 the RTL repairs two APB waits during a core reset,
 each with a directed test that fails on release 1.5 and passes on 1.6
@@ -34,25 +34,26 @@ fixed with keep-outs through the signal route, so the trunk session's
 landings reach the final block, and the repair stage sizes up a scan
 flop that drives a slew miss.
 
-The layout ran in two parts (``runs/r33_release_run.rst``). R33 was
-``make signoff CORES=12 FLOW_CORES=12 SIGNOFF_FLAGS=--record`` from a
-clean clone of a5f97f5 with an empty build folder. Its repair stage
-left eight slew misses at a scan flop that it could not size, and the
-make was stopped in the third round. R33b was the same make in a clean
-clone of 2b5e9be on a copy of R33's build. Only the repair stage's stamp
-had changed, so it ran the repair stage in three rounds, fill, GDS, the
-sign-off, the own checks and the views:
+The layout is R34 (``runs/r34_release_run.rst``), ``make signoff
+CORES=12 FLOW_CORES=12 SIGNOFF_FLAGS=--record`` from a clean clone of
+commit 8eecc08 with an empty build folder, run once without a stop.
+Commit 8eecc08 adds records, documents and the floorplan check of CI to
+2b5e9be, and no stage of the make reads them. R34's final database and
+netlist are identical to those of R33b, the layout that this release
+first reported, which had been made in two parts at commits a5f97f5 and
+2b5e9be (``runs/r33_release_run.rst``):
 
 - ``signoff run --record`` (the make's sign-off): SIGNOFF PASS, 28
-  checks passed, the lock check 2 of 2 (``runs/r33_signoff.txt``).
-- ``signoff run --release`` on the same build, from a clone of 2b5e9be:
-  SIGNOFF PASS, 29 checks passed, the lock check 2 of 2 and the
-  record check 21 of 21, with the bench of 2b5e9be (``runs/r33_signoff.txt``, second part).
+  checks passed, the lock check 2 of 2 (``runs/r34_signoff.txt``).
+- ``signoff run --release`` on the same build, from a second clone of
+  8eecc08: SIGNOFF PASS, 29 checks passed, the lock check 2 of 2 and
+  the record check 21 of 21, with the bench of release 1.6
+  (``runs/r34_signoff.txt``, second part).
 
 1.1 Checks passed
 -----------------
 
-The sign-off of R33b passes the checks listed below.
+The sign-off of R34 passes the checks listed below.
 
 ========================  =====================================================
 check                     what passed
@@ -93,23 +94,20 @@ The open items are listed below with their figures and causes.
 item                     figure (run)                cause
 =======================  ==========================  =====================================
 trunk landings (rule     593 wires below M6 beyond   the trunk session lands from the M6
-check)                   0.12 um (R33b), the best    track its route arrives on; the
+check)                   0.12 um (R34), the best     track its route arrives on; the
                          so far (R30 1,793)          signal route now keeps them
 outline utilization      51.08% of the core against  the RTL repairs after the freeze
-(own check)              50% +-1 (R33b)              grew the synthesized cells, and the
+(own check)              50% +-1 (R34)               grew the synthesized cells, and the
                                                      outline stays fixed
-one clean make           R33 stopped in the repair   the repair stage could not size a
-                         stage, R33b reran it on     scan flop; a clean make at 2b5e9be
-                         R33's build                 was not run
 =======================  ==========================  =====================================
 
 1.3 Views delivered
 -------------------
 
-``make views`` built the views of section 7.3 from R33b's final
+``make views`` built the views of section 7.3 from R34's final
 database and read each back with the tool that will use it. The
-integration notes (``doc/integration.rst``) still give R32's clock,
-model, power and IR figures; R33b's are in the README and above.
+integration notes (``doc/integration.rst``) give R34's clock, model,
+power and IR figures.
 
 2 Release 1.5
 =============

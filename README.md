@@ -11,30 +11,28 @@ is one flat hard block in ASAP7 at 850 MHz with twelve SRAM macros.
 
 ![routed block: macros, pin groups, clock trunks](runs/route.png)
 
-The picture is drawn from the routed database of run R33b (`make
+The picture is drawn from the routed database of run R34 (`make
 picture`): the eight directory RAMs along the south edge, the write-data
 pair and the strobe register file in the north-east, the payload
 register file beside the tracker in the centre, the pin groups by
 interface along the north and south edges, and the clock trunks on M6
 and M7 in red.
 
-**Status: SIGNOFF PASS from the sign-off command, with two own checks
-open, and not from one clean make.** Release 1.6 (`doc/release_notes.rst`)
+**Status: SIGNOFF PASS from the sign-off command and from one clean
+make, with two own checks open.** Release 1.6 (`doc/release_notes.rst`)
 is commit 2b5e9be. It repairs two APB waits of release 1.5 during a core
 reset (`runs/r33_apb_core_reset.rst`), holds the clock trunks fixed
 through the signal route, and lets the repair stage size a scan flop
-that drives a slew miss. Its layout is R33 and R33b
-(`runs/r33_release_run.rst`). R33 is `make signoff CORES=12
-FLOW_CORES=12 SIGNOFF_FLAGS=--record` from a clean clone of commit
-a5f97f5 with an empty build folder. It ran through the signal route and
-two rounds of the repair stage, which left eight slew misses on one net
-that the stage could not size, and was stopped. R33b is the same make in
-a clean clone of 2b5e9be on a copy of R33's build: only the repair
-stage's stamp changed, so it reran the repair stage in three rounds and
-everything after it, through GDS, the sign-off, the own checks and the
-views. A clean make at one commit, which the requirements ask for, was
-therefore not run for this release. The sign-off of R33b
-(`runs/r33_signoff.txt`, recorded in `runs/signoff.csv`) ended
+that drives a slew miss. The figures of this README come from run R34
+(`runs/r34_release_run.rst`): `make signoff CORES=12 FLOW_CORES=12
+SIGNOFF_FLAGS=--record` from a clean clone of commit 8eecc08 with an
+empty build folder, run once from synthesis through GDS, the sign-off,
+the own checks and the views without a stop. Commit 8eecc08 differs
+from 2b5e9be in records, documents and the floorplan check of CI only,
+which no stage of the make reads. R34's final database and netlist are
+identical, byte for byte, to those of R33b, the layout that release 1.6
+first reported in two parts (`runs/r33_release_run.rst`). The sign-off
+of R34 (`runs/r34_signoff.txt`, recorded in `runs/signoff.csv`) ended
 **SIGNOFF PASS** with 28 checks passed, the lock check 2 of 2: setup
 +14.3 ps at SS, hold +4.3 ps at FF in both modes, no slew or
 capacitance miss, routing, DRC and LVS clean, power 58.4 mW at TT on
@@ -49,23 +47,22 @@ by 0.08 points: the synthesized cells and the macros take 51.08% of the
 core that was fixed at RTL freeze for 50% +-1. Every other own check
 passes, and `make signoff` ends with an error status for those two
 misses. The block is signed off by the sign-off command, but the work
-is not complete while the rule check is not at zero. The targets table, the run table and `signoff/pending` are
-written from R33b.
+is not complete while the rule check is not at zero. The targets
+table, the run table, the integration notes and `signoff/pending` are
+written from R34.
 
-`signoff run --release` on R33b's build, from a clone of commit 2b5e9be
-beside the locked limits and with its own output folder, ended SIGNOFF
-PASS as well, with 29 checks passed, the lock check 2 of 2 and the
-record check 21 of 21 (`runs/r33_signoff.txt`, second part). Its bench,
+`signoff run --release` on R34's build, from a second clone of commit
+8eecc08 beside the locked limits and with its own output folder, ended
+SIGNOFF PASS as well, with 29 checks passed, the lock check 2 of 2 and the
+record check 21 of 21 (`runs/r34_signoff.txt`, second part). Its bench,
 coverage and mutants ran with every directed test of release 1.6.
 
-The head of the repository differs from commit 2b5e9be in records,
-documents and the floorplan check of CI (commit 4582ce7, which holds
-the outline to the utilization at RTL freeze); no stage of the build
-reads that check. The trial scripts of the trunk landing study in `runs/`
+The head of the repository differs from commit 8eecc08 in records and
+documents only. The trial scripts of the trunk landing study in `runs/`
 run on R30's databases of commit dbb472a, and the shared-write patches
 S01 to S03 apply to the RTL of commit dbb472a (S03 no longer applies to
 the repaired RTL). None of them is part of the build or of CI. The two
-scripts of the study's held signal route are now part of the flow
+scripts of the study's held signal route are part of the flow
 (`flow/trunk_hold.tcl`, `flow/route_signals.tcl`).
 
 ## RTL freeze
@@ -93,42 +90,41 @@ Changes after the freeze:
 
 ## Targets
 
-Each figure names its run. Flow and bench figures are from run R33b,
-`make signoff` in a clean clone of commit 2b5e9be on a copy of R33's
-build, whose stages through the signal route came from a clean make at
-commit a5f97f5, and whose sign-off repeated the bench (`runs/runs.rst`,
-`runs/r33_release_run.rst`). Coverage and mutants are from the same
-sign-off, and the placed cells from the repair stage's summary on R33b's
+Each figure names its run. Flow and bench figures are from run R34,
+`make signoff` from a clean clone of commit 8eecc08 with an empty build
+folder, whose sign-off repeated the bench (`runs/runs.rst`,
+`runs/r34_release_run.rst`). Coverage and mutants are from the same
+sign-off, and the placed cells from the repair stage's summary on R34's
 build.
 
 | target                                   | specification           | measured                        | run        | status  |
 |------------------------------------------|-------------------------|---------------------------------|------------|---------|
-| sign-off                                 | SIGNOFF PASS            | SIGNOFF PASS, 28 checks passed  | R33b       | met     |
-| one clean `make signoff` at one commit   | required                | R33 stopped in the repair stage; R33b reran it on R33's build | R33, R33b | open |
-| core clock, setup at SS                  | 1.176 ns (850 MHz)      | +14.3 ps                        | R33b       | met     |
-| hold, functional mode, SS, TT and FF     | 10 ps uncertainty       | met at every corner, worst +4.3 ps at FF | R33b | met |
-| hold and removal, shift mode             | met                     | met at every corner, worst hold +4.3 ps at FF | R33b | met |
-| SRAM inputs, setup and hold              | 55 ps each (50 ps derated by 10%) | worst setup +83.3 ps at SS, worst hold +6.3 ps at FF | R33b | met |
-| sustained writes, no sharers             | 2.0 cycles a line       | 2.000                           | R33b bench | met     |
-| write latency, AW to mem_req_valid       | at most 8 cycles        | 6                               | R33b bench | met     |
-| shared writes, interval x entries / trip | at most 1.10            | 8.226 x 32 / 240 = 1.097 over the steady state | R33b bench | met |
-| coverage, lines and branches             | at least 90%            | 99.9% and 99.6%                 | R33b       | met     |
-| mutants                                  | 26 of 30, 14 of 20      | 30 of 30, 20 of 20              | R33b       | met     |
-| RTL comparison of the routed netlist     | pass                    | 7 of 7 items                    | R33b       | met     |
-| placed standard cells                    | measured (specification, section 9) | 86,190 with 5,085 hold buffers | R33b | reported |
+| sign-off                                 | SIGNOFF PASS            | SIGNOFF PASS, 28 checks passed  | R34        | met     |
+| one clean `make signoff` at one commit   | required                | R34 from a clean clone of 8eecc08, no stop | R34 | met |
+| core clock, setup at SS                  | 1.176 ns (850 MHz)      | +14.3 ps                        | R34        | met     |
+| hold, functional mode, SS, TT and FF     | 10 ps uncertainty       | met at every corner, worst +4.3 ps at FF | R34 | met |
+| hold and removal, shift mode             | met                     | met at every corner, worst hold +4.3 ps at FF | R34 | met |
+| SRAM inputs, setup and hold              | 55 ps each (50 ps derated by 10%) | worst setup +83.3 ps at SS, worst hold +6.3 ps at FF | R34 | met |
+| sustained writes, no sharers             | 2.0 cycles a line       | 2.000                           | R34 bench  | met     |
+| write latency, AW to mem_req_valid       | at most 8 cycles        | 6                               | R34 bench  | met     |
+| shared writes, interval x entries / trip | at most 1.10            | 8.226 x 32 / 240 = 1.097 over the steady state | R34 bench  | met |
+| coverage, lines and branches             | at least 90%            | 99.9% and 99.6%                 | R34        | met     |
+| mutants                                  | 26 of 30, 14 of 20      | 30 of 30, 20 of 20              | R34        | met     |
+| RTL comparison of the routed netlist     | pass                    | 7 of 7 items                    | R34        | met     |
+| placed standard cells                    | measured (specification, section 9) | 86,190 with 5,085 hold buffers | R34 | reported |
 | TRACKER_ENTRIES                          | 32 to 48, nearest 50k   | 32                              | R01        | chosen  |
-| outline                                  | 2:1, 37,900 to 38,100 um2 | 275.94 x 137.97 um, 38,071 um2, 54.6% placed | R33b | met |
-| outline utilization of the synthesized cells | 50% +-1 (own check) | 51.08%                          | R33b       | open    |
-| SLVT share                               | at most 28%             | 7.56% of 81,072 cells           | R33b       | met     |
-| core skew                                | at most 80 ps           | 46.1 ps SS, 31.0 ps FF          | R33b       | met     |
-| port registers from the mean             | within 58.8 ps          | 22.8 ps SS, 16.6 ps FF          | R33b       | met     |
-| slew and capacitance                     | 320 ps, Liberty limits  | no pin over at SS, TT or FF     | R33b       | met     |
-| port buffers                             | every port              | every port                      | R33b       | met     |
-| scan chains                              | 16, flushed             | 16 chains, flushed on the routed netlist in 1,342 shift cycles | R33b | met |
-| manufacturability rule check             | zero                    | 593 trunk wires below M6 beyond the 0.12 um landing allowance (R30: 1,793, R32: 1,936); off-track, reserved-track and spacing parts 0 | R33b | open |
-| routing, DRC, LVS                        | no violation            | 0 router violations, sign-off DRC, LVS and routing pass | R33b | met |
-| static IR drop                           | at most 3% a rail       | VDD 1.46% (10.2 mV), VSS 1.97% (13.8 mV) at TT, fed under the assumed bumps; estimate (typical-only macro views) | R33b | met |
-| power, sustained workload, TT            | reported                | 58.4 mW (estimate, typical-only macro views) | R33b | reported |
+| outline                                  | 2:1, 37,900 to 38,100 um2 | 275.94 x 137.97 um, 38,071 um2, 54.6% placed | R34 | met |
+| outline utilization of the synthesized cells | 50% +-1 (own check) | 51.08%                          | R34        | open    |
+| SLVT share                               | at most 28%             | 7.56% of 81,072 cells           | R34        | met     |
+| core skew                                | at most 80 ps           | 46.1 ps SS, 31.0 ps FF          | R34        | met     |
+| port registers from the mean             | within 58.8 ps          | 22.8 ps SS, 16.6 ps FF          | R34        | met     |
+| slew and capacitance                     | 320 ps, Liberty limits  | no pin over at SS, TT or FF     | R34        | met     |
+| port buffers                             | every port              | every port                      | R34        | met     |
+| scan chains                              | 16, flushed             | 16 chains, flushed on the routed netlist in 1,342 shift cycles | R34 | met |
+| manufacturability rule check             | zero                    | 593 trunk wires below M6 beyond the 0.12 um landing allowance (R30: 1,793, R32: 1,936); off-track, reserved-track and spacing parts 0 | R34 | open |
+| routing, DRC, LVS                        | no violation            | 0 router violations, sign-off DRC, LVS and routing pass | R34 | met |
+| static IR drop                           | at most 3% a rail       | VDD 1.46% (10.2 mV), VSS 1.97% (13.8 mV) at TT, fed under the assumed bumps; estimate (typical-only macro views) | R34 | met |
+| power, sustained workload, TT            | reported                | 58.4 mW (estimate, typical-only macro views) | R34 | reported |
 
 ## Closed and open
 
@@ -145,8 +141,8 @@ drivers, the feed-net split, scan-port buffers and shift-mode hold in the
 tree stage, trunks held to M6 and M7 and held fixed through the signal
 route, repair on global routes, the repair stage after routing on
 extracted wires in up to three rounds, the hand-off views (`make views`,
-run again on R33b) and the integration notes (`doc/integration.rst`,
-R32's figures, release 1.5). On R33b the sign-off
+run again on R34) and the integration notes (`doc/integration.rst`,
+R34's figures). On R34 the sign-off
 passes every check that applies: lock, design, bench, coverage, mutants,
 gate-level simulation, size, equivalence, the RTL comparison, structure,
 crossings, placement, macros, grid, routing, DRC, LVS, corners,
@@ -156,7 +152,7 @@ each failed once on a bad input (`make own-checks-bad`, `make
 report-bad-inputs`), and so did the bench's steadiness test of the
 shared-write figure (`runs/s04_shared_write_window.rst`). The
 four-state check fails without a synthesized netlist, as it must
-(`runs/r32_rtl_repairs.rst`, commit 27222af). On R33b the skew, SLVT,
+(`runs/r32_rtl_repairs.rst`, commit 27222af). On R34 the skew, SLVT,
 scan flush and four-state checks pass, the utilization check misses
 one item and the rule check passes every item but the landings. The
 five RTL faults of release 1.4 and the two APB waits of release 1.5
@@ -164,7 +160,7 @@ each have a directed test that fails on that RTL and passes on the
 repaired one (`runs/r32_rtl_repairs.rst`, `runs/r33_apb_core_reset.rst`).
 
 Open, with its figure in `signoff/pending`: the rule check's trunk
-landings below M6 longer than 0.12 um, 593 on R33b, and the
+landings below M6 longer than 0.12 um, 593 on R34, and the
 utilization check's 51.08% against 50% +-1. Seven methods missed zero
 before (`runs/trunk_landings_study.rst`, `runs/r20_r22_held_routes.rst`,
 `runs/r26_closing_run.rst`: R18 3,667, R20 1,873, the held signal route
@@ -177,12 +173,11 @@ the pins, R28 94 on the trunks alone). The eighth, the study's hold of
 the trunks through the signal route with keep-out obstructions (R29c),
 is now in the flow: R32's stage databases showed that its free signal
 route had raised the trunk session's 565 long landings to 1,936, and
-with the hold R33 kept the trunk session's 578 and R33b ended at 593.
-What is left comes from the trunk session itself. Also open: one clean
-`make signoff` at the release commit, since R33b reran the repair stage
-and everything after it on R33's build. Until the rule check reports
-zero the deliverable is not complete, although the sign-off command
-passes.
+with the hold R33 and R34 kept the trunk session's 578, and their final
+blocks read 593. What is left comes from the trunk session itself.
+Until the rule check reports zero the deliverable is not complete,
+although the sign-off command passes. One clean `make signoff` at one
+commit, R34, now gives the reported sign-off.
 
 There is one level, so flat timing across levels does not apply.
 
@@ -191,7 +186,7 @@ There is one level, so flat timing across levels does not apply.
 - The repair stage after routing changes kept nets besides the nets it
   repairs (361 of 78,316 in the one round of R26 and of R27, 362 of
   78,278 in R30, 524, 31 and 5 in the three rounds of R32, and 579, 29 and 0
-  in those of R33b), because the detailed
+  in those of R33b and of R34), because the detailed
   router tears up its neighbours in every window that it repairs. The
   stage prints the count in its route log (`eco route round1: ... kept
   nets changed`) and lists the nets in
@@ -208,13 +203,13 @@ There is one level, so flat timing across levels does not apply.
 ## Known weaknesses
 
 - The signal route holds every trunk fixed with keep-outs around it, so
-  the trunk session's own landings decide the rule check (578 in R33,
-  593 on R33b's final block). Its route ends after 30 passes with
-  markers against the keep-outs and, in R33, two shorts between signal
+  the trunk session's own landings decide the rule check (578 in R33
+  and R34, 593 on their final blocks). Its route ends after 30 passes with
+  markers against the keep-outs and, in R33 and R34, two shorts between signal
   nets, which the repair stage's route cleared; the stage does not fail
   on them by itself, so a signal route that left a real violation
   would reach the sign-off's routing check. The repair stage changed a
-  few trunk landings on R33b (578 to 593). Before the hold, the free
+  few trunk landings on R33b and R34 (578 to 593). Before the hold, the free
   signal route raised the long landings from 643 after the trunk
   session to 1,872 (R19b) and 1,873 (R20), and from 565 to 1,936 in
   R32. With
@@ -223,7 +218,7 @@ There is one level, so flat timing across levels does not apply.
   threads, supply kept out of the holes), with violations against the
   blockages that the router cannot clear and shapes off the index-1
   tracks.
-- The worst hold path of R33b, the scan hop from
+- The worst hold path of R34, the scan hop from
   `tracker.entry_fields[14].line_field[27]` to `replays.slots[0][2]`,
   meets its target at FF with 4.3 ps to spare in both modes (R32: +3.4
   ps, R30: +0.03 ps). The repair stage repairs hold to its own
@@ -234,7 +229,7 @@ There is one level, so flat timing across levels does not apply.
   R17 and R18 that left 11 slew misses on one tracker net after the
   route, which only the second round mended, and in R32 round 1 read
   +14.6 ps of setup where its route gave -25.0 ps, and round 2 read +5.0
-  ps of hold where its route gave -0.3 ps. In R33b round 2 sized up the
+  ps of hold where its route gave -0.3 ps. In R33b and R34 round 2 sized up the
   driver of a long net and its route then read 361.8 ps of slew where
   round 1's had read 322.3 ps; round 3 mended it. A miss left after the
   third round would reach the sign-off, as the stage makes no fourth.
@@ -251,7 +246,7 @@ There is one level, so flat timing across levels does not apply.
   ps); in R30 the worst ran from `snoops.data_entry[1]` to
   `memory.hold_data[0][244]` (+11.8 ps), in R32 from
   `tracker.step[30][2]` through the eviction's line check to
-  `tracker.tail[25]` (+10.0 ps), and in R33b from `tracker.valid[31]` to
+  `tracker.tail[25]` (+10.0 ps), and in R34 from `tracker.valid[31]` to
   `tracker.started[27]` (+14.3 ps).
 - The port test of the repair stage took a port that drives a hold delay
   cell for a bare port and buffered 102 of them in R12's repair stage.
@@ -335,31 +330,13 @@ SIGNOFF PASS signs the block off.
 | `make model`          | the two protocol models (outside CI)                                  |
 
 `TRACKER_ENTRIES` and `FLOW_CORES` may be set on the make command line. A
-stage reruns when the content of its inputs changes. `make ci` took 17
-minutes from an empty build folder on 15 cores (commit 9ff98c2); the full
-flow to GDS took about three and a half hours on 6 to 8 threads in R09,
-half of it in detailed routing; in R15, on an otherwise idle machine,
-the flow from synthesis to the routed database took 1 h 11 min on 12
-threads (detailed routing 44 min), the repair stage's round 15 min, and
-the whole `signoff run` about 20 minutes on 12. R18's whole `make
-signoff` took 3 h 23 min on 12 threads beside other runs: 1 h 34 min to
-the routed database, 52 min for the two-round repair stage and 30 min
-for the sign-off. R26's, at the head's flow on an otherwise idle
-machine, took 3 h 01 min on 12 threads: 1 h 52 min to the routed
-database (trunk route 9.5 min, signal route 45 min), 22 min for the
-one-round repair stage, 22 min for the sign-off and 20 min for the own
-checks and the views. R27's, at the same flow, took 2 h 56 min on
-12 threads: 1 h 43 min to the routed database (signal route 48 min), 22
-min for the repair stage, 24 min for the sign-off and 20 min for the own
-checks and the views. R30's took 3 h 22 min on 12 threads beside trial
-routes of 12 and 3 threads: 1 h 53 min to the routed database (signal
-route 54.5 min), 32 min for the repair stage, 7 min for fill and GDS,
-27 min for the sign-off and 22 min for the own checks and the views. R32's took 1 h 40 min to the routed database (signal route 53.6 min),
-34 min for the repair stage's first two rounds, 15 min for its third,
-5 min for fill and GDS, 25 min for the sign-off and 14 min for the own
-checks and the views, on 12 threads beside bench runs of 3 and 4 threads, with
-a stop between the second and third rounds. R33's took 2 h 01 min to the
-routed database (trunk route 15.8 min, signal route 49.5 min with the
-trunks held), and R33b's repair stage took 62 min for three rounds,
-then 5 min for fill and GDS, 28 min for the sign-off and about 15 min
-for the own checks and the views.
+stage reruns when the content of its inputs changes, and a run at a
+pinned thread count repeats: R34 reproduced R33b's final database
+exactly. `make ci` took about 20 minutes from an empty build folder on 8
+threads (commit 4582ce7). R34's whole `make signoff` took 3 h 58 min on 12
+threads on an otherwise idle machine: 4 min for synthesis, 8 min for the
+floorplan and placement, 12 min for the clock tree, 28 min for the
+global route and the trunk session (trunk route 14.7 min), 49 min for
+the signal route with the trunks held, 73 min for the repair stage's
+three rounds, 1 min for fill and GDS, 34 min for the sign-off and
+27 min for the own checks and the views.
