@@ -255,6 +255,13 @@ There is one level, so flat timing across levels does not apply.
   16 um bumps (`scripts/bump_sources.py`, `signoff/io_home_agent.toml`).
   Fed at every M9 pin of the block instead, the same database drops
   0.71% on VDD and 0.72% on VSS (integration notes, section 4.3).
+- The flow's own IR analysis in the final report (every M9 strap a
+  source, SS, the flow's default activity, 106 mW) reads 3.01% on VDD
+  and 3.45% on VSS on R34, above the 3% limit, where it read 2.38% and
+  2.04% at 103 mW on R32. It does not sign the block off: the sign-off's
+  analysis at TT with the workload's activity and the assumed bumps reads
+  1.46% and 1.97%. The cause of the rise between R32 and R34 was not
+  traced (integration notes, section 4.3).
 - The shared-write ratio meets its goal with little margin: 1.097
   against 1.10, an entry life of 255 cycles against at most 255.75. The
   recorded RTL changes S01 to S03 would shorten it by one to three
