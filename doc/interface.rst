@@ -543,8 +543,10 @@ responses after a core reset    Dropped, during the drain without a count
 APB during a core reset         Every access is answered with the usual
                                 wait states. Reads come from the APB
                                 registers. The core holds the values of
-                                CTRL and RX_CREDITS written last before its
-                                ports open. STATUS reads 0. The counters,
+                                CTRL and RX_CREDITS written last during the
+                                reset, unless an APB reset ends their
+                                transfer first (specification, section
+                                4.3). STATUS reads 0. The counters,
                                 logs and POISON keep the last snapshot and
                                 read zero once the ports open, or at once
                                 after an APB reset.

@@ -368,10 +368,9 @@ RX_CREDITS, the counters, the logs, POISON and STATUS reload, and an
 injection that is pending in the core keeps ECC_INJECT.arm set until it
 is applied. When the core holds no copy (its own reset or fetch is in
 progress), the reload is skipped, the APB registers keep their reset
-values and the core's fetch takes those, except a configuration word
-whose transfer is in flight at the APB reset. The core can still take
-it within its release, and both sides then hold that word. During a
-core reset the APB side sees the core's reset through its own
+values and the core's fetch takes those. A configuration word in flight
+at the APB reset is the one exception, under the rule of section 4.3.
+During a core reset the APB side sees the core's reset through its own
 synchronizer, so it skips the reload at once and answers without a
 handshake. After the core's release one handshake finds out whether the
 core holds a copy.
@@ -380,14 +379,17 @@ core holds a copy.
 ---------------
 
 Reset values apply everywhere, including the epoch bit and the
-drain-finished flag, except a configuration word whose transfer is in
-flight at the APB reset. The core can still take it within its release,
-and both sides then hold that word. The two resets count as asserted together whenever
-both synchronized resets are low at one ``clk`` edge. That includes an
-APB reset asserted within the core synchronizer's two-cycle release
-after ``rst_n`` rises, and a core reset asserted within two ``clk``
-cycles after ``presetn`` rises. At power-on they must overlap by at least
-the minimum length of section 4.5.
+drain-finished flag, except a configuration word in flight when the APB
+reset's first ``pclk`` edge, which ends the transfer, comes after the
+first ``clk`` edge after ``rst_n`` rises. The core then takes that word,
+and both sides hold it. If that ``pclk`` edge comes earlier in a core
+reset, the word is lost and both sides hold reset values. The two
+resets count as asserted together whenever both synchronized resets are
+low at one ``clk`` edge. That includes an APB reset asserted within the
+core synchronizer's two-cycle release after ``rst_n`` rises, and a core
+reset asserted within two ``clk`` cycles after ``presetn`` rises. At
+power-on they must overlap by at least the minimum length of section
+4.5.
 
 4.4 Link partners
 -----------------
